@@ -157,6 +157,13 @@ set_output_delay {*}$lane_outside -max $lane_scan_delay $lane_scan_out
 set_output_delay {*}$lane_outside -min 0 $lane_scan_out
 set_input_delay {*}$core_outside -max $core_scan_delay $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
+if {$mode eq "flow"} {
+  # scan_en switches only in scan test and is held low in functional operation, so the flow times it
+  # into the core's 8,700 scan flops on scan_clk, as in shift, and not against a 1 GHz cycle
+  set scan_outside [at_mean_arrival scan_clk]
+  set_input_delay {*}$scan_outside -max 2500 [get_ports scan_en]
+  set_input_delay {*}$scan_outside -min 0 [get_ports scan_en]
+}
 set_output_delay {*}$core_outside -max $core_scan_delay $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
 

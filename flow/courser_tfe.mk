@@ -11,12 +11,12 @@ TOP_THREADS ?= 4
 TOP_SDC ?= constraints/courser_tfe.sdc
 TOP_MODE ?= flow
 
-# lane views, one per mode and corner, written from the lane's placed database or, with
-# TOP_LANE_SPEF, from a routed one. The flow mode takes the func_a view. Sign-off takes one
-# view per corner for every mode (tfe_lane_SS.lib and so on), in which the top's case
-# analysis picks the lanes' clock.
-TOP_LANE_ODB ?= $(or $(LANE_BUILD),build/tfe_lane)/3_3_place.odb
-TOP_LANE_SPEF ?=
+# lane views, one per mode and corner, written from the routed lane with its extracted parasitics.
+# CI, which builds the lane only to placement, passes the placed database and no SPEF. The flow
+# mode takes the func_a view. Sign-off takes one view per corner for every mode (tfe_lane_SS.lib
+# and so on), in which the top's case analysis picks the lanes' clock.
+TOP_LANE_ODB ?= $(or $(LANE_BUILD),build/tfe_lane)/6_final.odb
+TOP_LANE_SPEF ?= $(if $(filter %/6_final.odb,$(TOP_LANE_ODB)),$(TOP_LANE_ODB:.odb=.spef))
 TOP_LANE_SDC ?= constraints/tfe_lane.sdc
 TOP_VIEWS := $(TOP_BUILD)/views
 TOP_VIEW_MODES := func_a func_b shift

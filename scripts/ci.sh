@@ -51,8 +51,8 @@ step lane-check make lane-check
 step lane-early signoff_step build/ci/tfe_lane.early.log signoff/tfe_lane.toml \
   --early build/tfe_lane/3_3_place.odb -j 4 --out build/ci/tfe_lane.early
 step top-synth make top-synth
-step top-views make top-views
-step top-floorplan make top-floorplan top-check
+step top-views make top-views TOP_LANE_ODB=build/tfe_lane/3_3_place.odb
+step top-floorplan make top-floorplan top-check TOP_LANE_ODB=build/tfe_lane/3_3_place.odb
 step top-early signoff_step build/ci/courser_tfe.early.log signoff/courser_tfe.toml \
   --early build/courser_tfe/1_synth.v -j 4 --out build/ci/courser_tfe.early
 

@@ -65,7 +65,7 @@ modes = ["shift"]
 output_ns = [0.0, 2.5]
 
 # The lane partition, hardened once and placed eight times. Its views are written
-# from its placed database, one corner per session. Sign-off takes one view per corner
+# from its routed database and extracted parasitics, one corner per session. Sign-off takes one view per corner
 # for all three modes, with arcs from every lane clock, and the top's constraints stop
 # the branches that a mode does not use at the lanes' clock pins.
 [[macro]]
@@ -79,3 +79,10 @@ lib = { slow = "build/courser_tfe/views/tfe_lane_SS.lib", typical = "build/cours
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
+
+# The core's scan is stitched in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the core's eight chains are stitched after global placement; the RTL ties scan_out 32 to 39 low and leaves scan_in 32 to 39 unused"

@@ -70,20 +70,22 @@ set sram_height [um [$sram_master getHeight]]
 # Outline
 # Eight lane columns stand along the south edge with 5 um channels between them. The
 # south channel carries the port buffers and the two sample-clock trunks. The north
-# band holds the SRAM pairs and the top's own cells at half utilization, and leaves at
-# least 10 um under the SRAMs for the result receivers.
+# band holds the SRAM pairs and the top's own cells at 45% utilization, and leaves at
+# least 10 um under the SRAMs for the result receivers. The scan flops, placed later,
+# add about a tenth to the synthesized area.
 set channel 5.0
 set south_channel 6.0
 set edge 6.0
 set margin 1.08
 set macro_halo 1.08
-set top_utilization 0.5
+set top_utilization 0.45
+set scan_growth 1.1
 set lane_pitch [snap_up [expr {$lane_width + $channel}] $x_grid]
 set lane_span [expr {8 * $lane_pitch - ($lane_pitch - $lane_width)}]
 set die_width [snap_up [expr {$lane_span + 2 * $edge}] [expr {2 * $x_grid}]]
 set sram_footprint [expr {($sram_width + 2 * $macro_halo) * ($sram_height + 2 * $macro_halo)}]
 set band [expr {max($sram_height + 2 * $macro_halo + 10.0, \
-  ($top_area / $top_utilization + 8 * $sram_footprint) / $die_width)}]
+  ($top_area * $scan_growth / $top_utilization + 8 * $sram_footprint) / $die_width)}]
 set lane_y [snap_up [expr {$south_channel}] $y_grid]
 set die_height [snap_up [expr {$lane_y + $lane_height + $band}] $row_height]
 set lane_x0 [snap [expr {($die_width - $lane_span) / 2}] $x_grid]

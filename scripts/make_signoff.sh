@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# Full rebuild and sign-off of both levels, with the project's own checks and the hand-off views
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${SIGNOFF_THREADS:-8}
+results=()
+failed=0
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@"; then
+    results+=("pass  $name ($((SECONDS - start)) s)")
+  else
+    results+=("FAIL  $name ($((SECONDS - start)) s)")
+    failed=1
+  fi
+}
+
+# Only SIGNOFF PASS passes here; OPEN and the rest fail this step.
+signoff_level() {
+  local level=$1
+  mkdir -p build/signoff
+  signoff run signoff/$level.toml -j "$threads" --out build/signoff/$level 2>&1 | tee build/signoff/$level.log
+  [ "${PIPESTATUS[0]}" -eq 0 ] && tail -n 1 build/signoff/$level.log | grep -q '^SIGNOFF PASS'
+}
+
+step lane-build make lane-final lane-views LANE_THREADS="$threads"
+step lane-signoff signoff_level tfe_lane
+step top-build make top-views top-final TOP_THREADS="$threads"
+step top-signoff signoff_level courser_tfe
+step xcheck make xcheck
+step scan-shift make scan-shift CHECK_LANE_ODB=build/tfe_lane/6_final.odb
+step mux-check make mux-check CHECK_LANE_ODB=build/tfe_lane/6_final.odb
+step flat-timing make flat-timing
+step clock-check make clock-check
+step layout-check make layout-check
+step handoff make handoff
+
+printf '%s\n' "${results[@]}"
+if [ "$failed" -eq 0 ]; then
+  echo "MAKE SIGNOFF PASS"
+else
+  echo "MAKE SIGNOFF FAIL"
+fi
+exit "$failed"
