@@ -22,3 +22,5 @@ lane-grt-4,2026-12-24,e3cb199,tfe_lane,global route,3.9,0,11.6,0,,,,"trial on a 
 lane-bench-3,2026-12-24,e3cb199,tfe_lane,sign-off,,,,,,,,"trial on a copy of the flow, not landed; signoff --only bench: 17 of 17 bench runs pass, reset_lane included; the stale pending row was removed"
 lane-route-3,2026-12-24,e3cb199,tfe_lane,detailed route,,,,0,1,,,"trial on a copy of the flow, not landed; stopped after 52 minutes in the 14th iteration at 1 violation (6353 at the start, 3 to 12 in the last four); 10% derating leaves the south band to the router; no routed database"
 lane-xcheck-2,2026-12-24,e3cb199,tfe_lane,global route,,,,,,,,"trial on a copy of the flow, not landed; four-state check of the top RTL with the lane netlist of 5_1_grt: XCHECK PASS, no unknown scan_out"
+top-place-3,2026-12-24,0b2089e,courser_tfe,detailed placement,-372.9,-1698512.5,7.4,,,50117,,"trial before the last SDC change of this commit: scan flops and chains, timing-driven placement, taller band; flow mode timed scan_en into 8,749 SE pins at 1 GHz (8,496 failing endpoints); func_a -163.7 ps on the register read path"
+top-place-4,2026-12-24,0b2089e,courser_tfe,detailed placement,-1.9,-5.5,14.1,,,50077,,"func_a at SS (func_b the same, shift +261.7 ps); flow mode -10.4 ps / TNS -308 ps with scan_en on scan_clk; 8,749 scan flops in 8 chains of 1,093-1,094; core 60% of the free area; worst on the register read path (member to read_data)"
