@@ -185,11 +185,67 @@ Below about 6 ns a switch is overtaken before the new clock starts, and below
 the mux's busy time of 4.4 ns both gates open together and short pulses
 appear, as the specification predicts. The 16 ns rule leaves a wide margin.
 
+Scan shift at the top
+---------------------
+
+``make scan-shift-top`` runs the same script on ``courser_tfe``. The trace
+now follows a chain through a hard macro: a chain that enters
+``u_laneK/scan_in[j]`` goes on at ``u_laneK/scan_out[j]``, and the lane's
+chain report, written from the lane database in the same run, adds the
+lane chain's flops and polarity. Every chain of every lane instance must be
+on exactly one top chain. The simulation takes the whole top netlist, with
+the lane netlist as ``tfe_lane`` in all eight instances and the testbench
+model of ``fakeram_256x64``, so all 40 chains and their 18,885 flops shift
+through real gates in one run. Resets are held inactive, ``test_mode`` and
+``scan_en`` are high, scan_clk has a 5 ns period, and clk_a, clk_b and
+clk_core run free.
+
+We ran it on the placed top of run top-place-4
+(``build/courser_tfe/3_place.odb``) with the routed lane
+(``build/tfe_lane/6_final.odb``). The lane netlist written from that
+database matches the lane's ``6_final.v`` line for line once the fillers
+and taps are dropped. ::
+
+   chain  flops inverting first bit compared  wrong  through
+       0    316         0       316      128      0  u_lane0 chain 0  ok
+       1    317         1       317      128      0  u_lane0 chain 1  ok
+       2    317         1       317      128      0  u_lane0 chain 2  ok
+       3    317         1       317      128      0  u_lane0 chain 3  ok
+     ...
+      28    316         0       316      128      0  u_lane7 chain 0  ok
+      29    317         1       317      128      0  u_lane7 chain 1  ok
+      30    317         1       317      128      0  u_lane7 chain 2  ok
+      31    317         1       317      128      0  u_lane7 chain 3  ok
+      32   1093         1      1093      128      0  -                ok
+      33   1094         0      1094      128      0  -                ok
+      34   1093         1      1093      128      0  -                ok
+      35   1094         0      1094      128      0  -                ok
+      36   1094         0      1094      128      0  -                ok
+      37   1093         1      1093      128      0  -                ok
+      38   1094         0      1094      128      0  -                ok
+      39   1094         0      1094      128      0  -                ok
+   SCAN SHIFT PASS
+
+The rows left out read the same for lanes 1 to 6. The self-test breaks the
+first chain that has flops of its own in the top netlist, chain 32, where
+flop 10 takes its scan input from flop 4. It failed as it must, with the
+first bit after 1,088 cycles and 79 of 128 bits wrong, while the other 39
+chains passed. With the same script the lane alone on its routed database
+gave the table of the placed lane above, and its self-test failed on
+chain 0.
+
+The longest chain sets the run at 1,223 scan_clk cycles (6.1 us). Each
+simulation takes about 6 minutes on one thread and 2.7 GB, and the target
+takes 12 to 13 minutes with its self-test. The target reads the two databases as
+they are and does not rebuild them. For sign-off it takes the routed top
+with ``TOP_CHECK_ODB=build/courser_tfe/6_final.odb``.
+
 Not checked yet
 ---------------
 
 The cell models have no delays and no timing checks, so a metastable first
 stage of the mux is not simulated, and the pulse widths are those of the
-source clocks. The mux check and the scan shift need the routed lane
-netlist once it exists. The top's own chains need its scan stitching, and the
-reset check on the full top netlist waits for the top's layout.
+source clocks. The mux check has not been run here on the routed lane.
+The top's chains were shifted on the placed top only, and the reset check on
+the full top netlist waits for the top's layout. Capture (``scan_en`` low)
+is not simulated.

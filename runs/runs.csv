@@ -24,3 +24,4 @@ lane-route-3,2026-12-24,e3cb199,tfe_lane,detailed route,,,,0,1,,,"trial on a cop
 lane-xcheck-2,2026-12-24,e3cb199,tfe_lane,global route,,,,,,,,"trial on a copy of the flow, not landed; four-state check of the top RTL with the lane netlist of 5_1_grt: XCHECK PASS, no unknown scan_out"
 top-place-3,2026-12-24,0b2089e,courser_tfe,detailed placement,-372.9,-1698512.5,7.4,,,50117,,"trial before the last SDC change of this commit: scan flops and chains, timing-driven placement, taller band; flow mode timed scan_en into 8,749 SE pins at 1 GHz (8,496 failing endpoints); func_a -163.7 ps on the register read path"
 top-place-4,2026-12-24,0b2089e,courser_tfe,detailed placement,-1.9,-5.5,14.1,,,50077,,"func_a at SS (func_b the same, shift +261.7 ps); flow mode -10.4 ps / TNS -308 ps with scan_en on scan_clk; 8,749 scan flops in 8 chains of 1,093-1,094; core 60% of the free area; worst on the register read path (member to read_data)"
+top-scan-shift-1,2026-12-24,a36ba21,courser_tfe,detailed placement,,,,,,,,"make scan-shift-top on 3_place.odb of top-place-4 with the routed lane 6_final.odb in all eight lanes: SCAN SHIFT PASS, 40 chains of 316-317 (lanes) and 1093-1094 (top), 18,885 flops; self-test with chain 32 shortened by five flops fails (first bit after 1088 cycles, 79 of 128 wrong); 12 to 13 minutes, 6 per simulation"

@@ -119,10 +119,13 @@ def read_chains(path):
             if fields[3] != f"scan_out[{index}]":
                 raise CheckError(f"chain {index} does not end at scan_out[{index}]: {' '.join(fields[3:])}")
             values = dict(zip(fields[-6::2], fields[-5::2]))
-            chains[index] = {"flops": int(values["flops"]), "inverting": int(values["inverting"])}
+            chains[index] = {"flops": int(values["flops"]), "inverting": int(values["inverting"]),
+                             "macros": []}
             order[index] = []
         elif fields[0] == "flop":
             order[int(fields[1])].append(re.sub(r"\\([\[\]])", r"\1", fields[2]))
+        elif fields[0] == "macro" and len(fields) == 6:
+            chains[int(fields[1])]["macros"].append((fields[3], fields[4], int(fields[5])))
         else:
             raise CheckError(f"unparsed chain report line: {line.strip()}")
     if scan_flops is None or not chains:
@@ -133,15 +136,46 @@ def read_chains(path):
     return chains, order
 
 
+def drop_physical(netlist_text):
+    """Removes fillers, taps and decaps, which have no signal pins."""
+    return re.sub(r"(?m)^\s*\w+_ASAP7_75t_\w+\s+\S+\s*\(\s*\)\s*;\n", "", netlist_text)
+
+
+def add_macro_chains(chains, netlist_text, macros):
+    """Adds each hard macro's own chain to the top chain that passes through it."""
+    crossed = {}
+    for index, chain in chains.items():
+        for instance, master, pin in chain["macros"]:
+            if master not in macros:
+                raise CheckError(f"chain {index} passes through {instance}, but {master} has no chain report")
+            inner = macros[master]["chains"].get(pin)
+            if inner is None:
+                raise CheckError(f"chain {index} enters {instance}/scan_in[{pin}], which is on no chain")
+            chain["flops"] += inner["flops"]
+            chain["inverting"] ^= inner["inverting"]
+            crossed.setdefault((instance, pin), []).append(index)
+    for master, macro in macros.items():
+        instances = re.findall(r"^\s*%s\s+\\?(\S+)\s*\(" % re.escape(master), netlist_text, re.M)
+        if not instances:
+            raise CheckError(f"no instance of {master} in the netlist")
+        for instance in instances:
+            for pin in macro["chains"]:
+                count = len(crossed.get((instance, pin), []))
+                if count != 1:
+                    raise CheckError(f"{instance} chain {pin} is on {count} chains of the top")
+
+
 def escaped(name):
     return name if re.match(r"^[A-Za-z_]\w*$", name) else "\\" + name + " "
 
 
 def break_chain(netlist_text, order):
-    """Self-test damage: flop 10 of chain 0 takes its scan input from flop 4, so five flops drop out."""
-    names = order[0]
-    if len(names) < 12:
-        raise CheckError("chain 0 too short for the self-test")
+    """Self-test damage: flop 10 of the first chain with 12 own flops takes its scan input from flop 4,
+    so five flops drop out."""
+    broken = [index for index in sorted(order) if len(order[index]) >= 12]
+    if not broken:
+        raise CheckError("no chain long enough for the self-test")
+    names = order[broken[0]]
 
     def si_net(name):
         pattern = r"(?s)(\s%s\s*\([^;]*?\.SI\()([^)]*)(\))" % re.escape(escaped(name).rstrip())
@@ -152,7 +186,8 @@ def break_chain(netlist_text, order):
 
     source = si_net(names[5])[0].group(2)
     _, pattern = si_net(names[10])
-    return re.sub(pattern, lambda match: match.group(1) + source + match.group(3), netlist_text, count=1)
+    text = re.sub(pattern, lambda match: match.group(1) + source + match.group(3), netlist_text, count=1)
+    return text, broken[0]
 
 
 def pattern_bits(chain, count):
@@ -260,6 +295,15 @@ def run(args, break_it):
                 raise CheckError(f"missing input {path}")
     chains, order = read_chains(chain_report)
     text = open(netlist).read()
+    macros = {}
+    for entry in args.macro:
+        master, _, odb = entry.partition("=")
+        macro_netlist, macro_report = write_netlist(odb, args.work, master)
+        macro_text = drop_physical(open(macro_netlist).read())
+        if not re.search(r"^module\s+%s\s*\(" % re.escape(master), macro_text, re.M):
+            raise CheckError(f"no module {master} in {macro_netlist}")
+        macros[master] = {"chains": read_chains(macro_report)[0], "text": macro_text}
+    add_macro_chains(chains, text, macros)
     ports = top_ports(text, args.top)
     names = [name for _, name, _ in ports]
     for name in ("scan_clk", "scan_in", "scan_out", "test_mode", "scan_en"):
@@ -269,13 +313,23 @@ def run(args, break_it):
     if sorted(chains) != list(range(widths["scan_in"])):
         raise CheckError(f"{widths['scan_in']} scan_in ports, chains reported for {sorted(chains)}")
 
+    broken = None
     if break_it:
-        text = break_chain(text, order)
+        text, broken = break_chain(text, order)
     design = os.path.join(work, "design.v")
     with open(design, "w") as output:
         output.write(text)
+    sources = [design]
+    for master, macro in macros.items():
+        sources.append(os.path.join(work, master + ".v"))
+        with open(sources[-1], "w") as output:
+            output.write(macro["text"])
+    for path in args.model:
+        if not os.path.isfile(path):
+            raise CheckError(f"missing model {path}")
+    sources += args.model
     models = os.path.join(work, "cells.v")
-    cell_models(text, models)
+    cell_models("".join([text] + [macro["text"] for macro in macros.values()]), models)
 
     longest = max(chain["flops"] for chain in chains.values())
     cycles = longest + PATTERN_BITS + 1
@@ -289,13 +343,14 @@ def run(args, break_it):
     with open(tb, "w") as output:
         output.write(harness(args.top, ports, chains, cycles))
 
-    simulate(work, [tb, design, models], "simulation.log")
+    simulate(work, [tb] + sources + [models], "simulation.log")
     trace = [line.strip() for line in open(os.path.join(work, "trace.txt")) if line.strip()]
     if len(trace) != cycles or any(len(line) != len(chains) for line in trace):
         raise CheckError("trace is incomplete")
 
-    print(f"{'chain':>5} {'flops':>6} {'inverting':>9} {'first bit':>9} {'compared':>8} {'wrong':>6}")
-    passed = True
+    print(f"{'chain':>5} {'flops':>6} {'inverting':>9} {'first bit':>9} {'compared':>8} {'wrong':>6}"
+          + (f"  {'through':<15}" if macros else ""))
+    failed = []
     for index in sorted(chains):
         length = chains[index]["flops"]
         inverting = chains[index]["inverting"]
@@ -309,10 +364,12 @@ def run(args, break_it):
             if value not in "01" or int(value) != patterns[index][bit] ^ inverting:
                 wrong += 1
         good = first == length and wrong == 0
-        passed &= good
+        if not good:
+            failed.append(index)
+        through = ", ".join(f"{instance} chain {pin}" for instance, _, pin in chains[index]["macros"]) or "-"
         print(f"{index:5d} {length:6d} {inverting:9d} {str(first):>9} {PATTERN_BITS:8d} {wrong:6d}"
-              f"  {'ok' if good else 'FAIL'}")
-    return passed
+              + (f"  {through:<15}" if macros else "") + f"  {'ok' if good else 'FAIL'}")
+    return failed, broken
 
 
 def main():
@@ -322,6 +379,10 @@ def main():
     parser.add_argument("--chains", help="chain report of scripts/scan_shift.tcl")
     parser.add_argument("--top", default="tfe_lane")
     parser.add_argument("--stem", default="netlist", help="file name stem of the written netlist")
+    parser.add_argument("--macro", action="append", default=[], metavar="MODULE=ODB",
+                        help="hard macro whose netlist and chains are written from its database")
+    parser.add_argument("--model", action="append", default=[],
+                        help="simulation model of a further macro, such as an SRAM")
     parser.add_argument("--work", default="build/checks/scan_shift")
     parser.add_argument("--self-test", action="store_true",
                         help="run once with a chain shortened in the netlist, which must fail")
@@ -330,12 +391,13 @@ def main():
 
     try:
         if args.self_test:
-            if run(args, True):
-                print("self-test FAIL: a broken chain passed")
+            failed, broken = run(args, True)
+            if broken not in failed:
+                print(f"self-test FAIL: chain {broken} was broken and passed")
                 return 1
-            print("self-test PASS: the broken chain failed")
+            print(f"self-test PASS: the broken chain {broken} failed")
             return 0
-        passed = run(args, False)
+        passed = not run(args, False)[0]
     except (CheckError, OSError) as error:
         print(f"error: {error}")
         print("SCAN SHIFT FAIL")

@@ -5,6 +5,8 @@ write_verilog $::env(CHECK_NETLIST)
 
 # A chain runs from a scan_in port to a scan_out port through the SI and QN pins of the scan flops.
 # Buffers and inverters that repair put on a chain net are followed, and every inverter is counted.
+# A chain that enters a hard macro at scan_in[j] goes on at its scan_out[j], and the macro's own chain
+# report gives the flops in between.
 proc chain_step {net} {
   set found {}
   set pending [list [list $net 0]]
@@ -23,6 +25,8 @@ proc chain_step {net} {
       set pin [[$iterm getMTerm] getName]
       if {[string match SDFH* $master] && $pin eq "SI"} {
         lappend found [list flop [$inst getName] $inverted]
+      } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
+        lappend found [list macro [list [$inst getName] $index] $inverted]
       } elseif {[string match {BUF*} $master] || [string match {HB*} $master]} {
         lappend pending [list [[$inst findITerm Y] getNet] $inverted]
       } elseif {[string match {INV*} $master]} {
@@ -51,6 +55,8 @@ foreach bterm [$block getBTerms] {
 foreach index [lsort -integer $ports] {
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]
   set flops {}
+  set macros {}
+  set crossed {}
   set inverters 0
   set end ""
   while {$end eq ""} {
@@ -67,6 +73,17 @@ foreach index [lsort -integer $ports] {
     incr inverters $inverted
     if {$kind eq "port"} {
       set end $name
+    } elseif {$kind eq "macro"} {
+      lassign $name macro pin
+      if {[lsearch -exact $crossed "$macro/scan_in\[$pin\]"] >= 0} {
+        set end "loop at $macro/scan_in\[$pin\]"
+        break
+      }
+      lappend crossed "$macro/scan_in\[$pin\]"
+      set inst [$block findInst $macro]
+      lappend macros [list [llength $flops] $macro [[$inst getMaster] getName] $pin]
+      set output [$inst findITerm "scan_out\[$pin\]"]
+      set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
     } elseif {[lsearch -exact $flops $name] >= 0} {
       set end "loop at $name"
     } else {
@@ -79,6 +96,9 @@ foreach index [lsort -integer $ports] {
   puts $report "chain $index scan_in\[$index\] $end flops [llength $flops] inverters $inverters inverting $inverting"
   foreach name $flops {
     puts $report "flop $index $name"
+  }
+  foreach macro $macros {
+    puts $report "macro $index [join $macro]"
   }
 }
 close $report
