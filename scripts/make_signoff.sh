@@ -34,6 +34,7 @@ step top-build make top-views top-final TOP_THREADS="$threads"
 step top-signoff signoff_level courser_tfe
 step xcheck make xcheck
 step scan-shift make scan-shift CHECK_LANE_ODB=build/tfe_lane/6_final.odb
+step scan-shift-top make scan-shift-top TOP_CHECK_ODB=build/courser_tfe/6_final.odb
 step mux-check make mux-check CHECK_LANE_ODB=build/tfe_lane/6_final.odb
 step flat-timing make flat-timing
 step clock-check make clock-check
