@@ -1,4 +1,5 @@
-# The project's own checks: reset unknowns, scan shift and the lane clock mux
+# The project's own checks: reset unknowns, scan shift, the lane clock mux, flat timing, clock insertion
+# and layout targets
 
 # The placed lane stands in until the routed database exists.
 CHECK_LANE_ODB ?= build/tfe_lane/3_3_place.odb
@@ -7,7 +8,7 @@ CHECK_BUILD ?= build/checks
 # Empty means the RTL with the testbench's cell and SRAM models.
 XCHECK_SOURCES ?=
 
-.PHONY: xcheck scan-shift mux-check
+.PHONY: xcheck scan-shift mux-check flat-timing clock-check layout-check
 
 # Every target first runs its script on a bad input, which must fail.
 xcheck:
@@ -21,3 +22,86 @@ scan-shift: $(CHECK_LANE_ODB)
 mux-check: $(CHECK_LANE_ODB)
 	python3 scripts/mux_check.py --self-test --odb $< --stem tfe_lane --work $(CHECK_BUILD)/mux_check
 	python3 scripts/mux_check.py --odb $< --stem tfe_lane --work $(CHECK_BUILD)/mux_check
+
+# Flat timing of the routed top with every lane read as its routed netlist, one session for
+# each mode and corner. FLAT_TOP_SPEF=none runs without the top's parasitics, as an estimate
+# for a top that is not routed yet.
+FLAT_TOP_NETLIST ?= build/courser_tfe/6_final.v
+FLAT_TOP_SPEF ?= build/courser_tfe/6_final.spef
+FLAT_LANE_NETLIST ?= build/tfe_lane/6_final.v
+FLAT_LANE_SPEF ?= build/tfe_lane/6_final.spef
+FLAT_SDC ?= constraints/courser_tfe.sdc
+FLAT_DAMAGE ?=
+FLAT_BUILD ?= $(CHECK_BUILD)/flat
+FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(filter-out none,$(FLAT_TOP_SPEF)) $(FLAT_LANE_NETLIST) $(FLAT_LANE_SPEF) \
+  $(FLAT_SDC) $(FLAT_DAMAGE) constraints/courser_tfe.sdc flow/scripts/top_libraries.tcl scripts/flat_timing.tcl
+FLAT_TIMING_RESULTS = $(foreach corner,SS FF,$(foreach mode,func_a func_b shift,$(FLAT_BUILD)/$(mode)_$(corner).result))
+FLAT_CLOCK_RESULTS = $(foreach corner,SS FF,$(foreach mode,func_a func_b,$(FLAT_BUILD)/$(mode)_$(corner).result))
+
+flat_corner = $(lastword $(subst _, ,$(1)))
+flat_mode = $(patsubst %_$(call flat_corner,$(1)),%,$(1))
+
+# A session takes one thread, and two run side by side. OpenSTA only warns where a SPEF names a
+# pin or net that the netlist lacks and leaves that part of the net out, so such a session fails.
+$(FLAT_BUILD)/%.result: $(FLAT_INPUTS)
+	@mkdir -p $(@D)
+	SIGNOFF_MODE=$(call flat_mode,$*) FLAT_CORNER=$(call flat_corner,$*) FLAT_RESULT=$@ \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) \
+	  FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) FLAT_SDC=$(FLAT_SDC) FLAT_DAMAGE=$(FLAT_DAMAGE) \
+	  sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl > $(FLAT_BUILD)/$*.log 2>&1 \
+	  || { grep -v '^Warning' $(FLAT_BUILD)/$*.log | tail -5; exit 1; }
+	@if grep -q 'spef line [0-9]*, .* not found' $(FLAT_BUILD)/$*.log; then \
+	  echo "ERROR $(FLAT_BUILD)/$*.log: $$(grep -c 'spef line [0-9]*, .* not found' $(FLAT_BUILD)/$*.log) SPEF objects not in the netlist"; \
+	  grep -m 3 'spef line [0-9]*, .* not found' $(FLAT_BUILD)/$*.log; rm -f $@; exit 2; \
+	fi
+
+# The bad inputs must fail for the expected reason (exit 1 and that failure line), not for a
+# session that did not run.
+flat_inputs_present = @for file in $(FLAT_INPUTS); do test -s $$file || { echo "ERROR $$file is missing"; exit 2; }; done
+
+flat-timing:
+	$(flat_inputs_present)
+	rm -rf $(FLAT_BUILD)/self_test_timing
+	$(MAKE) --no-print-directory FLAT_BUILD=$(FLAT_BUILD)/self_test_timing FLAT_SDC=tests/cases/flat_tight_core.sdc \
+	  $(FLAT_BUILD)/self_test_timing/func_a_SS.result
+	tclsh scripts/flat_check.tcl timing $(FLAT_BUILD)/self_test_timing/func_a_SS.result \
+	  > $(FLAT_BUILD)/self_test_timing/check.txt; test $$? -eq 1
+	grep -q '^FAIL func_a SS setup slack' $(FLAT_BUILD)/self_test_timing/check.txt
+	@echo "self-test: flat timing with clk_core tightened fails"; cat $(FLAT_BUILD)/self_test_timing/check.txt
+	$(MAKE) --no-print-directory -j 2 $(FLAT_TIMING_RESULTS)
+	tclsh scripts/flat_check.tcl timing $(FLAT_TIMING_RESULTS)
+
+clock-check:
+	$(flat_inputs_present)
+	rm -rf $(FLAT_BUILD)/self_test_clock
+	$(MAKE) --no-print-directory -j 2 FLAT_BUILD=$(FLAT_BUILD)/self_test_clock FLAT_DAMAGE=tests/cases/flat_clock_damage.tcl \
+	  $(FLAT_BUILD)/self_test_clock/func_a_SS.result $(FLAT_BUILD)/self_test_clock/func_b_SS.result
+	tclsh scripts/flat_check.tcl clock $(FLAT_SDC) constraints/tfe_lane.sdc -- \
+	  $(FLAT_BUILD)/self_test_clock/func_a_SS.result $(FLAT_BUILD)/self_test_clock/func_b_SS.result \
+	  > $(FLAT_BUILD)/self_test_clock/check.txt; test $$? -eq 1
+	grep -q '^FAIL lane 3 mean insertion differs' $(FLAT_BUILD)/self_test_clock/check.txt
+	@echo "self-test: lane 3 with a slow clk_b gate fails"; grep '^FAIL' $(FLAT_BUILD)/self_test_clock/check.txt
+	$(MAKE) --no-print-directory -j 2 $(FLAT_CLOCK_RESULTS)
+	tclsh scripts/flat_check.tcl clock $(FLAT_SDC) constraints/tfe_lane.sdc -- $(FLAT_CLOCK_RESULTS)
+
+# SLVT share, lane utilization, channels and M7 use on the final databases
+LAYOUT_TOP_ODB ?= build/courser_tfe/6_final.odb
+LAYOUT_LANE_ODB ?= build/tfe_lane/6_final.odb
+LAYOUT_BUILD = $(CHECK_BUILD)/layout
+
+layout-check:
+	@for odb in $(LAYOUT_TOP_ODB) $(LAYOUT_LANE_ODB); do test -s $$odb || { echo "ERROR $$odb is missing"; exit 2; }; done
+	mkdir -p $(LAYOUT_BUILD)
+	DAMAGE_IN=$(LAYOUT_LANE_ODB) DAMAGE_OUT=$(LAYOUT_BUILD)/damaged_lane.odb \
+	  openroad -no_init -exit tests/cases/layout_lane_damage.tcl > $(LAYOUT_BUILD)/damage_lane.log 2>&1
+	DAMAGE_IN=$(LAYOUT_TOP_ODB) DAMAGE_OUT=$(LAYOUT_BUILD)/damaged_top.odb \
+	  openroad -no_init -exit tests/cases/layout_top_damage.tcl > $(LAYOUT_BUILD)/damage_top.log 2>&1
+	LAYOUT_LANE_ODB=$(LAYOUT_BUILD)/damaged_lane.odb LAYOUT_TOP_ODB=$(LAYOUT_BUILD)/damaged_top.odb \
+	  openroad -no_init -exit scripts/layout_check.tcl > $(LAYOUT_BUILD)/self_test.log 2>&1; test $$? -eq 1
+	for rule in slvt utilization channel m7_use m7_reserve; do \
+	  grep -q "^FAIL $$rule:" $(LAYOUT_BUILD)/self_test.log || { echo "self-test: $$rule did not fail"; exit 1; }; \
+	done
+	@echo "self-test: the damaged layouts fail"; grep '^FAIL' $(LAYOUT_BUILD)/self_test.log
+	LAYOUT_LANE_ODB=$(LAYOUT_LANE_ODB) LAYOUT_TOP_ODB=$(LAYOUT_TOP_ODB) \
+	  openroad -no_init -exit scripts/layout_check.tcl > $(LAYOUT_BUILD)/check.log 2>&1; \
+	  status=$$?; grep -E '^(ok|FAIL|layout check)|rror' $(LAYOUT_BUILD)/check.log; exit $$status

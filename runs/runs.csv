@@ -22,3 +22,6 @@ lane-grt-4,2026-12-24,e3cb199,tfe_lane,global route,3.9,0,11.6,0,,,,"trial on a 
 lane-bench-3,2026-12-24,e3cb199,tfe_lane,sign-off,,,,,,,,"trial on a copy of the flow, not landed; signoff --only bench: 17 of 17 bench runs pass, reset_lane included; the stale pending row was removed"
 lane-route-3,2026-12-24,e3cb199,tfe_lane,detailed route,,,,0,1,,,"trial on a copy of the flow, not landed; stopped after 52 minutes in the 14th iteration at 1 violation (6353 at the start, 3 to 12 in the last four); 10% derating leaves the south band to the router; no routed database"
 lane-xcheck-2,2026-12-24,e3cb199,tfe_lane,global route,,,,,,,,"trial on a copy of the flow, not landed; four-state check of the top RTL with the lane netlist of 5_1_grt: XCHECK PASS, no unknown scan_out"
+checks-flat-1,2026-12-24,4229888,courser_tfe,detailed placement,-276.3,-36904.3,-379.9,,,,,"make flat-timing on development inputs, not a result: placed top without clock tree or top parasitics over the routed lane; func_a SS; lanes +2.3 ps setup and +38.7 ps hold, top's registers fail on the missing tree"
+checks-flat-2,2026-12-24,4229888,courser_tfe,clock tree,2.3,0,-49.0,,,,,"flat sessions on development inputs, not a result: top after its clock tree, no top parasitics; func_a SS; hold -49.0 ps between receivers and estimator on clk_core (SS), -40.3 ps at FF; clk_core 423 ps insertion, 142 ps skew; lane clocks 312.5 ps mean from the port, modes within 1.7 ps; with an estimated top SPEF 498 trunk nodes were not found (trunk buffers named as their nets)"
+checks-layout-1,2026-12-24,4229888,tfe_lane,detailed route,,,,,,2701,21734,"make layout-check: lane utilization 62.6% against 60% (58.3% at placement, 62.5% after the clock tree and its repair); SLVT 27.2% of lane cells; top checks ran on the placed top only"
