@@ -22,3 +22,9 @@ lane-grt-4,2026-12-24,e3cb199,tfe_lane,global route,3.9,0,11.6,0,,,,"trial on a 
 lane-bench-3,2026-12-24,e3cb199,tfe_lane,sign-off,,,,,,,,"trial on a copy of the flow, not landed; signoff --only bench: 17 of 17 bench runs pass, reset_lane included; the stale pending row was removed"
 lane-route-3,2026-12-24,e3cb199,tfe_lane,detailed route,,,,0,1,,,"trial on a copy of the flow, not landed; stopped after 52 minutes in the 14th iteration at 1 violation (6353 at the start, 3 to 12 in the last four); 10% derating leaves the south band to the router; no routed database"
 lane-xcheck-2,2026-12-24,e3cb199,tfe_lane,global route,,,,,,,,"trial on a copy of the flow, not landed; four-state check of the top RTL with the lane netlist of 5_1_grt: XCHECK PASS, no unknown scan_out"
+top-mutants-3,2026-12-24,4229888,courser_tfe,sign-off,,,,,,,,"signoff --only mutants -j 4, bench as landed: 25 of 30 over all modules (26 needed), control 18 of 20; survivors 0 7 9 16 22; 771 s"
+lane-coverage-1,2026-12-24,4229888,tfe_lane,sign-off,,,,,,,,"signoff --only coverage -j 3: lines 100% (126 of 126), branches 100% (40 of 40), no exclusion; 264 s"
+top-coverage-1,2026-12-24,4229888,courser_tfe,sign-off,,,,,,,,"signoff --only coverage -j 4 with the new history-read runs: lines 98.99% (780 of 788), branches 99.06% (316 of 319), no exclusion; mailbox kept word and packet default arm not reached; 283 s"
+top-function-1,2026-12-24,4229888,courser_tfe,sign-off,,,,,,,,"signoff --only lock,design,bench,coverage,mutants -j 4 with the new runs: bench 12 of 12 pass, 26.0 s of simulation in all; mutants 26 of 30 and 18 of 20, 16 caught; FAIL only on the stale pending row, removed; 18.9 min"
+lane-function-1,2026-12-24,4229888,tfe_lane,sign-off,,,,,,,,"signoff --only lock,design,bench,coverage,mutants -j 3: PARTIAL, no failing item; coverage 100% and 100%, mutants 30 of 30 and 18 of 20; 13.0 min"
+top-function-2,2026-12-24,4229888,courser_tfe,sign-off,,,,,,,,"CI's top command after the pending row was removed, signoff --only lock,design,bench,coverage,mutants -j 4: PARTIAL, no failing item; bench 12 of 12, 20.0 s of simulation; lines 98.99%, branches 99.06%; mutants 26 of 30 and 18 of 20; 16.5 min"

@@ -40,10 +40,10 @@ step xcheck make xcheck
 
 # function groups of both levels, in the background while the lane is built
 signoff_step build/ci/courser_tfe.function.log signoff/courser_tfe.toml \
-  --only lock,design,bench,mutants -j 4 --out build/ci/courser_tfe.function > /dev/null 2>&1 &
+  --only lock,design,bench,coverage,mutants -j 4 --out build/ci/courser_tfe.function > /dev/null 2>&1 &
 top_function=$!
 signoff_step build/ci/tfe_lane.function.log signoff/tfe_lane.toml \
-  --only lock,design,bench,mutants -j 3 --out build/ci/tfe_lane.function > /dev/null 2>&1 &
+  --only lock,design,bench,coverage,mutants -j 3 --out build/ci/tfe_lane.function > /dev/null 2>&1 &
 lane_function=$!
 
 step lane-place make lane-place LANE_THREADS=8

@@ -1037,6 +1037,7 @@ module courser_tfe_tb;
   int gap_percent;
   int out_ready_percent;
   int requests_accepted;
+  int requests_complete;
   int responses_done;
   int response_remaining;
   bit response_in_header;
@@ -1065,6 +1066,11 @@ module courser_tfe_tb;
     pkt_in_valid = presenting;
     pkt_in_data = presenting ? transmit_data[0] : random_word();
     #0.05;
+
+    // A request that has been taken whole holds the input stream off until its response has
+    // been presented, whatever the other side of the stream does meanwhile.
+    if (rst_core_n === 1'b1 && requests_complete != responses_done && pkt_in_ready !== 1'b0)
+      fail("pkt_in_ready high while a packet is executed or answered");
 
     // reset and release rules
     if (rst_core_n !== 1'b1 && $realtime > core_reset_time + 1.5) begin
@@ -1118,6 +1124,8 @@ module courser_tfe_tb;
       accept_time.push_back($realtime + period_core / 2.0);
       void'(transmit_data.pop_front());
       void'(transmit_header.pop_front());
+      if (transmit_header.size() == 0 || transmit_header[0])
+        requests_complete++;
       presenting = 1'b0;
     end
   end
@@ -1407,6 +1415,7 @@ module courser_tfe_tb;
     receive_time.delete();
     presenting = 1'b0;
     requests_accepted = 0;
+    requests_complete = 0;
     responses_done = 0;
     response_in_header = 1'b1;
     previous_stall = 1'b0;
@@ -1652,6 +1661,7 @@ module courser_tfe_tb;
     gap_percent = 0;
     out_ready_percent = 100;
     requests_accepted = 0;
+    requests_complete = 0;
     responses_done = 0;
     response_remaining = 0;
     response_in_header = 1'b1;
@@ -1898,10 +1908,14 @@ module courser_tfe_tb;
 
   // History rows read back against the applied entries
   task automatic check_history_row(int lane, logic [7:0] row);
+    packet(OP_HIST, {5'd0, 3'(lane), row}, 32'd0);
+    judge_history(lane, row);
+  endtask
+
+  function automatic void judge_history(int lane, logic [7:0] row);
     bit known;
     bit matched;
     logic [63:0] entry;
-    packet(OP_HIST, {5'd0, 3'(lane), row}, 32'd0);
     if (response_status != 4'd0)
       fail($sformatf("HIST_READ of lane %0d row %0d answered status %0d", lane, row, response_status));
     entry = {response_second, response_first};
@@ -1920,6 +1934,70 @@ module courser_tfe_tb;
                      history[lane][row]));
     if (known)
       history_reads++;
+  endfunction
+
+  // A history read with a second request queued right behind it, so the second header waits at
+  // the input through the read's execution and answer. With a stall the response is held for 40
+  // cycles once its header is presented.
+  task automatic history_pair(int lane, int variant);
+    logic [7:0] row;
+    logic [7:0] other_row;
+    int other;
+    int ready_percent;
+    row = committed[lane].row - 8'd1;
+    other = (lane + 3) % 8;
+    other_row = committed[other].row - 8'd2;
+    accept_time.delete();
+    send_request(OP_HIST, 8'h90, {5'd0, 3'(lane), row}, 32'd0, 1'b0);
+    case (variant)
+      0: send_request(OP_READ, 8'h91, ID, 32'd0, 1'b0);
+      1: send_request(OP_HIST, 8'h92, {5'd0, 3'(other), other_row}, 32'd0, 1'b0);
+      default: begin
+        ready_percent = out_ready_percent;
+        out_ready_percent = 0;
+        send_request(OP_WRITE, 8'h93, LANE_ENABLE, {24'd0, config_now.enable}, 1'b1);
+      end
+    endcase
+    if (variant >= 2) begin
+      while (pkt_out_valid !== 1'b1)
+        @(posedge clk_core);
+      #(40.0 * period_core);
+      if (transmit_data.size() != 2)
+        fail("a request was accepted while a history read's response was stalled");
+      out_ready_percent = ready_percent;
+    end
+    take_response(OP_HIST, 8'h90, {5'd0, 3'(lane), row});
+    judge_history(lane, row);
+    case (variant)
+      0: begin
+        take_response(OP_READ, 8'h91, ID);
+        if (response_status != 4'd0 || response_first != 32'h5446_4531)
+          fail($sformatf("READ of ID behind a history read answered status %0d data %08h", response_status,
+                         response_first));
+      end
+      1: begin
+        take_response(OP_HIST, 8'h92, {5'd0, 3'(other), other_row});
+        judge_history(other, other_row);
+      end
+      default: begin
+        take_response(OP_WRITE, 8'h93, LANE_ENABLE);
+        if (response_status != 4'd0)
+          fail($sformatf("WRITE behind a history read answered status %0d", response_status));
+      end
+    endcase
+  endtask
+
+  // A history read in the first cycle that the core accepts after its reset. The SRAM is not
+  // reset, so the row holds the entry written before the reset.
+  task automatic first_history(int lane, int back);
+    logic [7:0] row;
+    row = committed[lane].row - 8'(back);
+    release_core_reset(1'b1);
+    send_request(OP_HIST, 8'h5b, {5'd0, 3'(lane), row}, 32'd0, 1'b0);
+    take_response(OP_HIST, 8'h5b, {5'd0, 3'(lane), row});
+    if (!history_known[lane][row])
+      fail($sformatf("bench: lane %0d row %0d not known before the core reset", lane, row));
+    judge_history(lane, row);
   endtask
 
   int history_reads;
@@ -1963,6 +2041,8 @@ module courser_tfe_tb;
   localparam int WAIT_APPLIED = 35;
   localparam int SWITCH_AFTER_BLOCK = 36;
   localparam int ONE_COUNT = 37;
+  localparam int HISTORY_PAIR = 38;
+  localparam int FIRST_HISTORY = 39;
 
   int command_kind [$];
   longint command_a [$];
@@ -2174,6 +2254,8 @@ module courser_tfe_tb;
         WAIT_APPLIED: wait_applied(8'(a));
         SWITCH_AFTER_BLOCK: switch_after_block(8'(a));
         ONE_COUNT: check_one_count();
+        HISTORY_PAIR: history_pair(int'(a), int'(b));
+        FIRST_HISTORY: first_history(int'(a), int'(b));
         FINISH: begin
           settle(2000.0);
           $display("%s: %0d words checked", test_name, words_matched);
@@ -2574,6 +2656,10 @@ module courser_tfe_tb;
     // back to back requests with a stalled output
     push(STALL_PAIR, 55, 4);
 
+    // a request queued behind each history read, the read's answer stalled in every third
+    for (int i = 0; i < 6; i++)
+      push(HISTORY_PAIR, i, i % 3);
+
     // history during fit traffic
     for (int i = 0; i < 4; i++) begin
       push(HISTORY_RECENT, 8'hff, 3);
@@ -2694,6 +2780,11 @@ module courser_tfe_tb;
     push(WAIT_BLOCKS, 0, 522);
     push(QUIET, 8'hff);
     push(SETTLE);
+
+    // a core reset keeps the SRAMs, and a history read is the first request after it
+    push(CORE_RESET);
+    push(DELAY, 0, 0, 0, 16.0 * period_core + 0.05);
+    push(FIRST_HISTORY, 0, 5);
     for (int r = 0; r < 256; r += 17)
       push(HISTORY_ROW, 0, r);
     final_checks(8'h01, 8'h00);
