@@ -28,3 +28,9 @@ top-scan-shift-1,2026-12-24,a36ba21,courser_tfe,detailed placement,,,,,,,,"make 
 checks-flat-1,2026-12-24,4229888,courser_tfe,detailed placement,-276.3,-36904.3,-379.9,,,,,"make flat-timing on development inputs, not a result: placed top without clock tree or top parasitics over the routed lane; func_a SS; lanes +2.3 ps setup and +38.7 ps hold, top's registers fail on the missing tree"
 checks-flat-2,2026-12-24,4229888,courser_tfe,clock tree,2.3,0,-49.0,,,,,"flat sessions on development inputs, not a result: top after its clock tree, no top parasitics; func_a SS; hold -49.0 ps between receivers and estimator on clk_core (SS), -40.3 ps at FF; clk_core 423 ps insertion, 142 ps skew; lane clocks 312.5 ps mean from the port, modes within 1.7 ps; with an estimated top SPEF 498 trunk nodes were not found (trunk buffers named as their nets)"
 checks-layout-1,2026-12-24,4229888,tfe_lane,detailed route,,,,,,2701,21734,"make layout-check: lane utilization 62.6% against 60% (58.3% at placement, 62.5% after the clock tree and its repair); SLVT 27.2% of lane cells; top checks ran on the placed top only"
+top-mutants-3,2026-12-24,4229888,courser_tfe,sign-off,,,,,,,,"signoff --only mutants -j 4, bench as landed: 25 of 30 over all modules (26 needed), control 18 of 20; survivors 0 7 9 16 22; 771 s"
+lane-coverage-1,2026-12-24,4229888,tfe_lane,sign-off,,,,,,,,"signoff --only coverage -j 3: lines 100% (126 of 126), branches 100% (40 of 40), no exclusion; 264 s"
+top-coverage-1,2026-12-24,4229888,courser_tfe,sign-off,,,,,,,,"signoff --only coverage -j 4 with the new history-read runs: lines 98.99% (780 of 788), branches 99.06% (316 of 319), no exclusion; mailbox kept word and packet default arm not reached; 283 s"
+top-function-1,2026-12-24,4229888,courser_tfe,sign-off,,,,,,,,"signoff --only lock,design,bench,coverage,mutants -j 4 with the new runs: bench 12 of 12 pass, 26.0 s of simulation in all; mutants 26 of 30 and 18 of 20, 16 caught; FAIL only on the stale pending row, removed; 18.9 min"
+lane-function-1,2026-12-24,4229888,tfe_lane,sign-off,,,,,,,,"signoff --only lock,design,bench,coverage,mutants -j 3: PARTIAL, no failing item; coverage 100% and 100%, mutants 30 of 30 and 18 of 20; 13.0 min"
+top-function-2,2026-12-24,4229888,courser_tfe,sign-off,,,,,,,,"CI's top command after the pending row was removed, signoff --only lock,design,bench,coverage,mutants -j 4: PARTIAL, no failing item; bench 12 of 12, 20.0 s of simulation; lines 98.99%, branches 99.06%; mutants 26 of 30 and 18 of 20; 16.5 min"
