@@ -22,8 +22,8 @@ bench:
 	scripts/run_bench.sh
 
 signoff-function:
-	signoff run signoff/tfe_lane.toml --only lock,design,bench --out build/signoff/tfe_lane.function
-	signoff run signoff/courser_tfe.toml --only lock,design,bench --out build/signoff/courser_tfe.function
+	signoff run signoff/tfe_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/tfe_lane.function
+	signoff run signoff/courser_tfe.toml --only lock,design,bench,coverage,mutants --out build/signoff/courser_tfe.function
 
 # small layout pictures for the run records
 runs/%.png: FORCE
