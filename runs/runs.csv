@@ -22,3 +22,12 @@ lane-grt-4,2026-12-24,e3cb199,tfe_lane,global route,3.9,0,11.6,0,,,,"trial on a 
 lane-bench-3,2026-12-24,e3cb199,tfe_lane,sign-off,,,,,,,,"trial on a copy of the flow, not landed; signoff --only bench: 17 of 17 bench runs pass, reset_lane included; the stale pending row was removed"
 lane-route-3,2026-12-24,e3cb199,tfe_lane,detailed route,,,,0,1,,,"trial on a copy of the flow, not landed; stopped after 52 minutes in the 14th iteration at 1 violation (6353 at the start, 3 to 12 in the last four); 10% derating leaves the south band to the router; no routed database"
 lane-xcheck-2,2026-12-24,e3cb199,tfe_lane,global route,,,,,,,,"trial on a copy of the flow, not landed; four-state check of the top RTL with the lane netlist of 5_1_grt: XCHECK PASS, no unknown scan_out"
+lane-cts-4,2026-12-24,4229888,tfe_lane,clock tree,,,,,,,,"FAIL: the tree's buffers, moved onto the M5 strap pairs straight after the tree builder, kept its off-row y (DPL-0033, 80 cells not site aligned); the move now puts each buffer on its nearest row in that row's orientation"
+lane-grt-5,2026-12-24,4229888,tfe_lane,global route,13.0,0,13.9,0,,,,"func_a SS setup and FF hold at global route, 25% derating; M5 straps at 2.7 um above the south band and 5.4 um in it, 81 clock buffers on strap pairs, Farrow block y 6.2-8.1 um, middle register y 70.5-72.9 um; flow mode -6.6 ps on scan_en to SE only"
+lane-route-5,2026-12-24,4229888,tfe_lane,detailed route,,,,0,0,,,"32 minutes at 6 threads on a busy machine; 5924 violations at the start, 0 after six iterations; 107,079 um, 214,390 vias"
+lane-signoff-3,2026-12-24,4229888,tfe_lane,sign-off,19.9,0,12.0,0,0,2702.2,21762,"SIGNOFF FAIL only on the two ir pending rows, which no longer failed: drop 0.38% VDD (2.67 mV) and 0.43% VSS (2.98 mV at place622, east end of the south band); insertion 232.9-264.0 ps SS from clk_a, skew 31 ps, 14.5 mW"
+own-checks-3,2026-12-24,4229888,tfe_lane,sign-off,,,,,,,,"on 6_final.odb of lane-route-5: scan shift PASS, chains 316/317/317/317; mux check PASS, 200 selects each way, min pulse 444.5 ps, worst switch 6.33 clk_a cycles; self-tests failed as intended"
+lane-xcheck-3,2026-12-24,4229888,tfe_lane,sign-off,,,,,,,,"four-state check of the top RTL with the routed lane netlist (6_final.v) in every lane, --cell-models, 0.4 us: XCHECK PASS, no unknown scan_out; self-test without resets FAIL as intended (17 unknowns)"
+lane-place-3,2026-12-24,4229888,tfe_lane,detailed placement,,,,,,,,"FAIL, not kept: placement blockage on the south band's east stub also covered the row end caps (DPL-0033, placed in rows check)"
+lane-grt-6,2026-12-24,4229888,tfe_lane,global route,-6.2,-6.4,13.9,0,,,,"not kept, not routed: the blockage east of x 29.7 um in the south band pushed the east sample inputs' buffers west; func_a SS -6.2 ps at smp_data[117] to u_round.beat[117] (five hold buffers); flow scripts returned to lane-grt-5"
+lane-signoff-4,2026-12-24,4229888,tfe_lane,sign-off,19.9,0,12.0,0,0,2702.2,21762,"SIGNOFF PASS, 26 checks, on the database of lane-route-5 after the two ir pending rows were removed; drop 0.38% VDD, 0.43% VSS; func_b and shift +146.7 ps SS; bench 17 of 17, DRC and LVS pass"

@@ -60,6 +60,93 @@ clock_tree_synthesis \
   -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
   -sink_clustering_enable \
   -repair_clock_nets
+
+# Clock buffers on the supply straps
+# A leaf buffer draws the most current of any lane cell, and between two M5 straps it drew it along the thin
+# M1 and M2 rails, which made the lane's worst drop. Each buffer of the tree is moved along its row to
+# straddle the nearest pair of VDD and VSS straps, so that its pins sit on the via stacks. Two buffers never
+# share a pair in the same or a neighbouring row, because neighbouring rows share a rail. The moves are at
+# most a few micrometres, and the buffers stay fixed for legalization and the later stages.
+set straps {}
+foreach net {VDD VSS} {
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+        lappend straps [list $net [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+      }
+    }
+  }
+}
+proc strap_pairs {straps y_low y_high} {
+  set pairs {}
+  foreach ground $straps {
+    lassign $ground net x0 x1 y0 y1
+    if {$net ne "VSS" || $y0 > $y_low || $y1 < $y_high} continue
+    foreach power $straps {
+      lassign $power net p0 p1 q0 q1
+      if {$net eq "VDD" && $q0 <= $y_low && $q1 >= $y_high && ($p0 - $x1 < 100 && $x0 - $p1 < 100)} {
+        lappend pairs [expr {(min($x0, $p0) + max($x1, $p1)) / 2}]
+      }
+    }
+  }
+  return $pairs
+}
+
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {FIRM FIXED LOCKED COVER}} {
+    set box [$inst getBBox]
+    lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc overlaps {fixed x0 y0 x1 y1} {
+  foreach box $fixed {
+    lassign $box a0 b0 a1 b1
+    if {$x0 < $a1 && $a0 < $x1 && $y0 < $b1 && $b0 < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The tree builder leaves its buffers off the rows, so each goes to the nearest row in that row's orientation.
+set rows [lsort -integer -index 0 [lmap row [$block getRows] {list [lindex [$row getOrigin] 1] [$row getOrient]}]]
+set row_height [expr {round(0.27 * $dbu)}]
+set site [expr {round(0.054 * $dbu)}]
+set taken {}
+set moved 0
+set farthest 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  set centre [expr {$x + $width / 2}]
+  set row [expr {min(max(round(double($y - $core_y0 * $dbu) / $row_height), 0), [llength $rows] - 1)}]
+  lassign [lindex $rows $row] y orient
+  set choice {}
+  foreach pair [strap_pairs $straps $y [expr {$y + $row_height}]] {
+    set distance [expr {abs($pair - $centre)}]
+    set x_new [expr {round(double($core_x0 * $dbu) + $site * round(($pair - $width / 2 - $core_x0 * $dbu) / $site))}]
+    if {$distance > 6 * $dbu || ($choice ne "" && $distance >= [lindex $choice 0])} continue
+    if {[dict exists $taken $pair,[expr {$row - 1}]] || [dict exists $taken $pair,$row] || [dict exists $taken $pair,[expr {$row + 1}]]} continue
+    if {$x_new < $core_x0 * $dbu || $x_new + $width > $core_x1 * $dbu} continue
+    if {[overlaps $fixed $x_new $y [expr {$x_new + $width}] [expr {$y + $row_height}]]} continue
+    set choice [list $distance $pair $x_new]
+  }
+  if {$choice eq ""} {
+    puts "[$inst getName] left in place"
+    continue
+  }
+  lassign $choice distance pair x_new
+  dict set taken $pair,$row 1
+  $inst setOrient $orient
+  $inst setLocation $x_new $y
+  $inst setPlacementStatus FIRM
+  lappend fixed [list $x_new $y [expr {$x_new + $width}] [expr {$y + $row_height}]]
+  set farthest [expr {max($farthest, $distance)}]
+  incr moved
+}
+puts [format "clock buffers on straps: %d, farthest move %.2f um" $moved [expr {double($farthest) / $dbu}]]
 detailed_placement
 
 # Port budgets follow the tree, so the constraints are read again with propagated clocks
