@@ -34,3 +34,12 @@ top-coverage-1,2026-12-24,4229888,courser_tfe,sign-off,,,,,,,,"signoff --only co
 top-function-1,2026-12-24,4229888,courser_tfe,sign-off,,,,,,,,"signoff --only lock,design,bench,coverage,mutants -j 4 with the new runs: bench 12 of 12 pass, 26.0 s of simulation in all; mutants 26 of 30 and 18 of 20, 16 caught; FAIL only on the stale pending row, removed; 18.9 min"
 lane-function-1,2026-12-24,4229888,tfe_lane,sign-off,,,,,,,,"signoff --only lock,design,bench,coverage,mutants -j 3: PARTIAL, no failing item; coverage 100% and 100%, mutants 30 of 30 and 18 of 20; 13.0 min"
 top-function-2,2026-12-24,4229888,courser_tfe,sign-off,,,,,,,,"CI's top command after the pending row was removed, signoff --only lock,design,bench,coverage,mutants -j 4: PARTIAL, no failing item; bench 12 of 12, 20.0 s of simulation; lines 98.99%, branches 99.06%; mutants 26 of 30 and 18 of 20; 16.5 min"
+lane-cts-4,2026-12-24,4229888,tfe_lane,clock tree,,,,,,,,"FAIL: the tree's buffers, moved onto the M5 strap pairs straight after the tree builder, kept its off-row y (DPL-0033, 80 cells not site aligned); the move now puts each buffer on its nearest row in that row's orientation"
+lane-grt-5,2026-12-24,4229888,tfe_lane,global route,13.0,0,13.9,0,,,,"func_a SS setup and FF hold at global route, 25% derating; M5 straps at 2.7 um above the south band and 5.4 um in it, 81 clock buffers on strap pairs, Farrow block y 6.2-8.1 um, middle register y 70.5-72.9 um; flow mode -6.6 ps on scan_en to SE only"
+lane-route-5,2026-12-24,4229888,tfe_lane,detailed route,,,,0,0,,,"32 minutes at 6 threads on a busy machine; 5924 violations at the start, 0 after six iterations; 107,079 um, 214,390 vias"
+lane-signoff-3,2026-12-24,4229888,tfe_lane,sign-off,19.9,0,12.0,0,0,2702.2,21762,"SIGNOFF FAIL only on the two ir pending rows, which no longer failed: drop 0.38% VDD (2.67 mV) and 0.43% VSS (2.98 mV at place622, east end of the south band); insertion 232.9-264.0 ps SS from clk_a, skew 31 ps, 14.5 mW"
+own-checks-3,2026-12-24,4229888,tfe_lane,sign-off,,,,,,,,"on 6_final.odb of lane-route-5: scan shift PASS, chains 316/317/317/317; mux check PASS, 200 selects each way, min pulse 444.5 ps, worst switch 6.33 clk_a cycles; self-tests failed as intended"
+lane-xcheck-3,2026-12-24,4229888,tfe_lane,sign-off,,,,,,,,"four-state check of the top RTL with the routed lane netlist (6_final.v) in every lane, --cell-models, 0.4 us: XCHECK PASS, no unknown scan_out; self-test without resets FAIL as intended (17 unknowns)"
+lane-place-3,2026-12-24,4229888,tfe_lane,detailed placement,,,,,,,,"FAIL, not kept: placement blockage on the south band's east stub also covered the row end caps (DPL-0033, placed in rows check)"
+lane-grt-6,2026-12-24,4229888,tfe_lane,global route,-6.2,-6.4,13.9,0,,,,"not kept, not routed: the blockage east of x 29.7 um in the south band pushed the east sample inputs' buffers west; func_a SS -6.2 ps at smp_data[117] to u_round.beat[117] (five hold buffers); flow scripts returned to lane-grt-5"
+lane-signoff-4,2026-12-24,4229888,tfe_lane,sign-off,19.9,0,12.0,0,0,2702.2,21762,"SIGNOFF PASS, 26 checks, on the database of lane-route-5 after the two ir pending rows were removed; drop 0.38% VDD, 0.43% VSS; func_b and shift +146.7 ps SS; bench 17 of 17, DRC and LVS pass"
