@@ -5,6 +5,7 @@ export TMPDIR := /tmp
 
 include flow/tfe_lane.mk
 include flow/courser_tfe.mk
+include flow/courser_tfe_back.mk
 include flow/checks.mk
 
 .PHONY: all test model-test bench signoff-function early signoff handoff

@@ -149,7 +149,10 @@ for {set bit 0} {$bit < 32} {incr bit} {
   lappend lane_scan_in [get_ports "scan_in\[$bit\]"]
   lappend lane_scan_out [get_ports "scan_out\[$bit\]"]
 }
-set core_scan_in [get_ports {scan_in[32] scan_in[33] scan_in[34] scan_in[35] scan_in[36] scan_in[37] scan_in[38] scan_in[39] scan_en}]
+set core_scan_in [get_ports {scan_in[32] scan_in[33] scan_in[34] scan_in[35] scan_in[36] scan_in[37] scan_in[38] scan_in[39]}]
+if {$mode ne "flow"} {
+  lappend core_scan_in [get_ports scan_en]
+}
 set core_scan_out [get_ports {scan_out[32] scan_out[33] scan_out[34] scan_out[35] scan_out[36] scan_out[37] scan_out[38] scan_out[39]}]
 set_input_delay {*}$lane_outside -max $lane_scan_delay $lane_scan_in
 set_input_delay {*}$lane_outside -min 0 $lane_scan_in

@@ -43,3 +43,11 @@ lane-xcheck-3,2026-12-24,4229888,tfe_lane,sign-off,,,,,,,,"four-state check of t
 lane-place-3,2026-12-24,4229888,tfe_lane,detailed placement,,,,,,,,"FAIL, not kept: placement blockage on the south band's east stub also covered the row end caps (DPL-0033, placed in rows check)"
 lane-grt-6,2026-12-24,4229888,tfe_lane,global route,-6.2,-6.4,13.9,0,,,,"not kept, not routed: the blockage east of x 29.7 um in the south band pushed the east sample inputs' buffers west; func_a SS -6.2 ps at smp_data[117] to u_round.beat[117] (five hold buffers); flow scripts returned to lane-grt-5"
 lane-signoff-4,2026-12-24,4229888,tfe_lane,sign-off,19.9,0,12.0,0,0,2702.2,21762,"SIGNOFF PASS, 26 checks, on the database of lane-route-5 after the two ir pending rows were removed; drop 0.38% VDD, 0.43% VSS; func_b and shift +146.7 ps SS; bench 17 of 17, DRC and LVS pass"
+top-cts-1,2026-12-24,4229888,courser_tfe,clock tree,-321.1,-101062.9,-214.3,,,,,"placed top of top-pipeline-1, routed-lane views; trunks: clk_a 113.3-113.8 ps at the 8 lane pins, scan_clk 130.7-131.1 ps (SS, placement estimate); clk_core 313.6-661.7 ps SS, skew 348 ps (gates on their own tree, delay buffers to the slowest branch); stopped in setup repair"
+top-cts-2,2026-12-24,4229888,courser_tfe,clock tree,-317.9,-98556.6,-214.5,,,,,"196 gate clones, SRAM clocks on leaf nets; clk_core 334.6-577.5 ps SS, skew 242.9 ps; 3704 hold misses from lane ports timed against the ideal edge (worst u_lane1/smp_valid); stopped in hold repair"
+top-cts-3,2026-12-24,4229888,courser_tfe,clock tree,-301.0,-65752.3,7.7,,,7482,49747,"lane-port hold and gate test enables left out of flow repair; 3181 hold buffers; clk_core 334.6-577.5 ps SS (207.3-374.2 FF), skew 242.9/166.9 ps; WNS at lane6_frw_word[2], a lane-port setup artefact; 7 min 42 s"
+top-grt-1,2026-12-24,4229888,courser_tfe,global route,,,,,,,,"15% off M2-M7; stopped after 14 congestion passes (about 12 min), router removing double spacing from 2087 clock nets one at a time"
+top-grt-2,2026-12-24,4229888,courser_tfe,global route,,,,703,,,,"trial, rules removed, 15% off every layer, 5 passes with -allow_congestion: M4 412, M6 208, M2 75, M5 8, all in the north band x 120-240 um"
+top-grt-3,2026-12-24,4229888,courser_tfe,global route,-22.6,-68.5,16.0,0,,7542,50163,"flow mode after repair, worst of SS and FF; full capacity on M2 M4 M6, 10% off M3 M5 M7; -71.2 ps before repair; 28 slew misses (scan enable into CORDIC gate clones); 17.5 min with 7.5 min pin access"
+top-route-1,2026-12-24,4229888,courser_tfe,detailed route,,,,0,7621,,,"still running at the report: 26896 violations after pass 0 (M2-M4: eolKeepOut, shorts, spacing), 8770 after pass 1, 7621 after pass 2, about 26 min a pass at 6 threads, 17 GB; pin access 7.5 min; stopped in the fourth pass at 5,027 violations (about 26 min a pass at 6 threads), on a trial placement that the current flow no longer makes"
+top-grt-timing-1,2026-12-24,4229888,courser_tfe,global route,-510.1,-78302.6,-357.6,0,,7542,50163,"top_report_final.tcl per mode and corner on 5_1_grt with router parasitics, func_a SS: clk_a at lane pins 124.3-128.3 ps (spread 3.9), clk_b 123.9-127.3 (func_b), a-b within 3.0 ps per lane; FF 77.4-80.4 / 76.2-79.3; clk_core 349.3-605.1 ps SS, 219.4-401.9 FF; worst setup pkt_out_valid, worst hold lane1_smp_valid (lane-port reference artefact)"

@@ -1,0 +1,102 @@
+# Top level, courser_tfe: clock trees, routing, fill, final views and GDS, from the placed top
+
+TOP_BUILD ?= build/courser_tfe
+TOP_THREADS ?= 6
+TOP_SDC ?= constraints/courser_tfe.sdc
+TOP_PLACED ?= $(TOP_BUILD)/3_place.odb
+
+# Lane views, one per mode and corner (tfe_lane_func_a_SS.lib and so on), and the lane's layout
+TOP_BACK_VIEWS ?= $(TOP_BUILD)/views
+TOP_LANE_LEF ?= $(TOP_BACK_VIEWS)/tfe_lane.lef
+TOP_LANE_GDS ?= $(or $(LANE_BUILD),build/tfe_lane)/6_final.gds
+TOP_FLOW_LIBS = $(TOP_BACK_VIEWS)/tfe_lane_func_a_SS.lib $(TOP_BACK_VIEWS)/tfe_lane_func_a_FF.lib
+TOP_REPORT_MODES ?= func_a func_b shift
+
+TOP_BACK_SCRIPTS := flow/scripts
+TOP_BACK_ORFS = $(abspath $(TOP_BUILD))/orfs
+TOP_BACK_RESULTS = $(TOP_BACK_ORFS)/results/asap7/courser_tfe/base
+
+# Every stage loads the slow and the fast corner with the lane's func_a view, in the flow mode.
+TOP_BACK_ENV = FLOW_HOME=$(FLOW_HOME) TOP_THREADS=$(TOP_THREADS) TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) \
+  TOP_LANE_VIEWS=$(TOP_BACK_VIEWS) TOP_LANE_VIEW=func_a SIGNOFF_MODE=flow TMPDIR=/tmp
+TOP_BACK_OPENROAD = $(TOP_BACK_ENV) openroad -no_init -threads $(TOP_THREADS) -exit
+
+# Content stamps, as for the earlier stages: a stamp is rewritten only when the hashes of its inputs change.
+define top_back_stamp
+$(TOP_BUILD)/$(1).stamp: FORCE
+	@mkdir -p $$(@D)
+	@{ echo "$(3)"; sha256sum $(2); } > $$@.new || { rm -f $$@.new; echo "$$@: missing input"; exit 1; }
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+TOP_BACK_COMMON = $(TOP_SDC) $(TOP_FLOW_LIBS) $(TOP_BACK_SCRIPTS)/top_corners.tcl
+$(eval $(call top_back_stamp,4_cts,$(TOP_PLACED) $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_cts.tcl,))
+$(eval $(call top_back_stamp,5_1_grt,$(TOP_BUILD)/4_cts.odb $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_global_route.tcl,))
+$(eval $(call top_back_stamp,5_2_route,$(TOP_BUILD)/5_1_grt.odb $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_detail_route.tcl,))
+$(eval $(call top_back_stamp,6_final,$(TOP_BUILD)/5_2_route.odb $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_final.tcl,))
+$(eval $(call top_back_stamp,6_gds,$(TOP_BUILD)/6_final.def $(TOP_LANE_LEF) $(TOP_LANE_GDS),))
+
+# Each stamp follows the stage before it, so a later target runs the chain up to it.
+$(TOP_BUILD)/4_cts.stamp: $(TOP_PLACED)
+$(TOP_BUILD)/5_1_grt.stamp: $(TOP_BUILD)/4_cts.odb
+$(TOP_BUILD)/5_2_route.stamp: $(TOP_BUILD)/5_1_grt.odb
+$(TOP_BUILD)/6_final.stamp: $(TOP_BUILD)/5_2_route.odb
+$(TOP_BUILD)/6_gds.stamp: $(TOP_BUILD)/6_final.odb
+
+.PHONY: top-cts top-grt top-route top-final top-timing-final FORCE
+FORCE:
+
+top-cts: $(TOP_BUILD)/4_cts.odb
+top-grt: $(TOP_BUILD)/5_1_grt.odb
+top-route: $(TOP_BUILD)/5_2_route.odb
+top-final: $(TOP_BUILD)/6_final.gds
+
+# lane trunks, core tree, setup and hold repair
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_cts.stamp
+	TOP_INPUT=$(TOP_PLACED) $(TOP_BACK_OPENROAD) $(TOP_BACK_SCRIPTS)/top_cts.tcl > $(TOP_BUILD)/4_cts.log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/4_cts.log; exit 1; }
+
+# global route and repair
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/5_1_grt.stamp
+	TOP_INPUT=$(TOP_BUILD)/4_cts.odb $(TOP_BACK_OPENROAD) $(TOP_BACK_SCRIPTS)/top_global_route.tcl \
+	  > $(TOP_BUILD)/5_1_grt.log 2>&1 || { tail -30 $(TOP_BUILD)/5_1_grt.log; exit 1; }
+
+# detailed route
+$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_2_route.stamp
+	TOP_INPUT=$(TOP_BUILD)/5_1_grt.odb $(TOP_BACK_OPENROAD) $(TOP_BACK_SCRIPTS)/top_detail_route.tcl \
+	  > $(TOP_BUILD)/5_2_route.log 2>&1 || { tail -30 $(TOP_BUILD)/5_2_route.log; exit 1; }
+
+# fill, final database, DEF, netlist and parasitics
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.stamp
+	TOP_INPUT=$(TOP_BUILD)/5_2_route.odb $(TOP_BACK_OPENROAD) $(TOP_BACK_SCRIPTS)/top_final.tcl \
+	  > $(TOP_BUILD)/6_final.log 2>&1 || { tail -30 $(TOP_BUILD)/6_final.log; exit 1; }
+$(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef: $(TOP_BUILD)/6_final.odb
+
+# GDS, streamed by the ORFS merge step from the final DEF in its own results folder, where the KLayout
+# technology finds the LEFs. The lane's GDS is merged in; the SRAMs stay empty cells, as the platform
+# ships no layout for them. ADDITIONAL_LEFS given here replaces the platform's own additions, so the RVT
+# and SLVT cell LEFs are named again.
+TOP_GDS_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef) $(abspath $(TOP_LANE_LEF))
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_gds.stamp
+	mkdir -p $(TOP_BACK_RESULTS) $(TOP_BACK_ORFS)/logs/asap7/courser_tfe/base
+	cp $(TOP_BUILD)/6_final.def $(TOP_BACK_RESULTS)/6_final.def
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/courser_tfe/config.mk WORK_HOME=$(TOP_BACK_ORFS) \
+	  TOP_SYNTH_SDC=$(CURDIR)/$(TOP_SDC) \
+	  ADDITIONAL_LEFS="$(TOP_GDS_LEFS)" \
+	  ADDITIONAL_GDS="$(abspath $(TOP_LANE_GDS))" do-gds > $(TOP_BUILD)/6_gds.log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/6_gds.log; exit 1; }
+	cp $(TOP_BACK_RESULTS)/6_final.gds $@
+
+# timing of the routed top in each signed-off mode, one corner a session, from the extracted parasitics
+top-timing-final: $(TOP_BUILD)/6_final.odb
+	for mode in $(TOP_REPORT_MODES); do \
+	  for corner in slow fast; do \
+	    $(TOP_BACK_ENV) TOP_INPUT=$(TOP_BUILD)/6_final.odb TOP_CORNERS=$$corner TOP_LANE_VIEW=$$mode \
+	      SIGNOFF_MODE=$$mode TOP_REPORT=$(TOP_BUILD)/final_timing_$${mode}_$$corner.rpt \
+	      openroad -no_init -threads $(TOP_THREADS) -exit $(TOP_BACK_SCRIPTS)/top_report_final.tcl \
+	      > $(TOP_BUILD)/final_timing_$${mode}_$$corner.log 2>&1 \
+	      || { tail -20 $(TOP_BUILD)/final_timing_$${mode}_$$corner.log; exit 1; }; \
+	    grep -A12 '^== summary' $(TOP_BUILD)/final_timing_$${mode}_$$corner.rpt; \
+	  done; \
+	done

@@ -1,0 +1,336 @@
+# Top clock trees: the lane trunks, the core tree, then setup and hold repair at both corners
+source [file dirname [info script]]/top_corners.tcl
+
+set row_height 0.27
+set site_width 0.054
+set macro_halo 1.08
+lassign [ord::get_core_area] core_x0 core_y0 core_x1 core_y1
+
+# Lanes in lane order, from the west
+set lanes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "tfe_lane" } {
+    lappend lanes [list [lindex [$inst getLocation] 0] $inst]
+  }
+}
+set lanes [lmap entry [lsort -integer -index 0 $lanes] {lindex $entry 1}]
+if { [llength $lanes] != 8 } {
+  error "expected 8 lanes, found [llength $lanes]"
+}
+
+# Fixed cells (taps, end caps), which a trunk buffer must not overlap
+set fixed_boxes {}
+foreach inst [$block getInsts] {
+  if { [$inst isFixed] && ![[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# Places a buffer centred on x in the row at y, on the nearest free site, and fixes it there
+proc place_fixed {inst x y} {
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set site [expr {round($::site_width * $::dbu)}]
+  set origin [expr {round($::core_x0 * $::dbu)}]
+  set y0 [expr {round($y * $::dbu)}]
+  set wanted [expr {$origin + round(($x * $::dbu - 0.5 * $width - $origin) / $site) * $site}]
+  for {set step 0} {$step < 400} {incr step} {
+    foreach x0 [list [expr {$wanted + $step * $site}] [expr {$wanted - $step * $site}]] {
+      set x1 [expr {$x0 + $width}]
+      set free 1
+      foreach box $::fixed_boxes {
+        lassign $box bx0 by0 bx1 by1
+        if { $x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y0 + $height > $by0 } {
+          set free 0
+          break
+        }
+      }
+      if { $free } {
+        foreach row [$::block getRows] {
+          set box [$row getBBox]
+          if { [$box yMin] == $y0 && [$box xMin] <= $x0 && [$box xMax] >= $x1 } {
+            $inst setOrient [$row getOrient]
+          }
+        }
+        $inst setLocation $x0 $y0
+        $inst setPlacementStatus FIRM
+        lappend ::fixed_boxes [list $x0 $y0 $x1 [expr {$y0 + $height}]]
+        return
+      }
+    }
+  }
+  error "no free site for [$inst getName] near $x $y"
+}
+
+# Builds one node of a trunk: a buffer midway between the first and the last of its clock pins, driven
+# from input_net, which drives two half-trees or, at the last level, two lane pins
+proc build_trunk {clock pins level index y input_net} {
+  set x [expr {0.5 * ([lindex $pins 0 0] + [lindex $pins end 0])}]
+  set name ${clock}_trunk_${level}_$index
+  set inst [odb::dbInst_create $::block $::trunk_master ${name}_buffer]
+  place_fixed $inst $x $y
+  [$inst findITerm A] connect $input_net
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  if { [llength $pins] == 2 } {
+    foreach pin $pins {
+      set iterm [lindex $pin 1]
+      $iterm disconnect
+      $iterm connect $net
+    }
+  } else {
+    set half [expr {[llength $pins] / 2}]
+    build_trunk $clock [lrange $pins 0 [expr {$half - 1}]] [expr {$level + 1}] [expr {2 * $index}] $y $net
+    build_trunk $clock [lrange $pins $half end] [expr {$level + 1}] [expr {2 * $index + 1}] $y $net
+  }
+}
+
+# Lane trunks
+# clk_a, clk_b and scan_clk each reach the eight lanes' clock pins by a binary tree along the south
+# channel. The buffer at the centre drives two buffers two lane pitches away, each of those drives two
+# more one pitch away, and each of the last four drives the pins of two lanes half a pitch away. So every
+# lane sees the same cells and the same wire lengths, and the two sample clocks, whose trees are built
+# alike in rows 0.54 um apart, reach each lane at the same time. clk_a's and clk_b's centre buffers are
+# their port buffers. scan_clk keeps the port buffer that placement gave it.
+set trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+foreach {clock row} {clk_a 8 clk_b 10 scan_clk 6} {
+  set pins {}
+  foreach lane $lanes {
+    set iterm [$lane findITerm $clock]
+    set box [$iterm getBBox]
+    lappend pins [list [expr {0.5 * ([$box xMin] + [$box xMax]) / $dbu}] $iterm]
+  }
+  set input_net [[lindex $pins 0 1] getNet]
+  set other_sinks {}
+  foreach iterm [$input_net getITerms] {
+    if { [$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "tfe_lane" } {
+      lappend other_sinks $iterm
+    }
+  }
+  build_trunk $clock $pins 0 0 [expr {$core_y0 + $row * $row_height}] $input_net
+  dict set trunk_inputs $clock $input_net
+  dict set trunk_other_sinks $clock $other_sinks
+}
+
+# Scan branch to the core
+# scan_clk also clocks the core's test clock mux at the north centre. Its branch climbs the channel between
+# lanes 3 and 4, which has no rows, so one buffer at the foot of the channel drives the climb and one at its
+# head drives the mux.
+set west [[lindex $lanes 3] getBBox]
+set east [[lindex $lanes 4] getBBox]
+set channel_x [expr {0.5 * ([$west xMax] + [$east xMin]) / $dbu}]
+set head_y [expr {$core_y0 + ceil(([$west yMax] / double($dbu) + $macro_halo - $core_y0) / $row_height) * $row_height}]
+set input_net [dict get $trunk_inputs scan_clk]
+set foot [odb::dbInst_create $block $trunk_master scan_clk_branch_foot]
+place_fixed $foot $channel_x [expr {$core_y0 + 6 * $row_height}]
+[$foot findITerm A] connect $input_net
+set climb [odb::dbNet_create $block scan_clk_branch_climb]
+$climb setSigType CLOCK
+[$foot findITerm Y] connect $climb
+set head [odb::dbInst_create $block $trunk_master scan_clk_branch_head]
+place_fixed $head $channel_x $head_y
+[$head findITerm A] connect $climb
+set branch [odb::dbNet_create $block scan_clk_branch]
+$branch setSigType CLOCK
+[$head findITerm Y] connect $branch
+foreach iterm [dict get $trunk_other_sinks scan_clk] {
+  puts "scan branch sink [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  $iterm disconnect
+  $iterm connect $branch
+}
+detailed_placement
+
+# Core clock tree
+# The tree builder puts SRAMs on a macro tree of their own, clocked well ahead of the registers, so their
+# clock pins come off the net here and are hung on the register tree once it stands.
+set srams {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "fakeram_256x64" } {
+    set iterm [$inst findITerm clk]
+    set core_net [$iterm getNet]
+    lappend srams $iterm
+    $iterm disconnect
+  }
+}
+set core_root [[$core_net getFirstOutput] getInst]
+puts "core tree root [$core_root getName], [llength $srams] SRAM clock pins taken off [$core_net getName]"
+
+# The core clock pin gets a port buffer like every switching input
+set clock_port [$block findBTerm clk_core]
+set box [$clock_port getBBox]
+insert_buffer -net [[$clock_port getNet] getName] -buffer_cell BUFx12_ASAP7_75t_L \
+  -buffer_name clk_core_port_buffer -net_name clk_core_buffered \
+  -location [list [expr {0.5 * ([$box xMin] + [$box xMax]) / $dbu}] [expr {[$box yMin] / double($dbu)}]]
+
+# Clock gate clones
+# Several core gates clock registers spread across the band (the history's write data sits at all eight
+# SRAMs), and a gated tree that wide comes out far slower than the free one, which the builder then delays
+# to match. Each gate whose registers span more than 40 um is cloned, one copy per group of registers
+# within 40 um, placed at the group's centre and fed from the same clock and enable.
+set gate_span [expr {40.0 * $dbu}]
+proc split_sinks {sinks} {
+  set xs [lmap sink $sinks {lindex [[$sink getInst] getLocation] 0}]
+  set ys [lmap sink $sinks {lindex [[$sink getInst] getLocation] 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if { max($width, $height) <= $::gate_span || [llength $sinks] < 4 } {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -command [list apply {{axis a b} {
+    expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}
+  }} $axis] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]]] [split_sinks [lrange $sorted $half end]]]
+}
+proc centre {sinks} {
+  set x 0.0
+  set y 0.0
+  foreach sink $sinks {
+    lassign [[$sink getInst] getLocation] sink_x sink_y
+    set x [expr {$x + $sink_x / double([llength $sinks])}]
+    set y [expr {$y + $sink_y / double([llength $sinks])}]
+  }
+  return [list [expr {round($x)}] [expr {round($y)}]]
+}
+set clones 0
+foreach gate [$block getInsts] {
+  set gated [$gate findITerm GCLK]
+  if { $gated eq "NULL" || [$gated getNet] eq "NULL" || [string match u_core_clock_mux.* [$gate getName]] } {
+    continue
+  }
+  set net [$gated getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend sinks $iterm
+    }
+  }
+  set groups [split_sinks $sinks]
+  $gate setLocation {*}[centre [lindex $groups 0]]
+  for {set index 1} {$index < [llength $groups]} {incr index} {
+    set group [lindex $groups $index]
+    set clone [odb::dbInst_create $block [$gate getMaster] [$gate getName]_clone$index]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set clone_net [odb::dbNet_create $block [$net getName]_clone$index]
+    [$clone findITerm GCLK] connect $clone_net
+    foreach sink $group {
+      $sink disconnect
+      $sink connect $clone_net
+    }
+    $clone setLocation {*}[centre $group]
+    $clone setPlacementStatus PLACED
+    incr clones
+  }
+}
+puts "clock gate clones: $clones"
+global_connect
+detailed_placement
+
+# Only clk_core is a clock while its tree is built, so the builder leaves the trunks above alone and
+# balances the gated branches of the core against the free ones.
+create_clock -name clk_core -period 1000 [get_ports clk_core]
+repair_clock_inverters
+clock_tree_synthesis \
+  -root_buf BUFx24_ASAP7_75t_L \
+  -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -repair_clock_nets
+delete_clock [get_clocks clk_core]
+detailed_placement
+
+# SRAM clocks
+# Each SRAM clock pin joins the net of the nearest leaf buffer of the ungated register tree, so the SRAM is
+# clocked when the registers around it are. The builder puts the clock gates on a tree of their own, so a
+# leaf counts only if it drives flops and only buffers lie between it and the tree's root.
+proc ungated {inst root} {
+  while { 1 } {
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if { $driver eq "NULL" } {
+      return 0
+    }
+    set inst [$driver getInst]
+    if { $inst eq $root } {
+      return 1
+    }
+    if { ![string match BUF* [[$inst getMaster] getName]] } {
+      return 0
+    }
+  }
+}
+proc drives_flops {inst} {
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if { [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+set leaves {}
+foreach inst [$block getInsts] {
+  if { [string match clkbuf_leaf_* [$inst getName]] && [drives_flops $inst] && [ungated $inst $core_root] } {
+    lappend leaves $inst
+  }
+}
+puts "ungated register leaf buffers: [llength $leaves]"
+foreach iterm $srams {
+  set pin [$iterm getBBox]
+  set pin_x [expr {0.5 * ([$pin xMin] + [$pin xMax])}]
+  set pin_y [expr {0.5 * ([$pin yMin] + [$pin yMax])}]
+  set nearest ""
+  set best 1e18
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if { $distance < $best } {
+      set best $distance
+      set nearest $leaf
+    }
+  }
+  set net [[$nearest findITerm Y] getNet]
+  $iterm connect $net
+  puts "[[$iterm getInst] getName]: on [$net getName], [format %.1f [expr {$best / $dbu}]] um from [$nearest getName]"
+}
+global_connect
+detailed_placement
+
+# Port budgets follow the tree, so the constraints are read with propagated clocks
+read_flow_constraints
+estimate_parasitics -placement
+
+# insertion at the lanes' clock pins and the core tree
+proc report_trees {} {
+  foreach clock {clk_a scan_clk} {
+    set line "$clock at the lane pins, latest rise at the slow corner (ps):"
+    foreach lane $::lanes {
+      set pin [get_pins [$lane getName]/$clock]
+      append line [format " %.1f" [get_property $pin arrival_max_rise]]
+    }
+    puts $line
+  }
+  foreach corner $::corners {
+    report_clock_latency -clocks clk_core -scenes $corner -digits 1
+    report_clock_skew -setup -scenes $corner -digits 1
+  }
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns
+}
+report_trees
+
+# repair
+# Hold gets 16 ps beyond the constraints' 10 ps, as in the lane, for the spread between this estimate and
+# extracted wiring.
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 16
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_trees
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+write_db $build/4_cts.odb

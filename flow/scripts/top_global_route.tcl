@@ -1,0 +1,41 @@
+# Top global route, with timing repair on the routed estimate
+source [file dirname [info script]]/top_corners.tcl
+read_flow_constraints
+
+# route
+# The tree builder gives every clock net double spacing, about 2,000 nets here, and the router then spent
+# its congestion passes taking the rule off one net at a time, so the rule comes off every net up front.
+foreach net [$block getNets] {
+  if { [$net getNonDefaultRule] ne "NULL" } {
+    $net setNonDefaultRule NULL
+  }
+}
+
+# The north band between the middle SRAM pairs, where the shared logic sits, is short of horizontal
+# tracks: with 15% taken off every layer it kept about 700 gcells over, on M4 and M6 most. The horizontal
+# layers keep their full capacity and the vertical ones, which have room, lose 10%.
+foreach {layer adjustment} {M2 0.05 M3 0.10 M4 0.0 M5 0.10 M6 0.0 M7 0.10} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $build/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns
+
+# repair
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 16
+repair_design -slew_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+write_db $build/5_1_grt.odb
