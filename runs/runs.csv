@@ -51,3 +51,6 @@ top-grt-2,2026-12-24,4229888,courser_tfe,global route,,,,703,,,,"trial, rules re
 top-grt-3,2026-12-24,4229888,courser_tfe,global route,-22.6,-68.5,16.0,0,,7542,50163,"flow mode after repair, worst of SS and FF; full capacity on M2 M4 M6, 10% off M3 M5 M7; -71.2 ps before repair; 28 slew misses (scan enable into CORDIC gate clones); 17.5 min with 7.5 min pin access"
 top-route-1,2026-12-24,4229888,courser_tfe,detailed route,,,,0,7621,,,"still running at the report: 26896 violations after pass 0 (M2-M4: eolKeepOut, shorts, spacing), 8770 after pass 1, 7621 after pass 2, about 26 min a pass at 6 threads, 17 GB; pin access 7.5 min; stopped in the fourth pass at 5,027 violations (about 26 min a pass at 6 threads), on a trial placement that the current flow no longer makes"
 top-grt-timing-1,2026-12-24,4229888,courser_tfe,global route,-510.1,-78302.6,-357.6,0,,7542,50163,"top_report_final.tcl per mode and corner on 5_1_grt with router parasitics, func_a SS: clk_a at lane pins 124.3-128.3 ps (spread 3.9), clk_b 123.9-127.3 (func_b), a-b within 3.0 ps per lane; FF 77.4-80.4 / 76.2-79.3; clk_core 349.3-605.1 ps SS, 219.4-401.9 FF; worst setup pkt_out_valid, worst hold lane1_smp_valid (lane-port reference artefact)"
+top-cts-4,2026-12-24,66cb53d,courser_tfe,clock tree,-4.7,-17.9,15.5,,,,,"placed top of top-place-4; flow mode after repair, worst of SS and FF; clk_a at the lane pins 113.3-113.8 ps and scan_clk 130.7-131.1 ps at SS (placement estimate); clk_core 372.9-630.1 ps at SS, skew 257.2 ps, latest at the SRAM clock pins"
+top-grt-4,2026-12-24,66cb53d,courser_tfe,global route,-15.1,-150.3,15.3,0,,,58821,"flow mode after repair, worst of SS and FF; zero overflow; 5 slew misses left on cloned CORDIC gate test enables (up to 329.7 ps against 320)"
+top-route-2,2026-12-24,66cb53d,courser_tfe,detailed route,,,,0,5839,,,"8 threads; 26,067 violations after the first pass and 5,839 after the second (about 20 minutes a pass, 20 GB); stopped in the third pass to free the cores, so no routed top in this run"
