@@ -680,10 +680,11 @@ each other across the channel between them. The four pairs sit over lanes
 0 and 1, 2 and 3, 4 and 5, and 6 and 7, so each SRAM is close to its own
 lane's receiver. The CORDIC, fit engine, register file and packet engine
 sit at the north centre between the two middle pairs, where clk_core and
-the packet ports enter. The north band holds about 11,000 um2 of free area for the
-top's 2,400 um2 of cells, so the top is placed at low density. Its size is
-set by the SRAMs and the width of the lanes, and the spare room goes to the
-result buses.
+the packet ports enter. The plan gave the north band about 11,000 um2 of free
+area for 2,400 um2 of top cells. As built, the top synthesizes to 5,900 um2 and
+the scan flops add about a tenth, so the floorplan sizes the band for 45%
+utilization of that area. The die is then 315.6 x 214.7 um (aspect 1.47), with
+a 67 um north band.
 
 Pins sit on M5 on the north and south edges, 708 tracks across a 34 um
 column and 6,666 across the die.
