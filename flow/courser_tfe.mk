@@ -5,7 +5,7 @@ TOP_SCRIPTS := flow/scripts
 TOP_ORFS := $(CURDIR)/$(TOP_BUILD)/orfs
 TOP_YOSYS := $(TOP_ORFS)/results/asap7/courser_tfe/base/1_2_yosys.v
 TOP_NETLIST := $(TOP_BUILD)/1_synth.v
-TOP_THREADS ?= 4
+TOP_THREADS ?= 8
 
 # constraints, one mode per session
 TOP_SDC ?= constraints/courser_tfe.sdc

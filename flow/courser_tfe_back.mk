@@ -1,7 +1,6 @@
 # Top level, courser_tfe: clock trees, routing, fill, final views and GDS, from the placed top
 
 TOP_BUILD ?= build/courser_tfe
-TOP_THREADS ?= 6
 TOP_SDC ?= constraints/courser_tfe.sdc
 TOP_PLACED ?= $(TOP_BUILD)/3_place.odb
 
