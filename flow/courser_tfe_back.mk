@@ -12,6 +12,11 @@ TOP_FLOW_LIBS = $(TOP_BACK_VIEWS)/tfe_lane_func_a_SS.lib $(TOP_BACK_VIEWS)/tfe_l
 TOP_REPORT_MODES ?= func_a func_b shift
 
 TOP_BACK_SCRIPTS := flow/scripts
+# The detailed router is pinned at its own thread count, since its result depends on it: about 20 minutes
+# a pass and 20 GB at 8 threads.
+TOP_ROUTE_THREADS ?= 12
+# The clock-tree stage is pinned too.
+TOP_CTS_THREADS ?= 4
 TOP_BACK_ORFS = $(abspath $(TOP_BUILD))/orfs
 TOP_BACK_RESULTS = $(TOP_BACK_ORFS)/results/asap7/courser_tfe/base
 
@@ -29,30 +34,34 @@ $(TOP_BUILD)/$(1).stamp: FORCE
 endef
 
 TOP_BACK_COMMON = $(TOP_SDC) $(TOP_FLOW_LIBS) $(TOP_BACK_SCRIPTS)/top_corners.tcl
-$(eval $(call top_back_stamp,4_cts,$(TOP_PLACED) $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_cts.tcl,))
+$(eval $(call top_back_stamp,4_cts,$(TOP_PLACED) $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_cts.tcl,threads $(TOP_CTS_THREADS)))
 $(eval $(call top_back_stamp,5_1_grt,$(TOP_BUILD)/4_cts.odb $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_global_route.tcl,))
-$(eval $(call top_back_stamp,5_2_route,$(TOP_BUILD)/5_1_grt.odb $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_detail_route.tcl,))
-$(eval $(call top_back_stamp,6_final,$(TOP_BUILD)/5_2_route.odb $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_final.tcl,))
+$(eval $(call top_back_stamp,5_2_route,$(TOP_BUILD)/5_1_grt.odb $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_detail_route.tcl,threads $(TOP_ROUTE_THREADS)))
+$(eval $(call top_back_stamp,5_3_eco,$(TOP_BUILD)/5_2_route.odb $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_eco.tcl,threads $(TOP_ROUTE_THREADS)))
+$(eval $(call top_back_stamp,6_final,$(TOP_BUILD)/5_3_eco.odb $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_final.tcl,))
 $(eval $(call top_back_stamp,6_gds,$(TOP_BUILD)/6_final.def $(TOP_LANE_LEF) $(TOP_LANE_GDS),))
 
 # Each stamp follows the stage before it, so a later target runs the chain up to it.
 $(TOP_BUILD)/4_cts.stamp: $(TOP_PLACED)
 $(TOP_BUILD)/5_1_grt.stamp: $(TOP_BUILD)/4_cts.odb
 $(TOP_BUILD)/5_2_route.stamp: $(TOP_BUILD)/5_1_grt.odb
-$(TOP_BUILD)/6_final.stamp: $(TOP_BUILD)/5_2_route.odb
+$(TOP_BUILD)/5_3_eco.stamp: $(TOP_BUILD)/5_2_route.odb
+$(TOP_BUILD)/6_final.stamp: $(TOP_BUILD)/5_3_eco.odb
 $(TOP_BUILD)/6_gds.stamp: $(TOP_BUILD)/6_final.odb
 
-.PHONY: top-cts top-grt top-route top-final top-timing-final FORCE
+.PHONY: top-cts top-grt top-route top-eco top-final top-timing-final FORCE
 FORCE:
 
 top-cts: $(TOP_BUILD)/4_cts.odb
 top-grt: $(TOP_BUILD)/5_1_grt.odb
 top-route: $(TOP_BUILD)/5_2_route.odb
+top-eco: $(TOP_BUILD)/5_3_eco.odb
 top-final: $(TOP_BUILD)/6_final.gds
 
 # lane trunks, core tree, setup and hold repair
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_cts.stamp
-	TOP_INPUT=$(TOP_PLACED) $(TOP_BACK_OPENROAD) $(TOP_BACK_SCRIPTS)/top_cts.tcl > $(TOP_BUILD)/4_cts.log 2>&1 \
+	TOP_INPUT=$(TOP_PLACED) $(TOP_BACK_ENV) TOP_THREADS=$(TOP_CTS_THREADS) openroad -no_init -threads $(TOP_CTS_THREADS) -exit \
+	  $(TOP_BACK_SCRIPTS)/top_cts.tcl > $(TOP_BUILD)/4_cts.log 2>&1 \
 	  || { tail -30 $(TOP_BUILD)/4_cts.log; exit 1; }
 
 # global route and repair
@@ -62,12 +71,19 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/5_1_grt.stamp
 
 # detailed route
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_2_route.stamp
-	TOP_INPUT=$(TOP_BUILD)/5_1_grt.odb $(TOP_BACK_OPENROAD) $(TOP_BACK_SCRIPTS)/top_detail_route.tcl \
+	TOP_INPUT=$(TOP_BUILD)/5_1_grt.odb $(TOP_BACK_ENV) TOP_THREADS=$(TOP_ROUTE_THREADS) \
+	  openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit $(TOP_BACK_SCRIPTS)/top_detail_route.tcl \
 	  > $(TOP_BUILD)/5_2_route.log 2>&1 || { tail -30 $(TOP_BUILD)/5_2_route.log; exit 1; }
+
+# timing ECO on the routed database: repair on extracted parasitics, the changed nets routed again
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_3_eco.stamp
+	TOP_INPUT=$(TOP_BUILD)/5_2_route.odb $(TOP_BACK_ENV) TOP_THREADS=$(TOP_ROUTE_THREADS) \
+	  openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit $(TOP_BACK_SCRIPTS)/top_eco.tcl \
+	  > $(TOP_BUILD)/5_3_eco.log 2>&1 || { tail -30 $(TOP_BUILD)/5_3_eco.log; exit 1; }
 
 # fill, final database, DEF, netlist and parasitics
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.stamp
-	TOP_INPUT=$(TOP_BUILD)/5_2_route.odb $(TOP_BACK_OPENROAD) $(TOP_BACK_SCRIPTS)/top_final.tcl \
+	TOP_INPUT=$(TOP_BUILD)/5_3_eco.odb $(TOP_BACK_OPENROAD) $(TOP_BACK_SCRIPTS)/top_final.tcl \
 	  > $(TOP_BUILD)/6_final.log 2>&1 || { tail -30 $(TOP_BUILD)/6_final.log; exit 1; }
 $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef: $(TOP_BUILD)/6_final.odb
 

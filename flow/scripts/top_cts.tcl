@@ -235,6 +235,29 @@ detailed_placement
 # balances the gated branches of the core against the free ones.
 create_clock -name clk_core -period 1000 [get_ports clk_core]
 repair_clock_inverters
+
+# Small gated nets
+# The builder gives every gated net at least two levels of buffers, about 55 ps at SS, even for eight
+# flops within 40 um, which an ICGx2 drives directly in about 30 ps. Gated nets of at most 16 registers
+# are left to their gate, so the gated branches and the free tree balanced against them come out earlier.
+set small_gated {}
+foreach gate [$block getInsts] {
+  set gated [$gate findITerm GCLK]
+  if { $gated eq "NULL" || [$gated getNet] eq "NULL" || [string match u_core_clock_mux.* [$gate getName]] } {
+    continue
+  }
+  set sinks 0
+  foreach iterm [[$gated getNet] getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr sinks
+    }
+  }
+  if { $sinks <= 16 } {
+    lappend small_gated [[$gated getNet] getName]
+  }
+}
+puts "gated nets left to their gate: [llength $small_gated]"
+set_cts_config -skip_nets [join $small_gated " "]
 clock_tree_synthesis \
   -root_buf BUFx24_ASAP7_75t_L \
   -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
@@ -244,7 +267,7 @@ delete_clock [get_clocks clk_core]
 detailed_placement
 
 # SRAM clocks
-# Each SRAM clock pin joins the net of the nearest leaf buffer of the ungated register tree, so the SRAM is
+# Each SRAM clock pin hangs on the ungated register tree beside the nearest leaf buffer, so the SRAM is
 # clocked when the registers around it are. The builder puts the clock gates on a tree of their own, so a
 # leaf counts only if it drives flops and only buffers lie between it and the tree's root.
 proc ungated {inst root} {
@@ -277,6 +300,11 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ungated register leaf buffers: [llength $leaves]"
+# Each SRAM gets a buffer of its own at the nearest row to its clock pin, driven from the net that drives
+# the nearest leaf, so that the SRAM pin sits one buffer below the same branch point as the leaf's flops.
+# The SRAM clock pin (25 fF) at the end of a leaf's net, up to 60 um away, came about 100 ps after the
+# flops around it.
+set sram_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 foreach iterm $srams {
   set pin [$iterm getBBox]
   set pin_x [expr {0.5 * ([$pin xMin] + [$pin xMax])}]
@@ -291,9 +319,23 @@ foreach iterm $srams {
       set nearest $leaf
     }
   }
-  set net [[$nearest findITerm Y] getNet]
+  set parent [[$nearest findITerm A] getNet]
+  set sram [$iterm getInst]
+  set buffer [odb::dbInst_create $block $sram_master [$sram getName]_clkbuf]
+  [$buffer findITerm A] connect $parent
+  set net [odb::dbNet_create $block [$sram getName]_clk]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
   $iterm connect $net
-  puts "[[$iterm getInst] getName]: on [$net getName], [format %.1f [expr {$best / $dbu}]] um from [$nearest getName]"
+  # The pins face the pair's channel, which has no rows, so the buffer goes beside the SRAM's outer edge
+  # at the pin's height, and detailed placement takes it to a row.
+  set box [$sram getBBox]
+  set pin_west [expr {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])}]
+  set x [expr {$pin_west ? [$box xMax] + 3 * $macro_halo * $dbu : [$box xMin] - 3 * $macro_halo * $dbu}]
+  set y [expr {min($pin_y, [lindex [ord::get_core_area] 3] * $dbu - 2 * $row_height * $dbu)}]
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  puts "[$sram getName]: buffer on [$parent getName], the input of [$nearest getName], [format %.1f [expr {$best / $dbu}]] um from the pin"
 }
 global_connect
 detailed_placement
