@@ -17,6 +17,8 @@ TOP_BACK_SCRIPTS := flow/scripts
 TOP_ROUTE_THREADS ?= 12
 # The clock-tree stage is pinned too.
 TOP_CTS_THREADS ?= 4
+# The timing ECO on the routed database is off by default (see its rule).
+TOP_ECO ?= 0
 TOP_BACK_ORFS = $(abspath $(TOP_BUILD))/orfs
 TOP_BACK_RESULTS = $(TOP_BACK_ORFS)/results/asap7/courser_tfe/base
 
@@ -37,7 +39,7 @@ TOP_BACK_COMMON = $(TOP_SDC) $(TOP_FLOW_LIBS) $(TOP_BACK_SCRIPTS)/top_corners.tc
 $(eval $(call top_back_stamp,4_cts,$(TOP_PLACED) $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_cts.tcl,threads $(TOP_CTS_THREADS)))
 $(eval $(call top_back_stamp,5_1_grt,$(TOP_BUILD)/4_cts.odb $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_global_route.tcl,))
 $(eval $(call top_back_stamp,5_2_route,$(TOP_BUILD)/5_1_grt.odb $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_detail_route.tcl,threads $(TOP_ROUTE_THREADS)))
-$(eval $(call top_back_stamp,5_3_eco,$(TOP_BUILD)/5_2_route.odb $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_eco.tcl,threads $(TOP_ROUTE_THREADS)))
+$(eval $(call top_back_stamp,5_3_eco,$(TOP_BUILD)/5_2_route.odb $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_eco.tcl,eco $(TOP_ECO) threads $(TOP_ROUTE_THREADS)))
 $(eval $(call top_back_stamp,6_final,$(TOP_BUILD)/5_3_eco.odb $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_final.tcl,))
 $(eval $(call top_back_stamp,6_gds,$(TOP_BUILD)/6_final.def $(TOP_LANE_LEF) $(TOP_LANE_GDS),))
 
@@ -75,11 +77,18 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_2_route.stamp
 	  openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit $(TOP_BACK_SCRIPTS)/top_detail_route.tcl \
 	  > $(TOP_BUILD)/5_2_route.log 2>&1 || { tail -30 $(TOP_BUILD)/5_2_route.log; exit 1; }
 
-# timing ECO on the routed database: repair on extracted parasitics, the changed nets routed again
+# timing ECO on the routed database: repair on extracted parasitics, the changed nets routed again.
+# The stage is off by default: as written, its detailed route took up every net of the top (2.1 million
+# violations after the first pass, run top-eco-1), so the routed database goes on unchanged until it is
+# mended.
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_3_eco.stamp
+ifeq ($(TOP_ECO),1)
 	TOP_INPUT=$(TOP_BUILD)/5_2_route.odb $(TOP_BACK_ENV) TOP_THREADS=$(TOP_ROUTE_THREADS) \
 	  openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit $(TOP_BACK_SCRIPTS)/top_eco.tcl \
 	  > $(TOP_BUILD)/5_3_eco.log 2>&1 || { tail -30 $(TOP_BUILD)/5_3_eco.log; exit 1; }
+else
+	cp $(TOP_BUILD)/5_2_route.odb $@
+endif
 
 # fill, final database, DEF, netlist and parasitics
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.stamp

@@ -54,3 +54,12 @@ top-grt-timing-1,2026-12-24,4229888,courser_tfe,global route,-510.1,-78302.6,-35
 top-cts-4,2026-12-24,66cb53d,courser_tfe,clock tree,-4.7,-17.9,15.5,,,,,"placed top of top-place-4; flow mode after repair, worst of SS and FF; clk_a at the lane pins 113.3-113.8 ps and scan_clk 130.7-131.1 ps at SS (placement estimate); clk_core 372.9-630.1 ps at SS, skew 257.2 ps, latest at the SRAM clock pins"
 top-grt-4,2026-12-24,66cb53d,courser_tfe,global route,-15.1,-150.3,15.3,0,,,58821,"flow mode after repair, worst of SS and FF; zero overflow; 5 slew misses left on cloned CORDIC gate test enables (up to 329.7 ps against 320)"
 top-route-2,2026-12-24,66cb53d,courser_tfe,detailed route,,,,0,5839,,,"8 threads; 26,067 violations after the first pass and 5,839 after the second (about 20 minutes a pass, 20 GB); stopped in the third pass to free the cores, so no routed top in this run"
+top-views-5,2026-12-24,837198a,courser_tfe,floorplan,,,,,,,,"lane views of lane-signoff-4 (12 sessions, one corner each), floorplan again on the new LEF; 2 min 21 s"
+top-place-5,2026-12-24,e9ebb5c,courser_tfe,detailed placement,-3.6,-3.6,11.3,,,,,"soft blockage over the south channel, density 0.74 (0.66 minimum feasible); below the lanes' north edge only the 2,320 port buffers and taps remain (5,867 before, 412 CORDIC flops among them); flow mode at SS; 9 min at 8 threads"
+top-cts-5,2026-12-24,e9ebb5c,courser_tfe,clock tree,-13.6,-92.4,-9.2,,,,,"not kept: clock-tree script of top-cts-4 on top-place-5, 8 threads; clk_core 326.7-521.0 ps at SS, skew 194.3 ps, latest the SRAM clock pins hung on leaf nets up to 61.5 um away; flow mode after repair, worst of SS and FF"
+top-grt-5,2026-12-24,e9ebb5c,courser_tfe,global route,-14.0,-418.3,-16.1,0,,,,"not kept: global route of top-cts-5; flow mode after repair"
+top-cts-6,2026-12-24,e9ebb5c,courser_tfe,clock tree,-15.1,-323.2,13.6,,,,,"trial: each SRAM clock on a BUFx12f of its own beside the SRAM, fed from the input net of the nearest ungated leaf; clk_core 326.6-474.2 ps at SS, skew 147.6 ps (104.0 at FF); 4 threads"
+top-cts-7,2026-12-24,1c362c1,courser_tfe,clock tree,-13.6,-73.2,-6.2,,,,,"kept: top-cts-6 plus the 234 gated nets of at most 16 registers left to their clock gate (set_cts_config -skip_nets); clk_core 317.1-462.7 ps at SS, skew 145.6 ps; 197.7-294.9 ps at FF, skew 97.2 ps; 4 threads, 13 min"
+top-grt-6,2026-12-24,1c362c1,courser_tfe,global route,-24.2,-104.4,12.6,0,,,,"global route of top-cts-7, zero overflow; flow mode after repair, worst of SS and FF; worst paths: u_fit.coef_col to u_regfile.coef_value (-24.2 ps), lane res_toggle to the toggle synchronizer's max_delay (-14.0 ps, lane view's own clock latency in the data path), scan_en to SE on scan_clk (-8.4 ps); 23.7 min at 8 threads"
+make-signoff-1,2026-12-24,e9ebb5c,tfe_lane,sign-off,19.9,0,12.0,0,0,2702.2,21762,"make signoff in a clean clone, SIGNOFF_THREADS=4 at low priority beside the top's runs: lane-build from synthesis to GDS and views in 69 min, its 5_1_grt.odb, 6_final.v and 6_final.def byte for byte those of lane-route-5; lane sign-off SIGNOFF PASS, 26 checks, 3,120 s; stopped in top-build to free the cores, so the top's part of make signoff did not run"
+top-route-3,2026-12-24,1c362c1,courser_tfe,detailed route,,,,0,0,,,"detailed route of top-grt-6 at 12 threads: 26,751 violations after the first pass, 5,918, 4,886, 337, 77, 22, 12, 12, then 0 after the ninth; 0 antenna violations (the kit has no antenna rules); 473,150 um of wire, 639,794 vias; 64 min with 4.7 min pin access, 21.7 GB peak; flow mode on extracted wiring before the ECO: setup +8.3 ps, hold -24.9 ps"

@@ -12,6 +12,13 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+# With nothing to mend, the routed database goes on unchanged.
+if { [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 } {
+  puts "no setup or hold miss in the flow mode: no ECO"
+  write_db $build/5_3_eco.odb
+  exit
+}
+
 # Every net's pins and every cell's master before repair, to find what repair touches
 proc net_pins {net} {
   set pins {}
@@ -38,6 +45,11 @@ foreach inst [$block getInsts] {
 # Repair
 # Cells that repair leaves alone are locked while the new and resized ones are legalized, so routed
 # neighbours keep their places.
+# The global router's grid counts the routed wires, so the few nets that change are allowed through its
+# congestion and left to the detailed router.
+foreach {layer adjustment} {M2 0.05 M3 0.10 M4 0.0 M5 0.10 M6 0.0 M7 0.10} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -start_incremental
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 5
@@ -78,13 +90,15 @@ foreach net [$block getNets] {
       }
     }
   }
-  if { $changed && [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
+  if { $changed } {
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
     incr touched
   }
 }
-puts "nets rerouted: $touched"
-global_route -end_incremental -congestion_report_file $build/5_3_congestion.rpt
+puts "nets to route again: $touched"
+global_route -end_incremental -allow_congestion -congestion_report_file $build/5_3_congestion.rpt
 detailed_route -output_drc $build/5_3_eco_drc.rpt -verbose 1
 if { ![design_is_routed] } {
   error "top has unrouted nets after the ECO"
