@@ -55,6 +55,12 @@ $(eval $(call top_stamp,floorplan,$(TOP_NETLIST) $(TOP_LANE_LEF) $(TOP_LIB_TCL) 
 $(eval $(call top_stamp,place,$(TOP_BUILD)/2_floorplan.odb $(TOP_SDC) $(TOP_LANE_LIB) $(TOP_LIB_TCL) $(TOP_SCRIPTS)/top_place.tcl,$(TOP_MODE)))
 $(eval $(call top_stamp,ir,$(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/sources.txt $(TOP_SCRIPTS)/top_ir.tcl,))
 
+# Each stamp follows the stage before it, so a later target rebuilds the chain up to it. Without this, a new
+# lane abstract reached the views but not the floorplan database that placement reads.
+$(TOP_BUILD)/floorplan.stamp: $(TOP_NETLIST) $(TOP_VIEWS)/tfe_lane.lef
+$(TOP_BUILD)/place.stamp: $(TOP_BUILD)/2_floorplan.odb
+$(TOP_BUILD)/ir.stamp: $(TOP_BUILD)/2_floorplan.odb
+
 .PHONY: top-synth top-views top-floorplan top-place top-timing top-ir top-bumps top-check FORCE
 FORCE:
 

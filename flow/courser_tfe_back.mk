@@ -77,10 +77,11 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_2_route.stamp
 	  openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit $(TOP_BACK_SCRIPTS)/top_detail_route.tcl \
 	  > $(TOP_BUILD)/5_2_route.log 2>&1 || { tail -30 $(TOP_BUILD)/5_2_route.log; exit 1; }
 
-# timing ECO on the routed database: repair on extracted parasitics, the changed nets routed again.
-# The stage is off by default: as written, its detailed route took up every net of the top (2.1 million
-# violations after the first pass, run top-eco-1), so the routed database goes on unchanged until it is
-# mended.
+# timing ECO on the routed database: threshold-voltage swaps on extracted parasitics, no new routing.
+# The stage is off by default, and the routed database goes on unchanged: its trial (run top-eco-2) took
+# the flow mode's setup misses from 250 endpoints to 3 with 382 swaps, and then read -4690.8 ps worst
+# slack, which is not yet understood. An earlier form that inserted hold buffers and routed the changed
+# nets again took up every net of the top (run top-eco-1).
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_3_eco.stamp
 ifeq ($(TOP_ECO),1)
 	TOP_INPUT=$(TOP_BUILD)/5_2_route.odb $(TOP_BACK_ENV) TOP_THREADS=$(TOP_ROUTE_THREADS) \

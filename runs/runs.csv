@@ -63,3 +63,13 @@ top-cts-7,2026-12-24,1c362c1,courser_tfe,clock tree,-13.6,-73.2,-6.2,,,,,"kept: 
 top-grt-6,2026-12-24,1c362c1,courser_tfe,global route,-24.2,-104.4,12.6,0,,,,"global route of top-cts-7, zero overflow; flow mode after repair, worst of SS and FF; worst paths: u_fit.coef_col to u_regfile.coef_value (-24.2 ps), lane res_toggle to the toggle synchronizer's max_delay (-14.0 ps, lane view's own clock latency in the data path), scan_en to SE on scan_clk (-8.4 ps); 23.7 min at 8 threads"
 make-signoff-1,2026-12-24,e9ebb5c,tfe_lane,sign-off,19.9,0,12.0,0,0,2702.2,21762,"make signoff in a clean clone, SIGNOFF_THREADS=4 at low priority beside the top's runs: lane-build from synthesis to GDS and views in 69 min, its 5_1_grt.odb, 6_final.v and 6_final.def byte for byte those of lane-route-5; lane sign-off SIGNOFF PASS, 26 checks, 3,120 s; stopped in top-build to free the cores, so the top's part of make signoff did not run"
 top-route-3,2026-12-24,1c362c1,courser_tfe,detailed route,,,,0,0,,,"detailed route of top-grt-6 at 12 threads: 26,751 violations after the first pass, 5,918, 4,886, 337, 77, 22, 12, 12, then 0 after the ninth; 0 antenna violations (the kit has no antenna rules); 473,150 um of wire, 639,794 vias; 64 min with 4.7 min pin access, 21.7 GB peak; flow mode on extracted wiring before the ECO: setup +8.3 ps, hold -24.9 ps"
+top-ir-2,2026-12-24,1c362c1,courser_tfe,floorplan,,,,,,,,"make top-ir on the floorplan database, SRAMs only at 5 mW each, fed at the bump sites: 0.77% VDD, 0.84% VSS (the summary in the build folder had been left by a trial floorplan)"
+top-final-1,2026-12-24,70944e3,courser_tfe,final,,,,0,,,,"fill, DEF, netlist, extraction and GDS with the lane's GDS merged, from top-route-3 (ECO stage off): 1 min 51 s; the floorplan database under it still held the lane abstract of before lane-signoff-4 (placement's stamp did not follow the floorplan stage)"
+top-signoff-1,2026-12-24,70944e3,courser_tfe,sign-off,-86.4,-1183,-217.3,0,,,,"signoff run -j 8, full, on top-final-1: FAIL; passed lock, placement, size, design, grid, structure, equiv, lvs, coverage, parasitics, corners, power, routing, bench (18 of 18), gatesim (24 of 24), sdc, constrained; failed crossings (no [[crossing]] entries yet), electrical (slew up to 416.5 ps on 139 pins), slack (setup -86.4 ps SS on u_regfile.coef_value, lane-port hold -217 ps, scan_out output budgets), clocks (clock-pin slew 140 ps at TT against 60), macros (lane abstract), ir (VDD 2.94% against 2.5)"
+top-crossings-1,2026-12-24,70944e3,courser_tfe,sign-off,,,,,,,,"signoff --only crossings with the new [[crossing]] entries, on top-final-1: PASS (the entries into the hardened lane are 'other', listed and not verified)"
+checks-flat-3,2026-12-24,70944e3,courser_tfe,sign-off,-86.4,-1163.1,1.7,,,,,"make flat-timing on top-final-1 with the routed lane netlist and SPEF in every lane: func_a and func_b SS -86.4 ps setup, +1.7 ps hold; shift SS -300.1 ps (scan_en into the lanes), shift FF hold -9.2 ps; FF setup +168.2 ps; self-test with clk_core tightened fails as intended; 21.5 min with clock-check"
+checks-clock-2,2026-12-24,70944e3,courser_tfe,sign-off,,,,,,,,"make clock-check on top-final-1: lane insertion 228.1-260.2 ps from the lane pin and 324.1-359.9 ps from the port at SS, skew 31.2 ps, func_a and func_b within 1.8 ps; clk_core 357.4-452.3 ps from the port, skew 94.9 ps at SS (220.6-287.1 ps, 66.5 ps at FF): fails 350 and 80; self-test fails as intended"
+checks-layout-2,2026-12-24,70944e3,courser_tfe,sign-off,,,,,,,,"make layout-check on top-final-1 and the lane of lane-signoff-4: SLVT 27.3% lane, 6.2% top, 22.2% whole design; channels 5.49 um; M7 10.3% used, reserve stripes clear; lane utilization 62.7% fails 60% (pending row); damaged inputs fail all six rules"
+top-scan-shift-2,2026-12-24,70944e3,courser_tfe,sign-off,,,,,,,,"make scan-shift-top on top-final-1 with the routed lane in all eight lanes: SCAN SHIFT PASS, 40 chains; self-test with a broken chain 32 fails; 15.7 min"
+top-eco-1,2026-12-24,1c362c1,courser_tfe,detailed route,,,-4.8,,2101989,,,"not kept: hold repair on the routed top (142 buffers, hold -24.9 to -4.8 ps in the flow mode) then incremental global route and detailed route of the 284 changed nets; the router took up every net (563,146 guides, pins not visited) and read 2,101,989 violations after its first pass; stopped"
+top-eco-2,2026-12-24,70944e3,courser_tfe,detailed route,-4690.8,,1.7,,,,,"trial in a scratch folder, not kept: threshold-voltage swaps on the routed top with its extraction read back as SPEF; flow mode -99.1 ps before; 381 swaps took the setup misses from 250 endpoints to 6, one more to 3, and the closing report read -4690.8 ps worst slack, not yet understood; a first form crashed in the timer (swaps made while holding path objects)"

@@ -86,3 +86,40 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the core's eight chains are stitched after global placement; the RTL ties scan_out 32 to 39 low and leaves scan_in 32 to 39 unused"
+
+# Crossings between the lanes and the core (specification, Crossings and resets). The lanes' own
+# synchronizers lie inside the hardened block, which the check does not search; the lane's sign-off
+# checks them there.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.res_toggle", "u_lane*.upd_ack"]
+reason = "result toggle and update acknowledge from each lane, synchronized by two flops on clk_core in the receiver and the mailbox"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane*.res_tone_re", "u_lane*.res_tone_im", "u_lane*.res_power"]
+reason = "held by the lane for 256 lane cycles and captured only on the edge of the synchronized res_toggle"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_lane_n"]
+to = ["u_core_reset_sync.hold", "u_core_reset_sync.rst", "g_lane[*].u_lane_reset_sync.hold", "g_lane[*].u_lane_reset_sync.rst"]
+reason = "resets assert asynchronously and are released through the reset synchronizers on clk_core"
+
+[[crossing]]
+scheme = "other"
+from = ["g_lane[*].u_mailbox.upd_req", "g_lane[*].u_mailbox.upd_word"]
+to = ["u_lane*.upd_req", "u_lane*.upd_word"]
+reason = "into the hardened lane, where upd_req meets a two-flop synchronizer on the lane clock and upd_word is captured only on its change; the lane's own crossings check covers both"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_lane_n"]
+to = ["u_lane*.rst_n"]
+reason = "into the hardened lane, whose reset synchronizers on clk_a, clk_b and the lane clock release it; the lane's own crossings check covers them"
+
+[[crossing]]
+scheme = "other"
+from = ["u_regfile.select_applied"]
+to = ["u_lane*.clk_sel"]
+reason = "clock select into the hardened lane, synchronized on both sides of its glitch-free mux; the lane's own crossings check covers it"

@@ -1,112 +1,109 @@
-# Top timing ECO on the routed database: setup and hold repair on extracted parasitics, legalization of the
-# new and resized cells only, and routing of the nets that changed
+# Top timing ECO on the routed database: threshold-voltage swaps on extracted parasitics
+# A cell's LVT, RVT and SLVT versions share footprint and pins, so a swap needs no new placement or
+# routing, only the final stage's fill, extraction and GDS. Setup misses get the data cells of their paths
+# in a faster flavour (RVT to LVT, LVT to SLVT), one step at a time, for as long as the fast corner's hold
+# at the cell's fanout keeps its margin. Flops, clock gates and the clock network keep their flavour.
 source [file dirname [info script]]/top_corners.tcl
 read_flow_constraints
 
-# Parasitics
-# The routed wires, extracted with the platform's rules as the final stage does.
+# The extraction reaches the timer only through a SPEF.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-puts "before the ECO:"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-
-# With nothing to mend, the routed database goes on unchanged.
-if { [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 } {
-  puts "no setup or hold miss in the flow mode: no ECO"
-  write_db $build/5_3_eco.odb
-  exit
+write_spef $build/5_3_eco_input.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/5_3_eco_input.spef
 }
 
-# Every net's pins and every cell's master before repair, to find what repair touches
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
+set hold_margin 10.0
+set max_rounds 12
+set db [ord::get_db]
+
+proc report_state {label} {
+  puts "$label:"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
 }
-set before_pins [dict create]
-foreach net [$block getNets] {
-  if { [$net getSigType] in {POWER GROUND} } {
-    continue
+report_state "before the ECO"
+
+# The next faster flavour of a master, or "" where there is none
+proc faster {name} {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if { [string match *$from $name] } {
+      set twin [string range $name 0 end-[string length $from]]$to
+      if { [$::db findMaster $twin] ne "NULL" } {
+        return $twin
+      }
+      return ""
+    }
   }
-  dict set before_pins [$net getName] [net_pins $net]
-}
-set before_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set before_cells [$inst getName] [[$inst getMaster] getName]
+  return ""
 }
 
-# Repair
-# Cells that repair leaves alone are locked while the new and resized ones are legalized, so routed
-# neighbours keep their places.
-# The global router's grid counts the routed wires, so the few nets that change are allowed through its
-# congestion and left to the detailed router.
-foreach {layer adjustment} {M2 0.05 M3 0.10 M4 0.0 M5 0.10 M6 0.0 M7 0.10} {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 5
-set moved [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [$inst isFixed] || [[$inst getMaster] isBlock] } {
-    continue
+# Worst hold slack at the fast corner over the pins that an instance drives, in ps
+proc fanout_hold {inst} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+    set slack [get_property $pin slack_min]
+    if { $slack ne "" && $slack < $worst } {
+      set worst $slack
+    }
   }
-  if { [dict exists $before_cells $name] && [dict get $before_cells $name] eq [[$inst getMaster] getName] } {
-    $inst setPlacementStatus LOCKED
-  } else {
-    dict set moved $name 1
-  }
+  return $worst
 }
-puts "ECO cells, new or resized: [dict size $moved]"
-detailed_placement
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "LOCKED" } {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
 
-# The wires of every net whose pins changed, or that reaches a moved or resized cell, are taken up
-set touched 0
-foreach net [$block getNets] {
-  if { [$net getSigType] in {POWER GROUND} } {
-    continue
+set swaps 0
+for {set round 1} {$round <= $max_rounds} {incr round} {
+  set ends [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0]
+  if { [llength $ends] == 0 } {
+    break
   }
-  set name [$net getName]
-  set changed [expr {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [net_pins $net]}]
-  if { !$changed } {
-    foreach iterm [$net getITerms] {
-      if { [dict exists $moved [[$iterm getInst] getName]] } {
-        set changed 1
-        break
+  # Names first: a swap rebuilds the timing graph under the paths.
+  set names {}
+  set done [dict create]
+  foreach end $ends {
+    foreach pin [[$end path] pins] {
+      set name [get_full_name [get_cells -of_objects $pin]]
+      if { ![dict exists $done $name] } {
+        dict set done $name 1
+        lappend names $name
       }
     }
   }
-  if { $changed } {
-    if { [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
+  set end_count [llength $ends]
+  unset ends
+  set round_swaps 0
+  foreach name $names {
+    set inst [get_cells $name]
+    set db_inst [sta::sta_to_db_inst $inst]
+    set master [[$db_inst getMaster] getName]
+    if { [regexp {^(DFF|SDF|ICG|DHL|DLL)} $master] || [$db_inst isBlock] || [$db_inst isFixed] } {
+      continue
     }
-    incr touched
+    set on_clock 0
+    foreach iterm [$db_inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" } {
+        set on_clock 1
+      }
+    }
+    if { $on_clock } {
+      continue
+    }
+    set twin [faster $master]
+    if { $twin eq "" || [fanout_hold $inst] < $hold_margin } {
+      continue
+    }
+    $db_inst swapMaster [$db findMaster $twin]
+    incr round_swaps
+  }
+  incr swaps $round_swaps
+  puts [format "round %d: %d setup endpoints, %d cells swapped" $round $end_count $round_swaps]
+  if { $round_swaps == 0 } {
+    break
   }
 }
-puts "nets to route again: $touched"
-global_route -end_incremental -allow_congestion -congestion_report_file $build/5_3_congestion.rpt
-detailed_route -output_drc $build/5_3_eco_drc.rpt -verbose 1
-if { ![design_is_routed] } {
-  error "top has unrouted nets after the ECO"
-}
-
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-puts "after the ECO:"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+puts "ECO swaps: $swaps"
+report_state "after the ECO"
+report_checks -path_delay max -group_path_count 3 -format end -digits 1
+report_checks -path_delay min -group_path_count 3 -format end -digits 1
 write_db $build/5_3_eco.odb
