@@ -113,3 +113,70 @@ and FF with router parasitics, reads -24.2 ps setup and +12.6 ps hold
   left with 3.3 ps (lanes 1 and 2: -0.4 and -7.3 ps);
 - scan_en to the CORDIC flops' SE pins on scan_clk, -8.4 ps: fifteen levels of
   slew buffers.
+
+Detailed routing and final stage
+--------------------------------
+
+top-route-3 routed at 12 threads: 26,751 violations after the first pass,
+then 5,918, 4,886, 337, 77, 22, 12, 12 and 0 after the ninth, in 64 minutes
+(21.7 GB at peak); 473,150 um of wire and 639,794 vias, no antenna violation
+(the kit has no antenna rules). Fill, extraction and the GDS with the lane's
+layout merged took under two minutes (top-final-1). With the extraction read
+back as SPEF the flow mode reads -99.1 ps setup and +1.7 ps hold.
+
+Two ECO forms were tried and neither is in the database:
+
+- hold buffers, then incremental global route and detailed route of the 284
+  changed nets (top-eco-1): the router took up every net of the top and read
+  2,101,989 violations after its first pass;
+- threshold-voltage swaps, which need no new routing (top-eco-2, scratch
+  folder): 381 swaps left 6 of 250 failing endpoints, one more left 3, and
+  the closing report read -4690.8 ps worst slack, which is not understood.
+
+The stage is in the Makefile (``TOP_ECO=1``) and off by default.
+
+Sign-off, top-signoff-1
+-----------------------
+
+``signoff run signoff/courser_tfe.toml -j 8`` in full on top-final-1:
+SIGNOFF FAIL, 22 checks passed, eight failed, in 82 minutes. Excerpt::
+
+   PASS  equiv        6 of 6 items passed
+   FAIL  crossings    2 of 4 items passed
+   PASS  lvs          7 of 7 items passed
+   FAIL  electrical   10 of 19 items passed
+   FAIL  slack        51 of 63 items passed
+   FAIL  macros       10 of 11 items passed
+   PASS  bench        18 of 18 items passed
+   FAIL  ir           1 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   FAIL  clocks       12 of 15 items passed
+   FAIL  rtl          4 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  levels       1 of 1 items passed
+   ERROR record       0 of 1 items passed
+   SIGNOFF FAIL courser_tfe (not signed off): 22 passed; failed: rtl,
+   crossings, macros, ir, slack, clocks, electrical, record
+
+The top's configuration had no ``[[crossing]]`` entries; they were added, and
+``signoff --only crossings`` on the same database passes (top-crossings-1).
+Every other miss has its row in ``signoff/pending``. The macros item showed
+that the top had been placed on a floorplan database from before the lane's
+last views: the placement stage's content stamp did not depend on the
+floorplan stage's target, so ``make top-place`` did not rebuild the floorplan
+when the lane abstract changed. The stamps of the top's front end now chain.
+
+Own checks on the routed top
+----------------------------
+
+- ``make flat-timing`` (checks-flat-3): func_a and func_b at SS -86.4 ps setup,
+  +1.7 ps hold; shift at SS -300.1 ps from scan_en into the lanes' scan-enable
+  pins, shift at FF -9.2 ps hold on one scan path; FF setup +168.2 ps.
+- ``make clock-check`` (checks-clock-2): lanes 228.1 to 260.2 ps from the pin
+  and 324.1 to 359.9 ps from the port at SS, skew 31.2 ps, modes within
+  1.8 ps; clk_core 357.4 to 452.3 ps, skew 94.9 ps at SS.
+- ``make layout-check`` (checks-layout-2): SLVT 6.2% top, 22.2% whole design;
+  channels 5.49 um; M7 10.3% used; lane utilization 62.7% fails.
+- ``make scan-shift-top`` on the final database (top-scan-shift-2): all 40
+  chains pass.

@@ -11,17 +11,20 @@ dispersion skew across the lanes, and returns a 32-bit delay-and-rate word to
 each lane's Farrow resampler. The design is closed in three modes: `func_a`
 (all lanes on clk_a), `func_b` (all on clk_b) and `shift` (scan shift).
 
-![placed top](runs/courser_tfe_placed.png)
+![routed top](runs/courser_tfe_routed.png)
 
-The placed top (run top-place-4): eight lane columns along the south edge,
-four facing SRAM pairs and the core logic in the north band.
+The routed top (run top-route-3): eight lane columns along the south edge,
+four facing SRAM pairs and the core logic in the north band; the south
+channel holds only the port buffers and the sample-clock trunks.
 
-The design is **not signed off**. The lane partition gives SIGNOFF PASS
-(run lane-signoff-4). The top is placed, has its clock trees and is globally
-routed with no overflow, but its detailed routing was stopped after two passes
-at 5,839 violations, so it has no routed database, GDS or sign-off run yet.
-Figures below come from commits `0b2089e` to `66cb53d` and the runs named (the
-run table is `runs/runs.csv`, records in `runs/*.rst`).
+The design is **not signed off**. The lane partition gives SIGNOFF PASS (run
+lane-signoff-4, and again from a clean clone through `make signoff`, run
+make-signoff-1). The top is routed to zero violations and streamed, and its
+full sign-off run gives **SIGNOFF FAIL** with 22 checks passed and eight
+failed (run top-signoff-1); every miss stands in `signoff/pending`. Figures
+below come from commits `0b2089e` to `4e64be7` and the runs named (the run
+table is `runs/runs.csv`, records in `runs/*.rst`; this pass is
+`runs/top_second_pass.rst`).
 
 RTL freeze is declared at commit `66cb53d`. The RTL last changed in `6479104`;
 later RTL changes need a reason from a report, a review or a failing test.
@@ -31,25 +34,30 @@ later RTL changes need a reason from a report, a review or a failing test.
 | target | specification | measured | run |
 |---|---|---|---|
 | lane cells (TIMING_BITS 6) | 20,000 | 19,602 synthesized | lane-signoff-4 |
-| top's own cells | 16,000 planned, 48,000 allowed by the size check | 40,590 synthesized | top-place-4 (open) |
+| top's own cells | 16,000 planned, 48,000 allowed by the size check | 40,574 synthesized | top-signoff-1 (open) |
 | block throughput | 256 lane cycles per block | 256.0 | bench workload_a |
 | last sample to Farrow word, clk_a | 160 ns | 114.7 ns (120.0 on clk_b) | bench workload_a, workload_b |
-| lane sign-off, all checks | SIGNOFF PASS | PASS, 26 checks | lane-signoff-4 |
+| lane sign-off, all checks | SIGNOFF PASS | PASS, 26 checks | lane-signoff-4, make-signoff-1 |
+| top sign-off, all checks | SIGNOFF PASS | FAIL: 22 passed; rtl, crossings (mended since, top-crossings-1), macros, ir, slack, clocks, electrical, record failed | top-signoff-1 (open) |
 | lane setup/hold, extracted, 5% OCV | >= 0 | setup +19.9 ps SS, hold +12.0 ps FF (func_a) | lane-signoff-4 |
+| top setup, extracted, 5% OCV | >= 0 | -86.4 ps SS func_a and func_b (79 endpoints), +168.2 ps FF | top-signoff-1, checks-flat-3 (open) |
+| top hold, flat with the lanes' netlists | >= 0 | +1.7 ps in func_a and func_b; shift -9.2 ps at FF | checks-flat-3 (open) |
 | lane static IR drop | 0.5% (lane's share) | 0.38% VDD, 0.43% VSS | lane-signoff-4 |
-| lane insertion from the lane's pins, SS | 600 ps with the top's trunk | 232.9 to 266.3 ps, skew 31.2 ps | lane-signoff-4 |
-| lane insertion, func_a against func_b | 40 ps | 2.3 ps (lane), 3.0 ps (top trunks) | lane-signoff-4, top-grt-3 |
-| sample trunks at the lane pins, SS | one insertion at every lane | 113.3 to 113.8 ps (estimate) | top-cts-4 |
-| top clk_core setup at 1.0 GHz | >= 0 | -1.9 ps placed (func_a), -15.1 ps flow mode at global route | top-place-4, top-grt-4 (open) |
-| clk_core insertion and skew | 350 ps, 80 ps | 372.9 to 630.1 ps, skew 257.2 ps | top-cts-4 (open) |
-| lane utilization | 58% | 58.3% placed, 62.6% routed | lane-place-2, checks-layout-1 (open) |
-| channels between partitions | <= 10 um | 5.49 um | top-floorplan-1 |
-| SLVT share | <= 35% | 27.2% (lane), 12.6% (top, trial build) | checks-layout-1 |
-| M7 tracks kept free | one third | 33.7% | top-floorplan-1 |
-| top static IR drop | 2.5% (top's share) | 0.80% at floorplan, SRAMs only (estimate) | top-floorplan-1 |
+| top static IR drop | 2.5% (top's share) | 2.94% VDD at the south channel's east end | top-signoff-1 (open) |
+| lane insertion from the lane's pins, SS | 600 ps | 228.1 to 260.2 ps (324.1 to 359.9 ps from the top's port), skew 31.2 ps | checks-clock-2 |
+| lane insertion, func_a against func_b | 40 ps | 1.8 ps at most | checks-clock-2 |
+| clk_core insertion and skew, SS | 350 ps, 80 ps | 357.4 to 452.3 ps from the port, skew 94.9 ps | checks-clock-2 (open) |
+| clock-pin slew, TT | 60 ps (sign-off) | 140.1 ps at registers of small gated nets | top-signoff-1 (open) |
+| lane utilization | 58% | 58.3% placed, 62.7% routed | lane-place-2, checks-layout-2 (open) |
+| channels between partitions | <= 10 um | 5.49 um | checks-layout-2 |
+| SLVT share | <= 35% | 27.3% lane, 6.2% top, 22.2% whole design | checks-layout-2 |
+| M7 tracks kept free | one third | 10.3% of M7 used, reserve stripes clear | checks-layout-2 |
+| top detailed routing | 0 violations | 0 after nine passes, 0 antenna | top-route-3 |
+| DRC and LVS, top | pass | pass (DRC on 141 sampled windows) | top-signoff-1 |
+| scan shift, all 40 chains, routed top | pass | pass | top-scan-shift-2 |
 | mux: shortest lane-clock pulse | >= 444.5 ps | 444.5 ps (routed lane) | lane-signoff-4 |
 | mux: worst switch | <= 8 destination cycles | 6.33 clk_a cycles | lane-signoff-4 |
-| mutants, top | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | top-function-2 |
+| mutants, top | 26 of 30, 14 of 20 | pass (sign-off's draw) | top-signoff-1 |
 | coverage, lines and branches | 90% | top 99.0% and 99.1%, lane 100% | top-function-2, lane-function-1 |
 
 ## Closed and open
@@ -57,43 +65,51 @@ later RTL changes need a reason from a report, a review or a failing test.
 Closed at this commit:
 - Specification, interface page, design-review table and reference model
   (`doc/`, `model/`).
-- RTL of both levels, frozen, and a self-checking bench of twelve runs,
-  passing under the sign-off command at both levels, with coverage and
-  mutants in CI.
-- Lane: synthesis, floorplan, power grid, scan (four chains, each ending on a
-  reset flop), placement, clock tree, routing, GDS and views written one
-  corner per session; SIGNOFF PASS in its full run.
+- RTL of both levels, frozen, and a self-checking bench, passing under the
+  sign-off command at both levels on RTL and on the final netlists, with
+  coverage and mutants in CI.
+- Lane: the whole flow to GDS and views, SIGNOFF PASS, and the same database
+  byte for byte from a clean clone (make-signoff-1).
 - Top: synthesis, floorplan, grid to M9 with bumps, scan (8,749 flops in eight
-  chains), timing-driven placement, the two balanced sample-clock trunks, the
-  core tree, repair at both corners and global routing with no overflow.
-- Own checks: four-state reset check, scan shift through all 40 chains of the
-  placed top with the routed lane in every lane, the clock-mux check on the
-  routed lane. The flat-timing, clock and layout checks are written and fail on
-  their bad inputs; they have run only on trial inputs (`runs/own_checks_routed.rst`).
+  chains), timing-driven placement with the core's logic kept in the north
+  band, the two balanced sample-clock trunks, the core tree, global and
+  detailed routing to zero violations, fill, extraction and GDS; equivalence,
+  LVS, DRC, grid, routing, power, gate-level bench and mutants pass in the
+  full sign-off run.
+- Own checks on the routed top: scan shift through all 40 chains, flat timing
+  in every mode and corner, lane and core insertion, layout rules; each fails
+  on its bad input.
 
-Open (each stands in `signoff/pending` or below):
-- The top's detailed routing, GDS and full sign-off. Detailed routing takes
-  about 20 minutes a pass at 8 threads and was stopped after two passes
-  (`runs/top_first_route.rst`).
-- The core clock tree misses 350 ps and 80 ps. Core cells placed in the south
-  channel and beside the lanes lengthen the gated branches, and the SRAM clock
-  pins come last. A placement with soft blockages over those channels is the
-  next run.
-- Lane port budgets at the top: the SDC's clock reference skips hardened
-  blocks, so at the top the sample and Farrow budgets count from the ideal
-  clock edge, and the global-route report reads -357.6 ps hold on
-  `lane1_smp_valid` and -300 ps setup on the Farrow outputs that the lanes
-  never see (`runs/top_back_end.rst`). Flat timing, which reads the lanes as
-  netlists, measures them against the lane registers. If the full sign-off run
-  shows the same, the item goes into `signoff/pending` as a tool item.
-- Packet outputs at global route miss setup by up to 510 ps, because their
-  budget counts from a core tree that is spread this wide.
-- Lane utilization 62.6% routed against the plan's 58%, and the top's own
-  cells (40,590) against the plan's 16,000.
-- Flat timing, the clock check and the layout check on the routed top;
-  `make signoff` and `make handoff` have not run end to end.
-- Top mutants 0, 7, 9 and 22 change no output in the runs and were not proved
-  equivalent (`runs/top_bench_mutants.rst`).
+Open (each stands in `signoff/pending`):
+- Top setup: -86.4 ps at SS on 79 endpoints (u_fit.coef_col to
+  u_regfile.coef_value through a long buffered net). The ECO stage
+  (`flow/scripts/top_eco.tcl`, threshold-voltage swaps without new routing)
+  is written and off: its trial cleared all but 3 flow-mode endpoints and then
+  read a worst slack of -4690.8 ps that is not understood (run top-eco-2).
+- Slew: 139 pins over 320 ps (reset synchronizers, scan enables), and clock
+  pins of the small gated nets, which the ICG drives directly, at 140 ps
+  against 60 ps at TT.
+- clk_core insertion 452.3 ps and skew 94.9 ps against 350 and 80.
+- Top IR drop 2.94% at the south channel's port buffers against 2.5%.
+- rtl: 3,140 registers not shown equal to the RTL, after synthesis removed or
+  merged 387; equivalence with the synthesized netlist and the gate-level
+  bench pass.
+- Lane port budgets at the top: sign-off counts the sample inputs from the
+  ideal edge because the registers are inside the lanes (a `tool:` row); flat
+  timing reads +1.7 ps hold there. The lanes' scan outputs miss the
+  project's 444 ps functional-mode budget, and one res_toggle crossing misses
+  the 445 ps bound by 8.7 ps, both because the lane view's arcs hold the
+  lane's own clock tree.
+- The routed top was placed on a floorplan database that still held the lane
+  abstract of before lane-signoff-4 (macros:lef/tfe_lane); the Makefile's
+  stamps now chain, so the next build starts from a new floorplan.
+- The sign-off record row for the top (a full run with `--record`), the
+  exceptions check's two false paths that need the project's proof, and the
+  top's part of `make signoff` and `make handoff`, which have not run end to
+  end.
+- Lane utilization 62.7% routed against 58%; top's own cells 40,574 against
+  the plan's 16,000.
+- Top mutants 0, 7, 9 and 22 are unobservable in the runs; not proved.
 
 ## Using the repository
 
