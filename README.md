@@ -105,8 +105,8 @@ Open (each stands in `signoff/pending`):
   stamps now chain, so the next build starts from a new floorplan.
 - The sign-off record row for the top (a full run with `--record`), the
   exceptions check's two false paths that need the project's proof, and the
-  top's part of `make signoff` and `make handoff`, which have not run end to
-  end.
+  top's part of `make signoff`, which has not run end to end. `make handoff`
+  ran on the routed top (run handoff-1).
 - Lane utilization 62.7% routed against 58%; top's own cells 40,574 against
   the plan's 16,000.
 - Top mutants 0, 7, 9 and 22 are unobservable in the runs; not proved.
