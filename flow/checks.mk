@@ -1,5 +1,5 @@
-# The project's own checks: reset unknowns, scan shift, the lane clock mux, flat timing, clock insertion
-# and layout targets
+# The project's own checks: reset unknowns, crossing stability, scan shift, the lane clock mux, flat timing,
+# clock insertion and layout targets
 
 # The placed lane stands in until the routed database exists.
 CHECK_LANE_ODB ?= build/tfe_lane/3_3_place.odb
@@ -14,12 +14,18 @@ TOP_CHECK_LANE_ODB ?= build/tfe_lane/6_final.odb
 SCAN_SHIFT_TOP = python3 scripts/scan_shift.py --odb $(TOP_CHECK_ODB) --top courser_tfe --stem courser_tfe \
   --macro tfe_lane=$(TOP_CHECK_LANE_ODB) --model tb/models/fakeram_256x64.sv --work $(CHECK_BUILD)/scan_shift_top
 
-.PHONY: xcheck scan-shift scan-shift-top mux-check flat-timing clock-check layout-check
+.PHONY: xcheck crossing-hold scan-shift scan-shift-top mux-check flat-timing clock-check layout-check
 
 # Every target first runs its script on a bad input, which must fail.
 xcheck:
 	python3 scripts/xcheck_reset.py --self-test --run-ns 300 --work $(CHECK_BUILD)/xcheck $(XCHECK_SOURCES)
 	python3 scripts/xcheck_reset.py --work $(CHECK_BUILD)/xcheck $(XCHECK_SOURCES)
+
+# Result and update buses held still before every load that takes them, which the hold false paths of
+# the crossings rely on
+crossing-hold:
+	python3 scripts/crossing_hold.py --self-test --work $(CHECK_BUILD)/crossing_hold
+	python3 scripts/crossing_hold.py --work $(CHECK_BUILD)/crossing_hold
 
 scan-shift: $(CHECK_LANE_ODB)
 	python3 scripts/scan_shift.py --self-test --odb $< --stem tfe_lane --work $(CHECK_BUILD)/scan_shift

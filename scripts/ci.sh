@@ -37,6 +37,7 @@ mkdir -p build/ci
 
 step model python3 model/test_model.py
 step xcheck make xcheck
+step crossing-hold make crossing-hold
 
 # function groups of both levels, in the background while the lane is built
 signoff_step build/ci/courser_tfe.function.log signoff/courser_tfe.toml \

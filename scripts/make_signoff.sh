@@ -33,6 +33,7 @@ step lane-signoff signoff_level tfe_lane
 step top-build make top-views top-final TOP_THREADS="$threads"
 step top-signoff signoff_level courser_tfe
 step xcheck make xcheck
+step crossing-hold make crossing-hold
 step scan-shift make scan-shift CHECK_LANE_ODB=build/tfe_lane/6_final.odb
 step scan-shift-top make scan-shift-top TOP_CHECK_ODB=build/courser_tfe/6_final.odb
 step mux-check make mux-check CHECK_LANE_ODB=build/tfe_lane/6_final.odb

@@ -124,7 +124,7 @@ command, which is the project's sign-off and is needed for `make test` and
 | `make lane-place`, `make lane-final lane-views` | the lane to detailed placement, or to GDS and its views |
 | `make top-place`, `make top-grt`, `make top-final` | the top to detailed placement, global route, or GDS |
 | `make bench` | the bench's twelve runs, locally |
-| `make xcheck scan-shift scan-shift-top mux-check` | reset unknowns, scan shift through the lane's and the top's chains, the clock mux |
+| `make xcheck crossing-hold scan-shift scan-shift-top mux-check` | reset unknowns, the crossings' held buses before each load, scan shift through the lane's and the top's chains, the clock mux |
 | `make flat-timing clock-check layout-check` | flat timing with every lane as its routed netlist, clock insertion and skew, SLVT share, utilization, channels and M7 use |
 | `make handoff` | GDS, LEF, netlist, SPEF, Liberty for each mode and corner, and SDC for each mode, in `build/handoff/` |
 | `make signoff` | rebuilds both levels to GDS, runs `signoff` at both levels and every own check, and writes the hand-off; passes only on SIGNOFF PASS at both levels |
