@@ -55,6 +55,7 @@ handoff: $(TOP_BUILD)/6_final.gds $(TOP_VIEWS)/tfe_lane.lef
 	cp $(TOP_BUILD)/6_final.gds $(HANDOFF)/courser_tfe/courser_tfe.gds
 	cp $(TOP_BUILD)/6_final.v $(HANDOFF)/courser_tfe/courser_tfe.v
 	cp $(HANDOFF_SPEF) $(HANDOFF)/courser_tfe/courser_tfe.spef
+	cp signoff/courser_tfe.bumps.toml $(HANDOFF)/courser_tfe/bump_sites.toml
 	for corner in $(HANDOFF_CORNERS); do \
 	  pids=""; \
 	  for mode in $(HANDOFF_MODES); do \

@@ -238,7 +238,7 @@ each of the four SRAM pairs. Each SRAM is counted at 5 mW, so a pair draws
 10 mW in about 40 x 42 um. The static IR drop is held to 2.5% at the top and
 0.5% in a lane, and both figures assume supply at exactly those sites, so
 the DSP's bumps or straps must land on them. The top's floorplan stage
-writes the list of sites. It is not built yet.
+writes the list of sites, and the hand-off carries it.
 
 Port budgets
 ------------

@@ -740,9 +740,12 @@ in about 40 x 42 um, about 6 W/mm2 over its own area and at least 4 W/mm2
 over a 50 um bump cell. At that density the top alone would drop 3.3% to
 6.8% (design review case R8). We therefore put a VDD and a VSS bump site
 over each pair, halve the bump pitch over the north band and widen the M8
-and M9 straps there. The top's grid runs to M9, and the lanes connect to it
-through their M6 supply pins. The drop is checked at the floorplan with
-these sources and again on the routed top.
+and M9 straps there. The first row of sites sits over the south channel,
+with a site on every column, because the channel's port buffers switch
+every lane cycle and were 25 um from the nearest site before. The top's grid
+runs to M9, and the lanes connect to it through their M6 supply pins. The
+drop is checked at the floorplan with these sources and again on the routed
+top.
 
 Threshold voltages
 ------------------

@@ -33,7 +33,9 @@ set dbu [$block getDbUnitsPerMicron]
 source $platform/setRC.tcl
 set_wire_rc -clock -layers {M5 M6}
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+# Scan flops may change drive (SDFHx1 to x4): the worst path of run top-signoff-1 started at an SDFHx1
+# driving 17 pins at 210 ps of slew. Nothing else becomes one; SDFL and the clock gates stay out.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_*}
 
 
 # Flow constraints once the trees stand: the flow mode of the SDC with propagated clocks, and two flow-only

@@ -240,6 +240,10 @@ repair_clock_inverters
 # The builder gives every gated net at least two levels of buffers, about 55 ps at SS, even for eight
 # flops within 40 um, which an ICGx2 drives directly in about 30 ps. Gated nets of at most 16 registers
 # are left to their gate, so the gated branches and the free tree balanced against them come out earlier.
+# An ICGx2 gave those registers up to 140 ps of clock slew at TT (limit 60) over 16 registers and the
+# spread of a 40 um group (run top-signoff-1), so each such gate becomes an ICGx8DC, whose output
+# transition into 46 fF is 46 ps against the ICGx2's 174.
+set strong_gate [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
 set small_gated {}
 foreach gate [$block getInsts] {
   set gated [$gate findITerm GCLK]
@@ -254,9 +258,11 @@ foreach gate [$block getInsts] {
   }
   if { $sinks <= 16 } {
     lappend small_gated [[$gated getNet] getName]
+    $gate swapMaster $strong_gate
   }
 }
-puts "gated nets left to their gate: [llength $small_gated]"
+puts "gated nets left to their gate, now driven by [$strong_gate getName]: [llength $small_gated]"
+detailed_placement
 set_cts_config -skip_nets [join $small_gated " "]
 clock_tree_synthesis \
   -root_buf BUFx24_ASAP7_75t_L \

@@ -15,6 +15,7 @@ foreach corner $corners {
 }
 
 set hold_margin 10.0
+set setup_margin 10.0
 set max_rounds 12
 set db [ord::get_db]
 
@@ -54,7 +55,7 @@ proc fanout_hold {inst} {
 
 set swaps 0
 for {set round 1} {$round <= $max_rounds} {incr round} {
-  set ends [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0]
+  set ends [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $setup_margin]
   if { [llength $ends] == 0 } {
     break
   }
@@ -103,7 +104,8 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   }
 }
 puts "ECO swaps: $swaps"
-report_state "after the ECO"
-report_checks -path_delay max -group_path_count 3 -format end -digits 1
-report_checks -path_delay min -group_path_count 3 -format end -digits 1
+
+# After the swaps this session's worst slack read -4690.8 ps (run top-eco-2), while a new session on the
+# written database and the same SPEF read the clk_core group at +0.4 ps. The figures after the ECO are
+# therefore taken from the final stage and make top-timing-final, which start from the database.
 write_db $build/5_3_eco.odb

@@ -255,13 +255,20 @@ set columns {}
 for {set x $column_x0} {$x < $die_width - $margin - 2.0} {set x [expr {$x + 0.5 * $bump_pitch}]} {
   lappend columns $x
 }
+# Over the lanes the rows stand a full pitch apart with a bump on every other column. The first row
+# sits over the south channel, a pad's half width (8 um) and 1 um from the die edge, with a bump on
+# every column: the channel's port buffers draw their current there, and with the first row 25 um up
+# they dropped 2.94% of VDD against 2.5% (run top-signoff-1).
 set bumps {}
-for {set y [expr {$lane_y + 0.5 * $bump_pitch}]} {$y < $band_y} {set y [expr {$y + $bump_pitch}]} {
-  set row [expr {int(round(($y - $lane_y) / $bump_pitch - 0.5))}]
-  for {set column 0} {$column < [llength $columns]} {incr column 2} {
-    set net [expr {(($column / 2) + $row) % 2 ? "VSS" : "VDD"}]
+set row 0
+for {set y 9.0} {$y < $band_y - 0.5 * $bump_pitch} {set y [expr {$y + $bump_pitch}]} {
+  set step [expr {$row == 0 ? 1 : 2}]
+  for {set column 0} {$column < [llength $columns]} {incr column $step} {
+    set index [expr {$column / $step}]
+    set net [expr {($index + $row) % 2 ? "VSS" : "VDD"}]
     lappend bumps [list $net [lindex $columns $column] $y]
   }
+  incr row
 }
 for {set y [expr {$band_y + 0.25 * $bump_pitch}]} {$y < $die_height - $margin - 2.0} {set y [expr {$y + 0.5 * $bump_pitch}]} {
   set row [expr {int(round(($y - $band_y) / (0.5 * $bump_pitch) - 0.5))}]

@@ -4,7 +4,8 @@ read_db $::env(TOP_BUILD)/2_floorplan.odb
 source [file dirname [info script]]/top_libraries.tcl
 source $platform/setRC.tcl
 read_sdc $::env(TOP_SDC)
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+# Scan flops may change drive (SDFHx1 to x4) but nothing else becomes one; SDFL and the clock gates stay out.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_*}
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -178,6 +179,14 @@ foreach port {scan_clk test_mode} {
   set y [expr {0.5 * ([$box yMin] + [$box yMax]) / $dbu}]
   insert_buffer -net [$net getName] -buffer_cell BUFx12f_ASAP7_75t_L -location [list $x $y] \
     -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+}
+# Tie cells
+# Synthesis leaves one TIELO and one TIEHI for the whole top. The TIELO's net reached 12 pins across
+# 160 x 60 um (the lanes' reset synchronizers and the core clock mux's test enables) and read 416 ps of
+# slew at SS on extracted wiring (run top-signoff-1); repair does not buffer a tie net, so each pin gets
+# a tie cell of its own beside it.
+foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+  repair_tie_fanout -separation 0.5 $tie
 }
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
