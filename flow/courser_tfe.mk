@@ -49,7 +49,12 @@ endef
 TOP_RTL = $(if $(TOP_VERILOG_FILES),$(TOP_VERILOG_FILES),$(sort $(wildcard rtl/*.sv)))
 TOP_LIB_TCL := $(TOP_SCRIPTS)/top_libraries.tcl
 
-$(eval $(call top_stamp,synth,$(TOP_RTL) $(TOP_SDC) flow/courser_tfe/config.mk,$(TOP_DONT_USE)))
+# Synthesis that keeps every RTL register under its own name, for the sign-off comparison with the RTL
+# (flow/courser_tfe/keep_registers.tcl). Off until the back end has been rebuilt on it.
+TOP_KEEP_REGISTERS ?= 0
+TOP_SYNTH_HOOK = $(if $(filter 1,$(TOP_KEEP_REGISTERS)),flow/courser_tfe/keep_registers.tcl)
+
+$(eval $(call top_stamp,synth,$(TOP_RTL) $(TOP_SDC) flow/courser_tfe/config.mk $(TOP_SYNTH_HOOK),$(TOP_DONT_USE)$(if $(TOP_SYNTH_HOOK), keep registers)))
 $(eval $(call top_stamp,views,$(TOP_LANE_ODB) $(TOP_LANE_SPEF) $(TOP_LANE_SDC) $(TOP_LIB_TCL) $(TOP_SCRIPTS)/top_lane_views.tcl,))
 $(eval $(call top_stamp,floorplan,$(TOP_NETLIST) $(TOP_LANE_LEF) $(TOP_LIB_TCL) $(TOP_SCRIPTS)/top_floorplan.tcl,))
 $(eval $(call top_stamp,place,$(TOP_BUILD)/2_floorplan.odb $(TOP_SDC) $(TOP_LANE_LIB) $(TOP_LIB_TCL) $(TOP_SCRIPTS)/top_place.tcl,$(TOP_MODE)))
@@ -77,6 +82,7 @@ $(TOP_NETLIST): $(TOP_BUILD)/synth.stamp
 	SIGNOFF_MODE=flow $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/courser_tfe/config.mk \
 	  WORK_HOME=$(TOP_ORFS) TOP_SYNTH_SDC=$(CURDIR)/$(TOP_SDC) \
 	  $(if $(TOP_VERILOG_FILES),TOP_VERILOG_FILES="$(abspath $(TOP_VERILOG_FILES))") \
+	  $(if $(TOP_SYNTH_HOOK),SYNTH_CANONICALIZE_TCL=$(CURDIR)/$(TOP_SYNTH_HOOK)) \
 	  DONT_USE_CELLS="$(TOP_DONT_USE)" $(TOP_YOSYS)
 	perl -0pe 's/\btfe_lane\s+#\((?:[^()]|\([^()]*\))*\)\s*/tfe_lane /g' $(TOP_YOSYS) > $@
 	cp $(TOP_ORFS)/reports/asap7/courser_tfe/base/synth_stat.txt $(TOP_BUILD)/synth_stat.txt

@@ -74,3 +74,4 @@ top-scan-shift-2,2026-12-24,70944e3,courser_tfe,sign-off,,,,,,,,"make scan-shift
 top-eco-1,2026-12-24,1c362c1,courser_tfe,detailed route,,,-4.8,,2101989,,,"not kept: hold repair on the routed top (142 buffers, hold -24.9 to -4.8 ps in the flow mode) then incremental global route and detailed route of the 284 changed nets; the router took up every net (563,146 guides, pins not visited) and read 2,101,989 violations after its first pass; stopped"
 top-eco-2,2026-12-24,70944e3,courser_tfe,detailed route,-4690.8,,1.7,,,,,"trial in a scratch folder, not kept: threshold-voltage swaps on the routed top with its extraction read back as SPEF; flow mode -99.1 ps before; 381 swaps took the setup misses from 250 endpoints to 6, one more to 3, and the closing report read -4690.8 ps worst slack, not yet understood; a first form crashed in the timer (swaps made while holding path objects)"
 handoff-1,2026-12-24,6eb20c7,courser_tfe,hand-off,,,,,,,,"make handoff on top-final-1 (with -o on the GDS and the lane views, so that make did not rebuild the top): the top's GDS, LEF, netlist and SPEF, Liberty for each of func_a, func_b and shift at SS, TT and FF, one SDC per mode, the lane's GDS, netlist, SPEF, LEF, views and the mux-check results; exit 0 in about 8 min"
+top-synth-names-1,2026-12-24,4d37c9c,courser_tfe,synthesis,,,,,,11402,40330,"synthesis that keeps every RTL register under its own name (flow/courser_tfe/keep_registers.tcl); signoff --only rtl on the synthesized netlist proves all 8995 next states, 298 outputs and 3024 macro inputs in about 2 min and fails only on the two pending rtl rows, which no longer fail; 8866 flip-flops (+67), 40330 cells and 11402 um2 against 40590 cells and 11408 um2 before"
