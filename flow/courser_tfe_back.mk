@@ -39,7 +39,7 @@ TOP_BACK_COMMON = $(TOP_SDC) $(TOP_FLOW_LIBS) $(TOP_BACK_SCRIPTS)/top_corners.tc
 $(eval $(call top_back_stamp,4_cts,$(TOP_PLACED) $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_cts.tcl,threads $(TOP_CTS_THREADS)))
 $(eval $(call top_back_stamp,5_1_grt,$(TOP_BUILD)/4_cts.odb $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_global_route.tcl,))
 $(eval $(call top_back_stamp,5_2_route,$(TOP_BUILD)/5_1_grt.odb $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_detail_route.tcl,threads $(TOP_ROUTE_THREADS)))
-$(eval $(call top_back_stamp,5_3_eco,$(TOP_BUILD)/5_2_route.odb $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_eco.tcl,eco $(TOP_ECO) threads $(TOP_ROUTE_THREADS)))
+$(eval $(call top_back_stamp,5_3_eco,$(TOP_BUILD)/5_2_route.odb $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_extract.tcl $(TOP_BACK_SCRIPTS)/top_eco.tcl,eco $(TOP_ECO) threads $(TOP_ROUTE_THREADS)))
 $(eval $(call top_back_stamp,6_final,$(TOP_BUILD)/5_3_eco.odb $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_final.tcl,))
 $(eval $(call top_back_stamp,6_gds,$(TOP_BUILD)/6_final.def $(TOP_LANE_LEF) $(TOP_LANE_GDS),))
 
@@ -84,6 +84,9 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_2_route.stamp
 # TOP_ECO=0 passes the routed database on unchanged.
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_3_eco.stamp
 ifeq ($(TOP_ECO),1)
+	TOP_INPUT=$(TOP_BUILD)/5_2_route.odb TOP_SPEF_OUT=$(TOP_BUILD)/5_3_eco_input.spef $(TOP_BACK_ENV) TOP_CORNERS=slow \
+	  openroad -no_init -threads $(TOP_THREADS) -exit $(TOP_BACK_SCRIPTS)/top_extract.tcl \
+	  > $(TOP_BUILD)/5_3_extract.log 2>&1 || { tail -30 $(TOP_BUILD)/5_3_extract.log; exit 1; }
 	TOP_INPUT=$(TOP_BUILD)/5_2_route.odb $(TOP_BACK_ENV) TOP_THREADS=$(TOP_ROUTE_THREADS) \
 	  openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit $(TOP_BACK_SCRIPTS)/top_eco.tcl \
 	  > $(TOP_BUILD)/5_3_eco.log 2>&1 || { tail -30 $(TOP_BUILD)/5_3_eco.log; exit 1; }

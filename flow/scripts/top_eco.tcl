@@ -6,10 +6,9 @@
 source [file dirname [info script]]/top_corners.tcl
 read_flow_constraints
 
-# The extraction reaches the timer only through a SPEF.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_3_eco_input.spef
+# The parasitics come from flow/scripts/top_extract.tcl, run on the same database beforehand. Extracting
+# here would drop the router's patches from the database that this stage writes (run top-eco-3 lost all
+# 98,776 and sign-off's routing check then read some 25,000 min-area and spacing errors).
 foreach corner $corners {
   read_spef -corner $corner $build/5_3_eco_input.spef
 }
