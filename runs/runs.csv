@@ -75,3 +75,18 @@ top-eco-1,2026-12-24,1c362c1,courser_tfe,detailed route,,,-4.8,,2101989,,,"not k
 top-eco-2,2026-12-24,70944e3,courser_tfe,detailed route,-4690.8,,1.7,,,,,"trial in a scratch folder, not kept: threshold-voltage swaps on the routed top with its extraction read back as SPEF; flow mode -99.1 ps before; 381 swaps took the setup misses from 250 endpoints to 6, one more to 3, and the closing report read -4690.8 ps worst slack, not yet understood; a first form crashed in the timer (swaps made while holding path objects)"
 handoff-1,2026-12-24,6eb20c7,courser_tfe,hand-off,,,,,,,,"make handoff on top-final-1 (with -o on the GDS and the lane views, so that make did not rebuild the top): the top's GDS, LEF, netlist and SPEF, Liberty for each of func_a, func_b and shift at SS, TT and FF, one SDC per mode, the lane's GDS, netlist, SPEF, LEF, views and the mux-check results; exit 0 in about 8 min"
 top-synth-names-1,2026-12-24,4d37c9c,courser_tfe,synthesis,,,,,,11402,40330,"synthesis that keeps every RTL register under its own name (flow/courser_tfe/keep_registers.tcl); signoff --only rtl on the synthesized netlist proves all 8995 next states, 298 outputs and 3024 macro inputs in about 2 min and fails only on the two pending rtl rows, which no longer fail; 8866 flip-flops (+67), 40330 cells and 11402 um2 against 40590 cells and 11408 um2 before"
+ir-bumps-1,2026-12-24,4d37c9c,courser_tfe,sign-off,,,,,,,,"signoff --only ir on the routed database of top-final-1 with the new bump file (a row over the south channel, a site on every column): VDD 1.68%, VSS 1.73% against 2.5%; 2.94% VDD with the old bumps (top-signoff-1)"
+crossing-hold-1,2026-12-24,c53826a,courser_tfe,function,,,,,,,,"make crossing-hold on the RTL: 44 result captures and 32 update-word loads checked over 1775.6 ns, 0 violations, CROSSING HOLD PASS; self-test with one result bus and one update word disturbed fails with exactly those two; 80 s"
+top-place-6,2026-12-24,3846960,courser_tfe,placement,-7.1,-200.9,10.3,,,50026,,"make top-floorplan top-bumps top-final from synthesis: tie cells per pin (12 TIELO, 18 TIEHI), scan flops free to resize; 75% of the rows; 9 min at 8 threads"
+top-cts-8,2026-12-24,3846960,courser_tfe,clock tree,-12.2,-209.8,-24.6,,,,,"212 gates of small gated nets made ICGx8DC, 193 gate clones; clk_core 329.8-477.3 ps at SS, skew 147.6 ps (tree estimate); lane pins 114.0-114.5 ps clk_a at SS; 13 min at 4 threads"
+top-grt-7,2026-12-24,3846960,courser_tfe,global route,-11.2,-25.7,15.3,0,,,,"scan_en trunk to the lanes (7 nets, row at 149.04 um); -366.3 ps before repair; repair with slew 30%, cap 20% and setup 40 ps margins; zero overflow; 32 min at 8 threads"
+top-route-4,2026-12-24,3846960,courser_tfe,detailed route,,,,0,0,,,"12 threads: 28,281 violations after the first pass, then 7,319, 6,099, 900, 392, 154, 92, 45, 42, 42, 27, 7, 7 and 0 after the fourteenth; 477,259 um; 1 h 46 min, 22.1 GB at peak"
+top-eco-3,2026-12-24,3846960,courser_tfe,detailed route,-23.7,-148.8,2.4,,,,,"not kept: threshold-voltage ECO with extraction in the same session, which dropped all 98,776 router patches from the written database; 170 swaps"
+top-final-2,2026-12-24,3846960,courser_tfe,final,,,,,,,,"not kept: final stage and GDS on top-eco-3; the sign-off run on it (top-signoff-2, stopped at 40 min) read about 25,000 routing-rule errors (min area, corner spacing) and 11 M2 pieces missing from the GDS"
+top-eco-4,2026-12-24,29dce28,courser_tfe,detailed route,-23.7,-148.8,2.4,,,,,"threshold-voltage ECO with parasitics from a session of its own: flow mode -23.7 ps before; 170 swaps took the endpoints under +10 ps from 55 to 8 (lane res_toggle crossings); patches kept"
+top-final-3,2026-12-24,29dce28,courser_tfe,final,,,,0,,,,"fill, DEF (98,776 patches), netlist, extraction and GDS with the lane's GDS merged, from top-eco-4"
+top-signoff-3,2026-12-24,29dce28,courser_tfe,sign-off,-10.4,-34.6,-217.6,0,1,8348.7,,"signoff run -j 8 --record, full, on top-final-3: FAIL, 24 passed; open: slack (lane res_toggle -10.4 ps; tool rows), electrical (15 pins over at SS, 329.7 ps); failed: clocks and record only on pending rows that no longer fail, rtl (189 registers behind 21 folded CORDIC registers; macros row no longer fails), drc (one V1.S.2 marker); routing, LVS, IR 1.67%/1.73%, macros, mutants 29 of 30 and 20 of 20 pass; 83 min"
+checks-flat-5,2026-12-24,29dce28,courser_tfe,sign-off,0.9,0,-12.4,,,,,"make flat-timing on top-final-3: setup +1.0 ps func_a and func_b, +0.9 ps shift at SS; hold +2.4 ps func at FF, +25.6 at SS; shift FF hold -12.4 ps (scan_in[33] into one register-file flop); self-test fails as intended"
+checks-clock-4,2026-12-24,29dce28,courser_tfe,sign-off,,,,,,,,"make clock-check on top-final-3: lanes 228.1-260.2 ps from the pin, 323.8-360.3 ps from the port at SS, skew 31.2 ps, modes within 1.7 ps; clk_core 362.7-469.3 ps, skew 106.6 ps at SS (230.8-309.2, 78.4 at FF): fails 350 and 80; self-test fails as intended"
+checks-layout-4,2026-12-24,29dce28,courser_tfe,sign-off,,,,,,,,"make layout-check on top-final-3: SLVT 27.3% lane, 6.5% top, 22.2% whole; channels 5.49 um; M7 10.3%, reserve clear; lane utilization 62.7% fails 60% (pending row); damaged inputs fail every rule"
+top-scan-shift-4,2026-12-24,29dce28,courser_tfe,sign-off,,,,,,,,"make scan-shift-top on top-final-3: SCAN SHIFT PASS, 40 chains; self-test with a broken chain 32 fails"
