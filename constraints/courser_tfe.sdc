@@ -166,6 +166,13 @@ if {$mode eq "flow"} {
   set scan_outside [at_mean_arrival scan_clk]
   set_input_delay {*}$scan_outside -max 2500 [get_ports scan_en]
   set_input_delay {*}$scan_outside -min 0 [get_ports scan_en]
+  # The core's scan inputs are timed on scan_clk too, so that hold repair sees the shift path, which
+  # reaches the register file's gated branches about 40 ps later than clk_core does. Their minimum budget
+  # is 50 ps below the shift mode's 0, since flat timing counts it from the mean scan_clk arrival over the
+  # lanes' registers as well, 42 ps earlier than over the core's (251.3 against 293.6 ps at FF, run
+  # checks-flat-5), where the flow read +6.2 ps and flat timing -12.4 ps on scan_in[33].
+  set_input_delay {*}$scan_outside -max -add_delay [expr {[get_property [get_clocks scan_clk] period] / 2}] $core_scan_in
+  set_input_delay {*}$scan_outside -min -add_delay -50 $core_scan_in
 }
 set_output_delay {*}$core_outside -max $core_scan_delay $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
@@ -180,6 +187,7 @@ set result_pins [get_pins {u_lane*/res_tone_re[*] u_lane*/res_tone_im[*] u_lane*
 # Bound, not timed between the lane clock and clk_core, which are asynchronous
 set_max_delay -ignore_clock_latency $crossing_delay -through $result_pins
 # No hold check: the receiver samples only after its synchronizer
+# (make crossing-hold simulates the top with the lanes and fails if a result bus moves at a capture)
 set_false_path -hold -through $result_pins
 
 # Update words: held while a transfer is open and qualified by the lane's synchronized upd_req
@@ -187,6 +195,7 @@ set update_pins [get_pins {u_lane*/upd_word[*] u_lane*/upd_req u_lane*/upd_ack}]
 # Bound, not timed between clk_core and the lane clock, which are asynchronous
 set_max_delay -ignore_clock_latency $crossing_delay -through $update_pins
 # No hold check: the word is stable before the toggle moves, and both toggles are synchronized
+# (make crossing-hold fails if a lane's update word moves at a load)
 set_false_path -hold -through $update_pins
 
 # Clock select: held for 16 core cycles and synchronized on both sides of each lane's mux

@@ -50,8 +50,9 @@ TOP_RTL = $(if $(TOP_VERILOG_FILES),$(TOP_VERILOG_FILES),$(sort $(wildcard rtl/*
 TOP_LIB_TCL := $(TOP_SCRIPTS)/top_libraries.tcl
 
 # Synthesis that keeps every RTL register under its own name, for the sign-off comparison with the RTL
-# (flow/courser_tfe/keep_registers.tcl). Off until the back end has been rebuilt on it.
-TOP_KEEP_REGISTERS ?= 0
+# (flow/courser_tfe/keep_registers.tcl): without it, 21 registers that synthesis folds as constants have
+# no partner in the final netlist (run top-signoff-3). TOP_KEEP_REGISTERS=0 gives the plain synthesis.
+TOP_KEEP_REGISTERS ?= 1
 TOP_SYNTH_HOOK = $(if $(filter 1,$(TOP_KEEP_REGISTERS)),flow/courser_tfe/keep_registers.tcl)
 
 $(eval $(call top_stamp,synth,$(TOP_RTL) $(TOP_SDC) flow/courser_tfe/config.mk $(TOP_SYNTH_HOOK),$(TOP_DONT_USE)$(if $(TOP_SYNTH_HOOK), keep registers)))

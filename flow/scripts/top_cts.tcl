@@ -167,15 +167,20 @@ insert_buffer -net [[$clock_port getNet] getName] -buffer_cell BUFx12_ASAP7_75t_
 # Clock gate clones
 # Several core gates clock registers spread across the band (the history's write data sits at all eight
 # SRAMs), and a gated tree that wide comes out far slower than the free one, which the builder then delays
-# to match. Each gate whose registers span more than 40 um is cloned, one copy per group of registers
-# within 40 um, placed at the group's centre and fed from the same clock and enable.
+# to match. Each gate whose registers span more than 40 um, or number more than 16, is cloned, one copy per
+# group of at most 16 registers within 40 um, placed at the group's centre and fed from the same clock and
+# enable. Groups of up to 40 um alone left 154 gated nets of 18 to 92 registers (run top-cts-8), each of
+# which the builder gave two levels of buffers below its gate, and the free tree was then delayed to match
+# them (clk_core 362.7 to 469.3 ps at SS, skew 106.6 ps, run checks-clock-4). With at most 16 registers,
+# every gated net is left to its gate below (small gated nets).
 set gate_span [expr {40.0 * $dbu}]
+set gate_group 16
 proc split_sinks {sinks} {
   set xs [lmap sink $sinks {lindex [[$sink getInst] getLocation] 0}]
   set ys [lmap sink $sinks {lindex [[$sink getInst] getLocation] 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if { max($width, $height) <= $::gate_span || [llength $sinks] < 4 } {
+  if { (max($width, $height) <= $::gate_span && [llength $sinks] <= $::gate_group) || [llength $sinks] < 4 } {
     return [list $sinks]
   }
   set axis [expr {$width >= $height ? 0 : 1}]

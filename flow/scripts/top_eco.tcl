@@ -104,6 +104,58 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
 }
 puts "ECO swaps: $swaps"
 
+# Slew: the drivers of pins over 90% of the Liberty limit (320 ps) go one flavour faster, flops too, with the
+# same hold guard. This mends a weak driver, not a long wire: on the routed top of run top-signoff-3 the
+# scan-enable nets of 54 pins read 335 ps with their BUFx16f in SLVT as in RVT.
+set_max_transition 288 [current_design]
+set slew_swaps 0
+for {set round 1} {$round <= 3} {incr round} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 1
+  set text [sta::redirect_string_end]
+  set drivers [dict create]
+  set violators 0
+  foreach line [split $text "\n"] {
+    if { ![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name] } {
+      continue
+    }
+    incr violators
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if { [llength $pin] == 0 } {
+      continue
+    }
+    if { [get_property $pin direction] eq "output" } {
+      set driver $pin
+    } else {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    foreach one $driver {
+      dict set drivers [get_full_name [get_cells -of_objects $one]] 1
+    }
+  }
+  set round_swaps 0
+  foreach name [dict keys $drivers] {
+    set inst [get_cells $name]
+    set db_inst [sta::sta_to_db_inst $inst]
+    set master [[$db_inst getMaster] getName]
+    if { [regexp {^(ICG|DHL|DLL)} $master] || [$db_inst isBlock] || [$db_inst isFixed] } {
+      continue
+    }
+    set twin [faster $master]
+    if { $twin eq "" || [fanout_hold $inst] < $hold_margin } {
+      continue
+    }
+    $db_inst swapMaster [$db findMaster $twin]
+    incr round_swaps
+  }
+  incr slew_swaps $round_swaps
+  puts [format "slew round %d: %d pins over 288 ps, %d drivers swapped" $round $violators $round_swaps]
+  if { $round_swaps == 0 } {
+    break
+  }
+}
+puts "ECO slew swaps: $slew_swaps"
+
 # After the swaps this session's worst slack read -4690.8 ps (run top-eco-2), while a new session on the
 # written database and the same SPEF read the clk_core group at +0.4 ps. The figures after the ECO are
 # therefore taken from the final stage and make top-timing-final, which start from the database.

@@ -138,11 +138,13 @@ report_tns
 # repair
 # Margins: on extracted wiring, run top-signoff-1 read slews up to 30% above this estimate (a BUFx5 net
 # over 86 um: 390 ps against the 320 ps limit) and setup 62 ps worse (-24.2 here, -86.4 at sign-off), so
-# slew and capacitance are repaired to 30% and 20% inside their limits and setup to 40 ps.
-repair_design -slew_margin 30 -cap_margin 20
+# slew and capacitance are repaired to 40% and 20% inside their limits and setup to 40 ps. A margin of 30%
+# left 15 pins over the limit at sign-off (run top-signoff-3), on scan-enable nets of 54 pins over 70 um,
+# whose extracted slew came out 1.6 times the placement estimate (330 ps against 206).
+repair_design -slew_margin 40 -cap_margin 20
 repair_timing -setup -setup_margin 40 -repair_tns 100
 repair_timing -hold -hold_margin 16
-repair_design -slew_margin 30 -cap_margin 20
+repair_design -slew_margin 40 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair.rpt
