@@ -156,6 +156,107 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 puts "ECO slew swaps: $slew_swaps"
 
+# Hold
+# Cells on paths that keep less than 5 ps of hold at the fast corner go one flavour slower (SLVT to LVT,
+# LVT to RVT), the launching flop too, where the setup slack at their outputs keeps 30 ps. Hold buffers
+# are RVT already. Run top-signoff-4 read -3.0 ps in shift at FF on two scan paths, a flop and two RVT
+# hold buffers between neighbours of one chain.
+proc slower {name} {
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if { [string match *$from $name] } {
+      set twin [string range $name 0 end-[string length $from]]$to
+      if { [$::db findMaster $twin] ne "NULL" } {
+        return $twin
+      }
+      return ""
+    }
+  }
+  return ""
+}
+proc fanout_setup {inst} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if { $slack ne "" && $slack < $worst } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+proc fanin_hold {inst} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+    if { [get_property $pin lib_pin_name] eq "CLK" } {
+      continue
+    }
+    set slack [get_property $pin slack_min]
+    if { $slack ne "" && $slack < $worst } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+set hold_target 5.0
+set hold_swaps 0
+for {set round 1} {$round <= 4} {incr round} {
+  set ends [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_target]
+  if { [llength $ends] == 0 } {
+    break
+  }
+  # Names first, as for setup: reading a setup slack drops the hold paths.
+  set paths {}
+  foreach end $ends {
+    set cells {}
+    foreach pin [lrange [[$end path] pins] 0 end-1] {
+      set name [get_full_name [get_cells -of_objects $pin]]
+      if { [lsearch -exact $cells $name] < 0 } {
+        lappend cells $name
+      }
+    }
+    lappend paths $cells
+  }
+  set end_count [llength $ends]
+  unset ends
+  set chosen [dict create]
+  foreach cells $paths {
+    foreach name $cells {
+      set db_inst [sta::sta_to_db_inst [get_cells $name]]
+      set master [[$db_inst getMaster] getName]
+      if { [regexp {^(ICG|DHL|DLL)} $master] || [$db_inst isBlock] || [$db_inst isFixed] } {
+        continue
+      }
+      set on_clock 0
+      foreach iterm [$db_inst getITerms] {
+        if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" } {
+          set on_clock 1
+        }
+      }
+      if { $on_clock || [slower $master] eq "" || [fanout_setup [get_cells $name]] < 30.0 } {
+        continue
+      }
+      # A slower flop also needs more hold at its own inputs: one swapped as a launcher in the trial of
+      # this step missed hold by 2.2 ps as the end of the path before it.
+      if { [regexp {^(DFF|SDF)} $master] && [fanin_hold [get_cells $name]] < $hold_target + 10.0 } {
+        continue
+      }
+      dict set chosen $name 1
+      break
+    }
+  }
+  set round_swaps 0
+  foreach name [dict keys $chosen] {
+    set db_inst [sta::sta_to_db_inst [get_cells $name]]
+    $db_inst swapMaster [$db findMaster [slower [[$db_inst getMaster] getName]]]
+    incr round_swaps
+  }
+  incr hold_swaps $round_swaps
+  puts [format "hold round %d: %d endpoints under %.1f ps, %d cells swapped" $round $end_count $hold_target $round_swaps]
+  if { $round_swaps == 0 } {
+    break
+  }
+}
+puts "ECO hold swaps: $hold_swaps"
+
 # After the swaps this session's worst slack read -4690.8 ps (run top-eco-2), while a new session on the
 # written database and the same SPEF read the clk_core group at +0.4 ps. The figures after the ECO are
 # therefore taken from the final stage and make top-timing-final, which start from the database.
