@@ -90,3 +90,27 @@ checks-flat-5,2026-12-24,29dce28,courser_tfe,sign-off,0.9,0,-12.4,,,,,"make flat
 checks-clock-4,2026-12-24,29dce28,courser_tfe,sign-off,,,,,,,,"make clock-check on top-final-3: lanes 228.1-260.2 ps from the pin, 323.8-360.3 ps from the port at SS, skew 31.2 ps, modes within 1.7 ps; clk_core 362.7-469.3 ps, skew 106.6 ps at SS (230.8-309.2, 78.4 at FF): fails 350 and 80; self-test fails as intended"
 checks-layout-4,2026-12-24,29dce28,courser_tfe,sign-off,,,,,,,,"make layout-check on top-final-3: SLVT 27.3% lane, 6.5% top, 22.2% whole; channels 5.49 um; M7 10.3%, reserve clear; lane utilization 62.7% fails 60% (pending row); damaged inputs fail every rule"
 top-scan-shift-4,2026-12-24,29dce28,courser_tfe,sign-off,,,,,,,,"make scan-shift-top on top-final-3: SCAN SHIFT PASS, 40 chains; self-test with a broken chain 32 fails"
+top-cts-9,2026-12-25,71cd038,courser_tfe,clock tree,-31.4,-48.3,15.0,,,,,"trial in a scratch folder, not kept: the clock tree stage with gate clones of at most 16 registers on the placed database of the register-keeping synthesis (build of top-synth-names-1): 508 clones, all 681 gated nets left to an ICGx8DC; clk_core 285.0-399.7 ps at SS, skew 114.6 ps (tree estimate), against 329.8-477.3 ps and 147.6 ps in top-cts-8; 8,416 hold buffers"
+top-eco-5,2026-12-25,71cd038,courser_tfe,detailed route,,,,,,,,"trial in a scratch folder, not kept: the ECO with slew swaps on the routed database of top-route-4: 170 setup swaps, then 13 drivers of pins over 288 ps swapped faster; 74 pins stayed over 288 ps, among them the scan-enable nets of 54 pins at 335 ps with their BUFx16f in SLVT, so the wire and not the driver sets their slew"
+top-place-7,2026-12-25,80a2077,courser_tfe,placement,-5.3,-5.3,-39.1,,,49926,,"make top-place from synthesis with every register kept (40,330 cells, 11,401.6 um2 synthesized, as top-synth-names-1); 75% of the free core area; flow mode, worst of SS and FF"
+top-cts-10,2026-12-25,80a2077,courser_tfe,clock tree,-28.5,-37.1,13.5,,,,,"504 gate clones, all 677 gated nets left to an ICGx8DC; clk_core 286.7-396.5 ps at SS, skew 109.8 ps (tree estimate); 8,356 hold buffers; 477 slew misses left to global route, mostly the clones' enable nets"
+top-grt-8,2026-12-25,80a2077,courser_tfe,global route,-28.4,-38.0,14.1,0,,,,"zero overflow; -40.2 ps before repair; repair with slew 40%, cap 20% and setup 40 ps margins: 638 buffers in 320 nets, 98 resized, 1,141 hold buffers; no slew, capacitance or fanout miss; the worst setup endpoints are lane res_toggle crossings"
+top-route-5,2026-12-25,80a2077,courser_tfe,detailed route,,,,0,0,,,"12 threads: 25,545 violations after the first pass, then 5,513, 4,372, 285, 64, 27, 16, 13, 13 and 0 after the tenth; 461,423 um; 0 antenna violations; 1 h 14 min"
+top-eco-6,2026-12-25,80a2077,courser_tfe,detailed route,-33.8,-54.9,-3.0,,,,,"threshold-voltage ECO on parasitics extracted in a session of its own: flow mode -33.8 ps before, 98 setup swaps; 3 pins over 288 ps, 1 driver swapped"
+top-final-4,2026-12-25,80a2077,courser_tfe,final,,,,0,,,,"fill (203,634 fillers), DEF, netlist, extraction and GDS with the lane's GDS merged, from top-eco-6"
+top-signoff-4,2026-12-25,80a2077,courser_tfe,sign-off,-33.8,,-3.0,0,,,,"signoff run -j 8 --record on top-final-4, stopped after 45 min to take the hold ECO: passed lock, placement, size, design, grid, structure, equiv, bench, crossings, parasitics, coverage, corners, macros, lvs, power, ir (VDD 1.79%, VSS 1.73%), routing; rtl and electrical failed only on pending rows that no longer failed (all 8,995 registers proven; no slew miss in any mode or corner); slack: a new miss, hold in shift at FF -3.0 ps on two scan paths (u_fit.issue_row[1] to u_fit.rows[5][36]/SI), and the lane res_toggle crossings at -33.8 ps at SS; drc, mutants, gatesim, clocks, sdc, constrained and exceptions not reached"
+checks-flat-6,2026-12-25,80a2077,courser_tfe,sign-off,16.2,0,-3.0,,,,,"make flat-timing on top-final-4: setup +16.2 ps func_a and func_b, +322.1 ps shift at SS; hold +9.0 ps at SS, -3.0 ps at FF in every mode (the scan path of top-signoff-4); the flat shift hold of checks-flat-5 on scan_in[33] is met"
+checks-layout-5,2026-12-25,80a2077,courser_tfe,sign-off,,,,,,,,"make layout-check on top-final-4: SLVT 27.3% lane, 6.2% top, 22.3% whole; channels 5.49 um; M7 10.3%, reserve clear; lane utilization 62.7% the one failure; self-test on damaged layouts fails every rule"
+crossing-hold-2,2026-12-25,80a2077,courser_tfe,function,,,,,,,,"make crossing-hold: 44 result captures and 32 word loads, 0 violations, CROSSING HOLD PASS; self-test with lane 2's result bus and lane 5's update word disturbed fails both"
+top-scan-shift-5,2026-12-25,80a2077,courser_tfe,sign-off,,,,,,,,"make scan-shift-top on top-final-4: SCAN SHIFT PASS, 40 chains (8 of 1,102 core flops); self-test with a broken chain 32 fails"
+top-eco-7,2026-12-25,80a2077,courser_tfe,detailed route,,,-1.8,,,,,"trials in a scratch folder, not kept: hold swaps added to the ECO on the routed database of top-route-5; the first form crashed in OpenSTA (a setup slack read while the hold paths were held), the second swapped 28 cells, among them flops that then lost hold as capturing ones (u_fit.rows[5][36] +3.5 ps), the third, with a guard on a flop's own inputs, swapped 15 and read u_fit.rows[5][36]/SI at +5.3 ps in a new session; the worst left, -1.8 ps, is scan_in[32] against the flow's own 50 ps margin"
+top-eco-8,2026-12-25,201ee1b,courser_tfe,detailed route,-33.8,-54.9,-3.0,,,,,"the ECO with setup, slew and hold swaps on top-route-5: 98 setup swaps, 1 slew swap (3 pins over 288 ps), 15 hold swaps; a second hold round in the same session found no endpoint, the in-session timing being stale after swaps"
+top-final-5,2026-12-25,201ee1b,courser_tfe,final,,,,0,,,,"fill, DEF, netlist, extraction and GDS with the lane's GDS merged, from top-eco-8"
+checks-flat-7,2026-12-25,201ee1b,courser_tfe,sign-off,16.2,0,1.2,,,,,"make flat-timing on top-final-5: all targets met; setup +16.2 ps func_a and func_b, +322.1 ps shift at SS, +183.7 ps at FF; hold +20.6 ps at SS, +4.7 ps func_a and func_b and +1.2 ps shift at FF; self-test with clk_core tightened fails"
+checks-clock-5,2026-12-25,201ee1b,courser_tfe,sign-off,,,,,,,,"make clock-check on top-final-5: lanes 228.1-260.2 ps from the pin, 323.8-360.3 ps from the port at SS, skew 31.2 ps, modes within 1.8 ps; clk_core 303.9-383.4 ps from the port at SS (mean 346.6), skew 79.5 ps, over 350 ps of insertion and within 80 ps of skew; 188.8-255.0 ps at FF; self-test with a slow clk_b gate in lane 3 fails"
+checks-layout-6,2026-12-25,201ee1b,courser_tfe,sign-off,,,,,,,,"make layout-check on top-final-5: SLVT 27.3% lane, 6.2% top, 22.3% whole; channels 5.49 um; M7 10.3%, reserve clear; lane utilization 62.7% the one failure"
+top-cts-11,2026-12-25,201ee1b,courser_tfe,clock tree,,,,,,,,"trial in a scratch folder, not kept: the clock tree stage on top-place-7 with the core mux's two gates as ICGx8DC and sink clusters of up to 30 sinks within 60 um: clk_core 289.2-417.5 ps at SS, skew 128.2 ps (tree estimate), worse than top-cts-10 (286.7-396.5 ps, 109.8 ps)"
+handoff-2,2026-12-25,201ee1b,courser_tfe,hand-off,,,,,,,,"make handoff on top-final-5 (with -o on the final database, the GDS and the lane views): GDS, LEF, netlist, SPEF, Liberty for func_a, func_b and shift at SS, TT and FF, and an SDC per mode"
+top-scan-shift-6,2026-12-25,201ee1b,courser_tfe,sign-off,,,,,,,,"make scan-shift-top on top-final-5: SCAN SHIFT PASS, 40 chains (8 of 1,102 core flops); self-test with a broken chain 32 fails"
+top-signoff-5,2026-12-25,201ee1b,courser_tfe,sign-off,-35.0,-50.5,-217.6,0,1,8145.8,,"signoff run -j 8 --record, full, on top-final-5: FAIL, 26 passed; open: slack (lane res_toggle -35.0 ps at SS; tool rows for the lanes' sample-input hold and scan-output setup), drc (one V1.S.2 pair at 14.10, 187.75 um on 141 of 704 windows); failed: clocks (clock-pin slew 89.4 ps at TT on two registers of one leaf cluster, now pending); passed among others rtl (all registers), electrical (no slew miss), equiv, lvs, routing, ir (VDD 1.79%, VSS 1.73%), power (191.2 mW), macros, crossings, gatesim, mutants (29 of 30, 20 of 20; survivor 7); 1 h 0 min"
+top-cts-12,2026-12-25,201ee1b,courser_tfe,clock tree,,,,,,,,"trial in a scratch folder, not kept: the clock tree stage on top-place-7 with a step after the tree that moves every sink more than 40 um from its leaf buffer to the nearest leaf buffer of the same tree: 19 sinks moved; the widest leaf cluster 137.3 -> 58.0 um (half perimeter); clk_core estimate unchanged, 286.7-396.5 ps at SS, skew 109.8 ps"

@@ -234,8 +234,8 @@ for {set round 1} {$round <= 4} {incr round} {
       if { $on_clock || [slower $master] eq "" || [fanout_setup [get_cells $name]] < 30.0 } {
         continue
       }
-      # A slower flop also needs more hold at its own inputs: one swapped as a launcher in the trial of
-      # this step missed hold by 2.2 ps as the end of the path before it.
+      # A slower flop also needs more hold at its own inputs: in the trial of this step, flops swapped as
+      # launchers lost hold as the ends of the paths before them (u_fit.rows[5][36] fell to +3.5 ps).
       if { [regexp {^(DFF|SDF)} $master] && [fanin_hold [get_cells $name]] < $hold_target + 10.0 } {
         continue
       }

@@ -13,23 +13,23 @@ each lane's Farrow resampler. The design is closed in three modes: `func_a`
 
 ![routed top](runs/courser_tfe_routed.png)
 
-The routed top (run top-final-3): eight lane columns along the south edge,
+The routed top (run top-final-5): eight lane columns along the south edge,
 four facing SRAM pairs and the core logic in the north band; the south
 channel holds the port buffers and the sample-clock trunks.
 
 The design is **not signed off**. The lane partition gives SIGNOFF PASS (run
 lane-signoff-4, and again from a clean clone through `make signoff`, run
-make-signoff-1). The top was rebuilt from synthesis in a third pass and its
-full sign-off run (run top-signoff-3, with `--record`) gives **SIGNOFF
-FAIL**: 24 checks pass, among them routing, LVS, IR drop, macros, crossings
-and mutants; slack and electrical are open on pending rows; rtl, drc, clocks
-and record fail. Those four failed partly on pending rows that the run found
-no longer failing (clock-pin slew, the SRAMs' write enables, the record row),
-which have since been removed; the rest (189 rtl registers, one DRC marker)
-is now in `signoff/pending` with its figure. No full run has been made on
-the pending list as it stands now. Figures below come from commits `4e64be7` to
-`29dce28` and the runs named (the run table is `runs/runs.csv`, records in
-`runs/*.rst`; this pass is `runs/top_third_pass.rst`).
+make-signoff-1). The top was rebuilt from synthesis in a fourth pass, and its
+full sign-off run (run top-signoff-5, with `--record`) gives **SIGNOFF
+FAIL**: 26 checks pass, among them rtl, electrical, equivalence, LVS, routing,
+IR drop, macros, crossings, gate-level bench and mutants; slack and drc are
+open on pending rows; clocks failed on a clock-pin slew miss at two
+registers, which is now in `signoff/pending` with its figure, so the rows
+cover every miss of that run. No full run has been made on the pending list
+as it stands now. The top's figures below come from the build of commit
+`201ee1b` and the runs named (the run table is `runs/runs.csv`, records in
+`runs/*.rst`; this pass is `runs/top_fourth_pass.rst`), the lane's from
+commits `4e64be7` to `29dce28`.
 
 RTL freeze is declared at commit `66cb53d`. The RTL last changed in `6479104`;
 later RTL changes need a reason from a report, a review or a failing test.
@@ -39,30 +39,30 @@ later RTL changes need a reason from a report, a review or a failing test.
 | target | specification | measured | run |
 |---|---|---|---|
 | lane cells (TIMING_BITS 6) | 20,000 | 19,602 synthesized | lane-signoff-4 |
-| top's own cells | 16,000 planned, 48,000 allowed by the size check | 40,574 synthesized, 55,504 placed and routed | top-signoff-3 (open) |
+| top's own cells | 16,000 planned, 48,000 allowed by the size check | 40,330 synthesized, 53,541 placed and routed | top-place-7, checks-layout-6 (open) |
 | block throughput | 256 lane cycles per block | 256.0 | bench workload_a |
 | last sample to Farrow word, clk_a | 160 ns | 114.7 ns (120.0 on clk_b) | bench workload_a, workload_b |
 | lane sign-off, all checks | SIGNOFF PASS | PASS, 26 checks | lane-signoff-4, make-signoff-1 |
-| top sign-off, all checks | SIGNOFF PASS | FAIL: 24 passed; slack, electrical, clocks, rtl, record failed | top-signoff-3 (open) |
+| top sign-off, all checks | SIGNOFF PASS | FAIL: 26 passed; slack and drc open on pending rows, clocks failed | top-signoff-5 (open) |
 | lane setup/hold, extracted, 5% OCV | >= 0 | setup +19.9 ps SS, hold +12.0 ps FF (func_a) | lane-signoff-4 |
-| top setup, extracted, 5% OCV | >= 0 | views: -10.4 ps SS on 9 lane res_toggle crossings, core paths met; flat: +1.0 ps SS, +183.5 ps FF | top-signoff-3, checks-flat-5 (open) |
-| top hold, flat with the lanes' netlists | >= 0 | +2.4 ps in func_a and func_b at FF; shift -12.4 ps at FF | checks-flat-5 (open) |
+| top setup, extracted, 5% OCV | >= 0 | views: -35.0 ps SS on 5 lane res_toggle crossings, core paths met; flat: +16.2 ps SS, +183.7 ps FF | top-signoff-5, checks-flat-7 (open) |
+| top hold, flat with the lanes' netlists | >= 0 | +4.7 ps in func_a and func_b, +1.2 ps in shift at FF | checks-flat-7 |
 | lane static IR drop | 0.5% (lane's share) | 0.38% VDD, 0.43% VSS | lane-signoff-4 |
-| top static IR drop | 2.5% (top's share) | 1.67% VDD, 1.73% VSS (at the lanes) | top-signoff-3 |
-| lane insertion from the lane's pins, SS | 600 ps | 228.1 to 260.2 ps (323.8 to 360.3 ps from the top's port), skew 31.2 ps | checks-clock-4 |
-| lane insertion, func_a against func_b | 40 ps | 1.7 ps at most | checks-clock-4 |
-| clk_core insertion and skew, SS | 350 ps, 80 ps | 362.7 to 469.3 ps from the port, skew 106.6 ps | checks-clock-4 (open) |
-| clock-pin slew, TT | 60 ps (sign-off) | met (ICGx8DC on the small gated nets) | top-signoff-3 |
-| lane utilization | 58% | 58.3% placed, 62.7% routed | lane-place-2, checks-layout-4 (open) |
-| channels between partitions | <= 10 um | 5.49 um | checks-layout-4 |
-| SLVT share | <= 35% | 27.3% lane, 6.5% top, 22.2% whole design | checks-layout-4 |
-| M7 tracks kept free | one third | 10.3% of M7 used, reserve stripes clear | checks-layout-4 |
-| top detailed routing | 0 violations | 0 after fourteen passes, 0 antenna; sign-off's routing check passes | top-route-4, top-signoff-3 |
-| DRC and LVS, top | pass | LVS pass; DRC one V1.S.2 marker on 141 sampled windows (open) | top-signoff-3 |
-| scan shift, all 40 chains, routed top | pass | pass | top-scan-shift-4 |
+| top static IR drop | 2.5% (top's share) | 1.79% VDD, 1.73% VSS (at the lanes) | top-signoff-5 |
+| lane insertion from the lane's pins, SS | 600 ps | 228.1 to 260.2 ps (323.8 to 360.3 ps from the top's port), skew 31.2 ps | checks-clock-5 |
+| lane insertion, func_a against func_b | 40 ps | 1.8 ps at most | checks-clock-5 |
+| clk_core insertion and skew, SS | 350 ps, 80 ps | 303.9 to 383.4 ps from the port, skew 79.5 ps | checks-clock-5 (insertion open) |
+| clock-pin slew, TT | 60 ps (sign-off) | 89.4 ps on 2 of 8,866 pins, at the far end of one leaf cluster; met elsewhere | top-signoff-5 (open) |
+| lane utilization | 58% | 58.3% placed, 62.7% routed | lane-place-2, checks-layout-6 (open) |
+| channels between partitions | <= 10 um | 5.49 um | checks-layout-6 |
+| SLVT share | <= 35% | 27.3% lane, 6.2% top, 22.3% whole design | checks-layout-6 |
+| M7 tracks kept free | one third | 10.3% of M7 used, reserve stripes clear | checks-layout-6 |
+| top detailed routing | 0 violations | 0 after ten passes, 0 antenna; sign-off's routing check passes | top-route-5, top-signoff-5 |
+| DRC and LVS, top | pass | LVS pass; DRC one V1.S.2 marker on 141 sampled windows (open) | top-signoff-5 |
+| scan shift, all 40 chains, routed top | pass | pass | top-scan-shift-6 |
 | mux: shortest lane-clock pulse | >= 444.5 ps | 444.5 ps (routed lane) | lane-signoff-4 |
 | mux: worst switch | <= 8 destination cycles | 6.33 clk_a cycles | lane-signoff-4 |
-| mutants, top | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (sign-off's draw) | top-signoff-3 |
+| mutants, top | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (sign-off's draw) | top-signoff-5 |
 | coverage, lines and branches | 90% | top 99.0% and 99.1%, lane 100% | top-function-2, lane-function-1 |
 
 ## Closed and open
@@ -75,51 +75,56 @@ Closed at this commit:
   coverage and mutants in CI.
 - Lane: the whole flow to GDS and views, SIGNOFF PASS, and the same database
   byte for byte from a clean clone (make-signoff-1).
-- Top: synthesis, floorplan, grid to M9 with bumps (a row over the south
-  channel), scan (8,749 flops in eight chains), timing-driven placement with
-  the core's logic kept in the north band, a tie cell per pin, the two
-  balanced sample-clock trunks, a scan_en trunk to the lanes, the core tree,
+- Top: synthesis that keeps every register, floorplan, grid to M9 with bumps
+  (a row over the south channel), scan (8,816 flops in eight chains),
+  timing-driven placement with the core's logic kept in the north band, a
+  tie cell per pin, the two balanced sample-clock trunks, a scan_en trunk to
+  the lanes, the core tree with every gated net driven by its own clock gate,
   global routing with repair margins, detailed routing to zero violations, a
-  threshold-voltage ECO on extracted parasitics, fill, extraction and GDS. In
-  the full sign-off run equivalence, LVS, DRC, routing, grid, IR drop, power,
+  threshold-voltage ECO for setup, slew and hold on extracted parasitics,
+  fill, extraction and GDS. In the full sign-off run rtl (every register),
+  electrical (no slew miss), equivalence, LVS, routing, grid, IR drop, power,
   macros, crossings, exceptions, gate-level bench and mutants pass.
-- Own checks on the routed top: scan shift through all 40 chains, flat timing
-  in every mode and corner, lane and core insertion, layout rules, and the
-  crossings' held buses before every load (`make crossing-hold`, the proof
-  that the two hold false paths of the crossings need); each fails on its bad
-  input.
+- Own checks on the routed top: flat timing in every mode and corner (all
+  met: setup +16.2 ps at SS, hold +1.2 ps at FF, run checks-flat-7), scan
+  shift through all 40 chains, lane and core insertion and skew (clk_core
+  skew 79.5 ps), layout rules, and the crossings' held buses before every
+  load (`make crossing-hold`, the proof that the two hold false paths of the
+  crossings need); each fails on its bad input.
+- `make handoff` on the routed top of this pass (run handoff-2).
 
 Open (each stands in `signoff/pending`):
-- Lane crossings at the top: nine lane res_toggle outputs miss the 445 ps
-  crossing bound by up to 10.4 ps at SS, because the lane view's arc from its
-  clock pin holds the lane's own clock latency, which the bound leaves out;
-  flat timing passes them (+1.0 ps). The core's own paths meet.
+- Lane crossings at the top: the lane res_toggle outputs miss the 445 ps
+  crossing bound by up to 35.0 ps at SS, because the lane view's arc from its
+  clock pin (450.2 ps) holds the lane's own clock latency, which the bound
+  leaves out; flat timing passes them (+16.2 ps). The core's own paths meet.
 - Lane port budgets at the top (`tool:` rows): sign-off counts the sample
   inputs and the lanes' scan outputs from the ideal edge because their
   registers are inside the hardened lanes, which gives up to -217.6 ps of hold
-  and -210.4 ps of output setup; flat timing, which sees those registers,
+  and -207.9 ps of output setup; flat timing, which sees those registers,
   passes both.
-- Slew: 15 pins over 320 ps at SS (26 at FF), worst 329.7 ps on the
-  scan-enable pins of the register file's cloned clock gates.
-- Flat hold in shift at FF: -12.4 ps from scan_in[33] into one register-file
-  flop.
-- clk_core insertion 469.3 ps and skew 106.6 ps against 350 and 80.
-- rtl: 189 registers not shown equal to the RTL, all behind 21 CORDIC
-  registers that synthesis folded as constants. The synthesis hook that keeps
-  every register (`TOP_KEEP_REGISTERS=1`, run top-synth-names-1) proves all
-  of them on its netlist and places with +17.6 ps flow setup; the back end
-  has not yet been rebuilt on it, so it is off by default.
+- Clock-pin slew: 89.4 ps at TT against 60 on two registers that the tree
+  builder put on a leaf cluster 137 um across. A clock-tree step that moves
+  such outliers to the nearest leaf (19 sinks on this placement) has been
+  tried on the placed database (run top-cts-12) and is not yet in the flow.
+- clk_core insertion 383.4 ps against 350 (skew 79.5 ps meets 80).
 - DRC: one V1.S.2 marker (two V1 cuts 23 nm corner to corner) at
-  (199.91, 168.11) um, in one of the 141 windows that the deck sampled.
-- The top's part of `make signoff`, which has not run end to end. The top's
-  figures are recorded in `runs/signoff.csv` (top-signoff-3). `make
-  handoff` ran on the routed top of the second pass (run handoff-1).
-- Lane utilization 62.7% routed against 58%; top's own cells 40,574 against
-  the plan's 16,000.
-- Top mutants: in top-signoff-3 the draw's mutant 7 (the CORDIC's first
-  gated clock inverted at one weight gate's clock pin) survived the bench,
-  and 0, 9 and 22 were set aside by the command's rule; a bench run that
-  catches mutant 7 is open.
+  (14.10, 187.75) um, in one of the 141 windows that the deck sampled.
+- The top's part of `make signoff`, which has not run end to end; its steps
+  have run one by one on the build of commit `201ee1b`. The top's figures are
+  recorded in `runs/signoff.csv` (top-signoff-5).
+- Lane utilization 62.7% routed against 58%; top's own cells 40,330
+  synthesized against the plan's 16,000.
+- Top mutants: the draw's mutant 7 (the core clock inverted at the clock
+  pin of lane bank 5's weight gate) survives the bench. The weights then
+  load half a cycle early with the value they would load on the next edge.
+  Of the two readers that could see it, the fit's weight slot drops the
+  word through the matrix-dirty rule, and a register read comes long after
+  the write, so no output differs in any signed-off mode. A trial on a
+  scratch copy of the RTL with the mutant applied (120 weight writes swept
+  across lane 5's blocks) gave the same port traces as the clean RTL. No
+  bench test that the specification supports catches it; mutants passes
+  with 29 of 30.
 
 ## Using the repository
 
