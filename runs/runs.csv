@@ -114,3 +114,4 @@ handoff-2,2026-12-25,201ee1b,courser_tfe,hand-off,,,,,,,,"make handoff on top-fi
 top-scan-shift-6,2026-12-25,201ee1b,courser_tfe,sign-off,,,,,,,,"make scan-shift-top on top-final-5: SCAN SHIFT PASS, 40 chains (8 of 1,102 core flops); self-test with a broken chain 32 fails"
 top-signoff-5,2026-12-25,201ee1b,courser_tfe,sign-off,-35.0,-50.5,-217.6,0,1,8145.8,,"signoff run -j 8 --record, full, on top-final-5: FAIL, 26 passed; open: slack (lane res_toggle -35.0 ps at SS; tool rows for the lanes' sample-input hold and scan-output setup), drc (one V1.S.2 pair at 14.10, 187.75 um on 141 of 704 windows); failed: clocks (clock-pin slew 89.4 ps at TT on two registers of one leaf cluster, now pending); passed among others rtl (all registers), electrical (no slew miss), equiv, lvs, routing, ir (VDD 1.79%, VSS 1.73%), power (191.2 mW), macros, crossings, gatesim, mutants (29 of 30, 20 of 20; survivor 7); 1 h 0 min"
 top-cts-12,2026-12-25,201ee1b,courser_tfe,clock tree,,,,,,,,"trial in a scratch folder, not kept: the clock tree stage on top-place-7 with a step after the tree that moves every sink more than 40 um from its leaf buffer to the nearest leaf buffer of the same tree: 19 sinks moved; the widest leaf cluster 137.3 -> 58.0 um (half perimeter); clk_core estimate unchanged, 286.7-396.5 ps at SS, skew 109.8 ps"
+top-signoff-6,2026-12-25,81cd03b,courser_tfe,sign-off,-35.0,-50.5,-217.6,0,1,8145.8,,"signoff run -j 8 --record, full, on top-final-5 with the pending list of commit 81cd03b: OPEN, 26 passed; open: drc, slack, clocks, each miss under its pending row; the figures equal those of top-signoff-5; 1 h 13 min beside a CI run"

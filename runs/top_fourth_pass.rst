@@ -166,6 +166,13 @@ its leaf buffer to the nearest leaf buffer of the same tree was tried on the
 placed database (top-cts-12): it moved 19 sinks, the widest cluster fell to
 58 um, and the clk_core estimate did not change. It is not yet in the flow.
 
+The clock-pin slew rows then went into ``signoff/pending``, and the same
+command on the same database (top-signoff-6, 1 h 13 min beside a CI run)
+read every miss under a row::
+
+    SIGNOFF OPEN courser_tfe (not signed off): 26 passed; open: drc, slack,
+      clocks
+
 Own checks on top-final-5
 -------------------------
 

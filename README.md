@@ -20,16 +20,15 @@ channel holds the port buffers and the sample-clock trunks.
 The design is **not signed off**. The lane partition gives SIGNOFF PASS (run
 lane-signoff-4, and again from a clean clone through `make signoff`, run
 make-signoff-1). The top was rebuilt from synthesis in a fourth pass, and its
-full sign-off run (run top-signoff-5, with `--record`) gives **SIGNOFF
-FAIL**: 26 checks pass, among them rtl, electrical, equivalence, LVS, routing,
-IR drop, macros, crossings, gate-level bench and mutants; slack and drc are
-open on pending rows; clocks failed on a clock-pin slew miss at two
-registers, which is now in `signoff/pending` with its figure, so the rows
-cover every miss of that run. No full run has been made on the pending list
-as it stands now. The top's figures below come from the build of commit
-`201ee1b` and the runs named (the run table is `runs/runs.csv`, records in
-`runs/*.rst`; this pass is `runs/top_fourth_pass.rst`), the lane's from
-commits `4e64be7` to `29dce28`.
+full sign-off run on the pending list of this commit (run top-signoff-6,
+with `--record`) gives **SIGNOFF OPEN**: 26 checks pass, among them rtl,
+electrical, equivalence, LVS, routing, IR drop, macros, crossings, gate-level
+bench and mutants, and every miss of slack, clocks and drc stands in
+`signoff/pending` with its figure. The top's figures below come from the
+build of commit `201ee1b` (the flow has changed since only in a comment) and
+the runs named (the run table is `runs/runs.csv`, records in `runs/*.rst`;
+this pass is `runs/top_fourth_pass.rst`), the lane's from commits `4e64be7`
+to `29dce28`.
 
 RTL freeze is declared at commit `66cb53d`. The RTL last changed in `6479104`;
 later RTL changes need a reason from a report, a review or a failing test.
@@ -43,7 +42,7 @@ later RTL changes need a reason from a report, a review or a failing test.
 | block throughput | 256 lane cycles per block | 256.0 | bench workload_a |
 | last sample to Farrow word, clk_a | 160 ns | 114.7 ns (120.0 on clk_b) | bench workload_a, workload_b |
 | lane sign-off, all checks | SIGNOFF PASS | PASS, 26 checks | lane-signoff-4, make-signoff-1 |
-| top sign-off, all checks | SIGNOFF PASS | FAIL: 26 passed; slack and drc open on pending rows, clocks failed | top-signoff-5 (open) |
+| top sign-off, all checks | SIGNOFF PASS | OPEN: 26 passed; slack, clocks and drc open on pending rows | top-signoff-6 (open) |
 | lane setup/hold, extracted, 5% OCV | >= 0 | setup +19.9 ps SS, hold +12.0 ps FF (func_a) | lane-signoff-4 |
 | top setup, extracted, 5% OCV | >= 0 | views: -35.0 ps SS on 5 lane res_toggle crossings, core paths met; flat: +16.2 ps SS, +183.7 ps FF | top-signoff-5, checks-flat-7 (open) |
 | top hold, flat with the lanes' netlists | >= 0 | +4.7 ps in func_a and func_b, +1.2 ps in shift at FF | checks-flat-7 |
