@@ -92,7 +92,7 @@ Closed at this commit:
   crossings need); each fails on its bad input.
 - `make handoff` on the routed top of this pass (run handoff-2).
 
-Open (each stands in `signoff/pending`):
+Open (the sign-off misses and the own checks' failures stand in `signoff/pending`):
 - Lane crossings at the top: the lane res_toggle outputs miss the 445 ps
   crossing bound by up to 35.0 ps at SS, because the lane view's arc from its
   clock pin (450.2 ps) holds the lane's own clock latency, which the bound
@@ -111,7 +111,7 @@ Open (each stands in `signoff/pending`):
   (14.10, 187.75) um, in one of the 141 windows that the deck sampled.
 - The top's part of `make signoff`, which has not run end to end; its steps
   have run one by one on the build of commit `201ee1b`. The top's figures are
-  recorded in `runs/signoff.csv` (top-signoff-5).
+  recorded in `runs/signoff.csv` (top-signoff-6).
 - Lane utilization 62.7% routed against 58%; top's own cells 40,330
   synthesized against the plan's 16,000.
 - Top mutants: the draw's mutant 7 (the core clock inverted at the clock
