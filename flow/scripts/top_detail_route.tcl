@@ -1,6 +1,28 @@
 # Top detailed route and antenna check
 source [file dirname [info script]]/top_corners.tcl
 
+# Clock gates reached on their M2 bars
+# Each clock gate of the kit draws V1 cuts in its pins, under M2 bars that join the pin's M1 stubs, off the
+# routing grid. The technology LEF gives V1 only its 18 nm spacing, while the kit's deck asks 23 nm corner
+# to corner (V1.S.2). The router dropped 161 V1 cuts on gate pins' M1 stubs in the fifth pass's route, and one
+# of them lay 20.6 nm corner to corner from an ICGx8DC's own CLK cut: the V1.S.2 marker of runs
+# top-signoff-5 and top-signoff-8. A V1 obstruction over the outline of every clock gate master in the
+# design leaves the router the M2 bars alone (trial top-route-7, the band's north-west 70 x 55 um routed
+# alone: no router V1 inside any gate's outline). The obstruction stays in the gate masters of the later
+# databases; the GDS takes the gates' layout from the kit.
+set v1 [[[ord::get_db] getTech] findLayer V1]
+set gate_masters {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [string match ICG* [$master getName]] && [lsearch -exact $gate_masters $master] < 0 } {
+    lappend gate_masters $master
+  }
+}
+foreach master $gate_masters {
+  odb::dbBox_create $master $v1 0 0 [$master getWidth] [$master getHeight]
+  puts "V1 obstruction over [$master getName]"
+}
+
 detailed_route \
   -output_drc $build/5_2_route_drc.rpt \
   -drc_report_iter_step 5 \
