@@ -61,24 +61,6 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -repair_clock_nets
 
-# Result toggle, one buffer up the tree
-# The top reads res_toggle through this lane's view, whose arc from the clock pin holds the lane's clock tree,
-# against its 445 ps crossing bound: the arc was 450.2 ps at SS (top-signoff-5), of which the tree was about
-# 285 ps. The toggle's register is clocked from the input of its leaf buffer, one buffer ahead of the
-# registers around it; its data input has over 500 ps to spare, and the repair below sees its hold.
-foreach inst [$block getInsts] {
-  if {![string match {u_accum.res_toggle*} [$inst getName]]} continue
-  set clock_pin [$inst findITerm CLK]
-  set leaf [[[$clock_pin getNet] getFirstOutput] getInst]
-  if {![string match clkbuf_* [$leaf getName]]} {
-    error "[$inst getName] is clocked by [$leaf getName], not by a tree buffer"
-  }
-  set parent [[$leaf findITerm A] getNet]
-  $clock_pin disconnect
-  $clock_pin connect $parent
-  puts "[$inst getName]: clocked from [$parent getName], ahead of [$leaf getName]"
-}
-
 # Clock buffers on the supply straps
 # A leaf buffer draws the most current of any lane cell, and between two M5 straps it drew it along the thin
 # M1 and M2 rails, which made the lane's worst drop. Each buffer of the tree is moved along its row to
