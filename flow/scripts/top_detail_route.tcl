@@ -6,15 +6,16 @@ source [file dirname [info script]]/top_corners.tcl
 # routing grid. The technology LEF gives V1 only its 18 nm spacing, while the kit's deck asks 23 nm corner
 # to corner (V1.S.2). The router dropped 161 V1 cuts on gate pins' M1 stubs in the fifth pass's route, and one
 # of them lay 20.6 nm corner to corner from an ICGx8DC's own CLK cut: the V1.S.2 marker of runs
-# top-signoff-5 and top-signoff-8. A V1 obstruction over the outline of every clock gate master in the
-# design leaves the router the M2 bars alone (trial top-route-7, the band's north-west 70 x 55 um routed
+# top-signoff-5 and top-signoff-8. A V1 obstruction over the outline of every DC gate master in the design
+# (ICGx8DC and its kin, whose four pins all have M2 bars) leaves the router the M2 bars alone (trial top-route-7, the band's north-west 70 x 55 um routed
 # alone: no router V1 inside any gate's outline). The obstruction stays in the gate masters of the later
-# databases; the GDS takes the gates' layout from the kit.
+# databases; the GDS takes the gates' layout from the kit. A plain gate's ENA is an M1 stub alone, which the
+# obstruction left with no access point (ICGx2 of the core clock mux, DRT-0073), so plain gates are left out.
 set v1 [[[ord::get_db] getTech] findLayer V1]
 set gate_masters {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if { [string match ICG* [$master getName]] && [lsearch -exact $gate_masters $master] < 0 } {
+  if { [string match ICG*DC_* [$master getName]] && [lsearch -exact $gate_masters $master] < 0 } {
     lappend gate_masters $master
   }
 }
