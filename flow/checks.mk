@@ -14,7 +14,7 @@ TOP_CHECK_LANE_ODB ?= build/tfe_lane/6_final.odb
 SCAN_SHIFT_TOP = python3 scripts/scan_shift.py --odb $(TOP_CHECK_ODB) --top courser_tfe --stem courser_tfe \
   --macro tfe_lane=$(TOP_CHECK_LANE_ODB) --model tb/models/fakeram_256x64.sv --work $(CHECK_BUILD)/scan_shift_top
 
-.PHONY: xcheck crossing-hold scan-shift scan-shift-top mux-check flat-timing clock-check layout-check
+.PHONY: xcheck crossing-hold scan-shift scan-shift-top mux-check flat-timing clock-check layout-check gate-v1-report
 
 # Every target first runs its script on a bad input, which must fail.
 xcheck:
@@ -122,3 +122,11 @@ layout-check:
 	LAYOUT_LANE_ODB=$(LAYOUT_LANE_ODB) LAYOUT_TOP_ODB=$(LAYOUT_TOP_ODB) \
 	  openroad -no_init -exit scripts/layout_check.tcl > $(LAYOUT_BUILD)/check.log 2>&1; \
 	  status=$$?; grep -E '^(ok|FAIL|layout check)|rror' $(LAYOUT_BUILD)/check.log; exit $$status
+
+# Router V1 cuts at the clock gates of the routed top (the deck's V1.S.2 corner spacing); the self-test adds
+# one cut beside a gate's CLK cut, which must fail
+GATE_V1_ODB ?= $(TOP_BUILD)/5_2_route.odb
+gate-v1-report:
+	test -s $(GATE_V1_ODB)
+	! GATE_V1_ODB=$(GATE_V1_ODB) GATE_V1_SELF_TEST=1 openroad -no_init -exit -python scripts/gate_v1_report.py
+	GATE_V1_ODB=$(GATE_V1_ODB) openroad -no_init -exit -python scripts/gate_v1_report.py

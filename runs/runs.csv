@@ -139,3 +139,9 @@ checks-layout-8,2026-12-25,acd2eab,courser_tfe,sign-off,,,,,,,,"make layout-chec
 top-scan-shift-8,2026-12-25,acd2eab,courser_tfe,sign-off,,,,,,,,"make scan-shift-top on top-final-7: SCAN SHIFT PASS, 40 chains (8 of 1,102 core flops); self-test with a broken chain 32 fails"
 handoff-3,2026-12-25,acd2eab,courser_tfe,hand-off,,,,,,,,"make handoff on top-final-7 (with -o on the final database, the GDS and the lane views): GDS, LEF, netlist, SPEF, Liberty for func_a, func_b and shift at SS, TT and FF, and an SDC per mode"
 top-signoff-9,2026-12-25,4f4703f,courser_tfe,sign-off,-34.2,-45.6,-217.8,0,1,8128.0,53320,"signoff run -j 8 --record, full, on top-final-7 with the pending list of commit 4f4703f: OPEN, 27 passed; open: drc, slack, each miss under its pending row; clocks pass (58.0 ps at TT); figures as top-signoff-8; 1 h 16 min beside a CI run"
+lane-route-8,2026-12-25,8e95dba,tfe_lane,global route,,,,,,,,"make lane-final lane-views at 8 threads with the lane sized at 54% and the res_toggle and upd_ack changes: stopped in global route, GRT-0232 in the incremental route after repair (overflow of one track in gcells of the south sample-pin band at y 6.8-8.0 um; 29% usage overall), 39 min"
+lane-route-9,2026-12-25,68a8d69,tfe_lane,views,-15.1,-200.2,3.7,0,0,2721.2,21866,"as lane-route-8 with 20% of each layer held back in global route: routed with 0 violations, views written; grt estimate -15.1 ps before repair, +0.05 ps after; hold buffers 2,022 at the clock tree (1,312 in lane-signoff-4); core 32.08 x 144.18 um, cell area 58.8% of it; the view's arc at 12 fF: res_toggle 346.9 ps (432.5), upd_ack 384.4 ps (393.7); 44 min"
+lane-signoff-5,2026-12-25,68a8d69,tfe_lane,sign-off,-41.6,-159.4,10.7,0,0,2721.2,21866,"signoff run -j 4 --record on lane-route-9: FAIL, 23 passed; ir 0.504% VDD and 0.559% VSS at (32.8, 4.9) um, where the last M5 strap of the south band stands 4.6 um from the east edge; clocks slew 72.0 ps at TT on the res_toggle register, hung on the net that feeds twelve BUFx24 leaf buffers over 30 um; setup -41.6 ps at SS, smp_data[78] to u_round.beat[78] behind six hold buffers (6 endpoints); drc, lvs, equiv, bench, mutants pass; the lane flow went back to that of lane-signoff-4 (commit 58d582e) and its record line was not kept"
+top-place-8,2026-12-25,68a8d69,courser_tfe,detailed placement,8.6,,-40.4,,,,,"make top-views top-bumps top-place on the views of lane-route-9: die 324.864 x 217.620 um, channels 5.508 um; placement estimate +8.6 ps; clock tree built (top-cts-16), global route stopped when lane-signoff-5 failed; not kept"
+top-route-7,2026-12-25,68a8d69,courser_tfe,detailed route,,,,,,,,"trial, not a make stage: the band's north-west 70 x 55 um of top-grt-9 routed alone (6,694 cells), with a V1 obstruction over every clock gate master: no router V1 inside any gate's outline and none within 40 nm of a gate's cut; on top-route-6 the same count reads 161 router V1 cuts inside gate outlines and one pair 20.6 nm corner to corner, at u_regfile.g_matrix[40].u_gate.u_icg/CLK (14.104, 187.758) um, the V1.S.2 marker"
+top-route-8,2026-12-25,68a8d69,courser_tfe,detailed route,,,,,,,,"make top-final from top-grt-9 with the V1 obstruction over every clock gate master: stopped in pin access, DRT-0073 no access point for the ENA pins of the two ICGx2 of the core clock mux (an M1 stub alone); 24 s"

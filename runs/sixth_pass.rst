@@ -1,0 +1,95 @@
+Sixth pass: a lane sized at 54%, and the clock gates reached on M2
+===================================================================
+
+This pass took the lane trial of the fifth pass into the flow, signed the lane
+off, and rebuilt the top's detailed route with a fix for its one DRC marker.
+The lane failed its sign-off, so the lane flow went back to that of
+lane-signoff-4 and the top was rebuilt on that lane from its global route. The
+runs are lane-route-8 to top-signoff-10 in ``runs/runs.csv``.
+
+The lane sized at 54% (commits ``8e95dba`` and ``68a8d69``)
+-----------------------------------------------------------
+
+The change: the netlist sized at 54% instead of 58%, so that the routed lane
+meets the plan's 58%; output ports on BUFx4f; in the flow mode the result
+ports and upd_ack repaired to 130 ps from their registers into 12 fF; the
+res_toggle register clocked from the net that feeds its leaf buffer.
+
+- lane-route-8: global route stopped with GRT-0232 in the incremental route
+  after repair. The congestion report named gcells of the south sample-pin
+  band (y 6.8 to 8.0 um) over capacity by one track; usage was 29% overall,
+  and the tool's own line read ``Try reduce the layer adjustment from 25% to
+  18%``. With 20% held back (``68a8d69``) the lane routed with 0 violations
+  (lane-route-9).
+- The views' arcs at 12 fF, func_a at SS: res_toggle 346.9 ps (432.5 ps in
+  lane-signoff-4), upd_ack 384.4 ps (393.7), both well inside the top's
+  445 ps crossing bound.
+- lane-signoff-5 (``signoff run -j 4 --record``): SIGNOFF FAIL, 23 passed.
+
+  .. code-block:: text
+
+     FAIL  slack        53 of 54 items passed
+             fail setup/func_a/SS: -0.041627 ns (at least 0), smp_data[78] to u_round.beat[78]$_DFF_P_/D; 6 of 2547 endpoints miss, by 0.1594 ns in all
+     FAIL  clocks       12 of 15 items passed
+             fail slew/func_a/TT: 71.956 ps (at most 60), u_accum.res_toggle$_SDFFE_PP0P_/CLK; 1 of 1275 pins over
+     FAIL  ir           0 of 2 items passed
+             fail drop/VDD: 0.50414 % (at most 0.5), 3.53 mV at hold3704 (32.751, 5.67)
+             fail drop/VSS: 0.559 % (at most 0.5), 3.91 mV at hold3657 (32.859, 4.86)
+
+Diagnosis, from the lane's database and the sign-off reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - miss
+     - cause found
+     - fix for the next lane pass
+   * - IR drop at (32.8, 4.9) um
+     - in the south band the M5 straps stand 5.4 um apart, the ones between
+       kept off for the sample wires; in the wider core (32.08 um) the last
+       band strap stands at x 28.5 um, 4.6 um from the east edge (3.5 um in
+       the lane of lane-signoff-4), and the drop map peaks along that edge at
+       y 3 to 6 um, where the sample inputs' hold buffers sit
+     - keep the band strap nearest the east edge
+   * - 72.0 ps clock slew at TT on res_toggle
+     - the register hangs on clknet_2_2__leaf_lane_clock_regs, which a BUFx24
+       drives to twelve BUFx24 leaf buffers over 30 um; the register sits at
+       the far end
+     - a buffer of its own beside the register, fed from that net
+   * - setup -41.6 ps at SS on six sample inputs
+     - six hold buffers (BUFx2, RVT) on smp_data[78], about 290 ps at SS; the
+       clock tree's spread grew with the core (latency to 318.8 ps against
+       286.4) and hold repair at the clock tree put in 2,022 buffers against
+       1,312
+     - open: hold on the sample inputs with less buffering (the inputs'
+       budget counts from the mean arrival at the lane's registers)
+
+The first two fixes are written and not yet run to sign-off. Since the lane
+of lane-signoff-4 passes every check, the lane flow went back to it
+(``58d582e``), and the lane utilization row stays open: 62.7% routed against
+58%.
+
+The top on the 54% lane (top-place-8) reached a die of 324.864 x 217.620 um
+and a placement estimate of +8.6 ps before it was stopped; it is not kept.
+
+The V1.S.2 marker: clock gates reached on their M2 bars (commits ``68a8d69``, ``a084b15``)
+-------------------------------------------------------------------------------------------
+
+The marker of top-signoff-5 and top-signoff-8, at (14.10, 187.75) um, is a
+pair of V1 cuts 20.6 nm corner to corner; the deck's V1.S.2 asks 23 nm, the
+technology LEF knows only the 18 nm spacing along a track. A count of the
+router's V1 cuts against the gates' own pin cuts on the routed database of
+top-route-6 found 161 router cuts inside a clock gate's outline, all on the M1
+stubs of gate pins, and exactly one pair under 23 nm: the router's cut on
+clknet_leaf_38_core_clk at (14.076, 187.722) um and the CLK cut of
+u_regfile.g_matrix[40].u_gate.u_icg (ICGx8DC) at (14.104, 187.758) um.
+
+Trial top-route-7 routed the band's north-west 70 x 55 um (6,694 cells of
+top-grt-9) alone, with a V1 obstruction over the outline of every clock gate
+master: the router then reached every gate on its M2 bars, with no V1 inside
+any gate's outline and none within 40 nm of a gate's cut. In the full route
+(top-route-8) the obstruction over the core clock mux's two ICGx2 left their
+ENA pins, an M1 stub alone, with no access point (DRT-0073), so the flow
+covers the DC gates only (``a084b15``): 677 ICGx8DC, whose four pins all have
+M2 bars. Block obstructions were tried first and do not work: the router's
+pin access ignores them (the same access-point counts with and without).
