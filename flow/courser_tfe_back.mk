@@ -39,7 +39,7 @@ TOP_BACK_COMMON = $(TOP_SDC) $(TOP_FLOW_LIBS) $(TOP_BACK_SCRIPTS)/top_corners.tc
 $(eval $(call top_back_stamp,4_cts,$(TOP_PLACED) $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_cts.tcl,threads $(TOP_CTS_THREADS)))
 $(eval $(call top_back_stamp,5_1_grt,$(TOP_BUILD)/4_cts.odb $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_global_route.tcl,))
 $(eval $(call top_back_stamp,5_2_route,$(TOP_BUILD)/5_1_grt.odb $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_detail_route.tcl,threads $(TOP_ROUTE_THREADS)))
-$(eval $(call top_back_stamp,5_3_eco,$(TOP_BUILD)/5_2_route.odb $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_extract.tcl $(TOP_BACK_SCRIPTS)/top_eco.tcl $(TOP_BACK_SCRIPTS)/top_eco_hold.tcl,eco $(TOP_ECO) threads $(TOP_ROUTE_THREADS)))
+$(eval $(call top_back_stamp,5_3_eco,$(TOP_BUILD)/5_2_route.odb $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_extract.tcl $(TOP_BACK_SCRIPTS)/top_eco.tcl $(TOP_BACK_SCRIPTS)/top_eco_hold.tcl $(TOP_BACK_SCRIPTS)/top_eco_clock.tcl,eco $(TOP_ECO) threads $(TOP_ROUTE_THREADS)))
 $(eval $(call top_back_stamp,6_final,$(TOP_BUILD)/5_3_eco.odb $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_final.tcl,))
 $(eval $(call top_back_stamp,6_gds,$(TOP_BUILD)/6_final.def $(TOP_LANE_LEF) $(TOP_LANE_GDS),))
 
@@ -82,7 +82,9 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_2_route.stamp
 # three left are lane res_toggle crossings, which no swap at the top reaches. An earlier form that
 # inserted hold buffers and routed the changed nets again took up every net of the top (run top-eco-1).
 # TOP_ECO=0 passes the routed database on unchanged. The ECO's rule-based swaps go to 5_3_eco_swaps.odb,
-# and a second session with fresh timing adds the verified hold swaps (flow/scripts/top_eco_hold.tcl).
+# and a second session with fresh timing adds the verified hold swaps (flow/scripts/top_eco_hold.tcl), a
+# third, at the typical and the fast corner, the clock gates' swaps for clock-pin slew
+# (flow/scripts/top_eco_clock.tcl).
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_3_eco.stamp
 ifeq ($(TOP_ECO),1)
 	TOP_INPUT=$(TOP_BUILD)/5_2_route.odb TOP_SPEF_OUT=$(TOP_BUILD)/5_3_eco_input.spef $(TOP_BACK_ENV) TOP_CORNERS=slow \
@@ -92,9 +94,12 @@ ifeq ($(TOP_ECO),1)
 	  openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit $(TOP_BACK_SCRIPTS)/top_eco.tcl \
 	  > $(TOP_BUILD)/5_3_eco.log 2>&1 || { tail -30 $(TOP_BUILD)/5_3_eco.log; exit 1; }
 	mv $@ $(TOP_BUILD)/5_3_eco_swaps.odb
-	TOP_INPUT=$(TOP_BUILD)/5_3_eco_swaps.odb TOP_ECO_HOLD_OUTPUT=$@ $(TOP_BACK_ENV) TOP_THREADS=$(TOP_ROUTE_THREADS) \
-	  openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit $(TOP_BACK_SCRIPTS)/top_eco_hold.tcl \
+	TOP_INPUT=$(TOP_BUILD)/5_3_eco_swaps.odb TOP_ECO_HOLD_OUTPUT=$(TOP_BUILD)/5_3_eco_hold.odb $(TOP_BACK_ENV) \
+	  TOP_THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit $(TOP_BACK_SCRIPTS)/top_eco_hold.tcl \
 	  > $(TOP_BUILD)/5_3_eco_hold.log 2>&1 || { tail -30 $(TOP_BUILD)/5_3_eco_hold.log; exit 1; }
+	TOP_INPUT=$(TOP_BUILD)/5_3_eco_hold.odb TOP_ECO_CLOCK_OUTPUT=$@ $(TOP_BACK_ENV) TOP_CORNERS='typical fast' \
+	  TOP_THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit $(TOP_BACK_SCRIPTS)/top_eco_clock.tcl \
+	  > $(TOP_BUILD)/5_3_eco_clock.log 2>&1 || { tail -30 $(TOP_BUILD)/5_3_eco_clock.log; exit 1; }
 else
 	cp $(TOP_BUILD)/5_2_route.odb $@
 endif

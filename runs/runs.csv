@@ -145,3 +145,14 @@ lane-signoff-5,2026-12-25,68a8d69,tfe_lane,sign-off,-41.6,-159.4,10.7,0,0,2721.2
 top-place-8,2026-12-25,68a8d69,courser_tfe,detailed placement,8.6,,-40.4,,,,,"make top-views top-bumps top-place on the views of lane-route-9: die 324.864 x 217.620 um, channels 5.508 um; placement estimate +8.6 ps; clock tree built (top-cts-16), global route stopped when lane-signoff-5 failed; not kept"
 top-route-7,2026-12-25,68a8d69,courser_tfe,detailed route,,,,,,,,"trial, not a make stage: the band's north-west 70 x 55 um of top-grt-9 routed alone (6,694 cells), with a V1 obstruction over every clock gate master: no router V1 inside any gate's outline and none within 40 nm of a gate's cut; on top-route-6 the same count reads 161 router V1 cuts inside gate outlines and one pair 20.6 nm corner to corner, at u_regfile.g_matrix[40].u_gate.u_icg/CLK (14.104, 187.758) um, the V1.S.2 marker"
 top-route-8,2026-12-25,68a8d69,courser_tfe,detailed route,,,,,,,,"make top-final from top-grt-9 with the V1 obstruction over every clock gate master: stopped in pin access, DRT-0073 no access point for the ENA pins of the two ICGx2 of the core clock mux (an M1 stub alone); 24 s"
+top-route-9,2026-12-25,a084b15,courser_tfe,detailed route,,,,0,0,,,"make top-final from top-grt-9 (the database of acd2eab, same lane) with the V1 obstruction over the 677 ICGx8DC: 25,515 violations after the first pass, 0 after the eighth, 54 min at 12 threads beside a CI run; make gate-v1-report: 0 router V1 cuts inside a DC gate, 0 under 23 nm from a gate's cut (154 and 1 on top-route-6), self-test fails"
+top-eco-11,2026-12-25,a084b15,courser_tfe,ECO,,,,,,,,"on top-route-9: before the ECO -32.9 ps setup (the res_toggle crossings, flow mode), -4.4 ps hold at FF; 43 setup swaps, 3 slew swaps, 17 hold swaps; the second session swapped u_regfile.matrix_index[1] SLVT to LVT again (hold at g_matrix[40].entry[9]/SI -4.4 -> +1.3 ps), worst hold after it +0.7 ps at FF in the flow mode"
+top-final-8,2026-12-25,a084b15,courser_tfe,final,,,,,,,,"fill, DEF, netlist, SPEF and GDS from top-eco-11; make top-final in all 69 min from the global-route database; gate-v1-report on the final database: 0 and 0"
+checks-flat-10,2026-12-25,a084b15,courser_tfe,sign-off,4.4,0,1.3,,,,,"make flat-timing on top-final-8: all targets met; setup +4.4 ps func_a and func_b, +322.1 ps shift at SS, +180.5 ps at FF; hold +15.4 ps at SS and +1.3 ps at FF in every mode; self-test with clk_core tightened fails; 13 min 45 s beside sign-off"
+checks-clock-8,2026-12-25,a084b15,courser_tfe,sign-off,,,,,,,,"make clock-check on top-final-8: lanes 228.1-260.2 ps from the pin, 323.8-360.3 ps from the port at SS, skew 31.2 ps, modes within 1.8 ps; clk_core 306.9-385.9 ps from the port at SS (mean 347.4), skew 79.0 ps: insertion over 350 ps, skew within 80; self-test fails"
+checks-layout-9,2026-12-25,a084b15,courser_tfe,sign-off,,,,,,,,"make layout-check on top-final-8: SLVT, channels (5.49 um), M7 (10.3%, reserve clear) as checks-layout-8; lane utilization 62.7% the one failure; self-test fails"
+top-scan-shift-9,2026-12-25,a084b15,courser_tfe,sign-off,,,,,,,,"make scan-shift-top on top-final-8: SCAN SHIFT PASS, 40 chains; self-test with a broken chain 32 fails"
+handoff-4,2026-12-25,a084b15,courser_tfe,hand-off,,,,,,,,"make handoff on top-final-8: GDS, LEF, netlist, SPEF, Liberty for func_a, func_b and shift at SS, TT and FF, an SDC per mode; 6 min 9 s"
+top-signoff-10,2026-12-25,3de6358,courser_tfe,sign-off,-34.1,-45.4,-217.5,0,0,,,"signoff run -j 8 --record, full, on top-final-8 with the drc row removed: FAIL, 27 passed; drc passes (the V1.S.2 marker gone); failed clocks, one pin over: slew 61.3 ps at TT at u_regfile.g_matrix[33].entry[16]/CLK (limit 60), the far corner of the 16 registers of an ICGx8DC; slack open on its rows (res_toggle setup -32.9/-34.1/-30.3 ps, tool rows); 58 min beside the own checks and a lane run"
+lane-route-10,2026-12-25,3de6358,tfe_lane,views,,,,0,0,2714.8,,"trial in a scratch worktree, not in the flow: lane-route-9 with the south band's M5 strap nearest the east edge kept and a BUFx4f of its own for the res_toggle register's clock (patch runs/lane_fourth_pass.patch): global route without overflow, 0 routing violations; hold buffers 2,020 at the clock tree, 38 at global route; cell area 58.7% of the core"
+lane-signoff-6,2026-12-25,3de6358,tfe_lane,sign-off,9.0,0,13.9,0,0,2714.8,,"signoff run -j 4 (no --record) on lane-route-10: FAIL only on record (core and die area differ from those recorded for lane-signoff-4: 4624.7 and 5010.1 um2 against 4310.8 and 4683.3), 26 checks pass, slack (+9.0 ps setup, +13.9 ps hold), clocks, ir, drc, lvs, bench, mutants among them; the top is not yet rebuilt on this lane"
