@@ -156,3 +156,11 @@ handoff-4,2026-12-25,a084b15,courser_tfe,hand-off,,,,,,,,"make handoff on top-fi
 top-signoff-10,2026-12-25,3de6358,courser_tfe,sign-off,-34.1,-45.4,-217.5,0,0,,,"signoff run -j 8 --record, full, on top-final-8 with the drc row removed: FAIL, 27 passed; drc passes (the V1.S.2 marker gone); failed clocks, one pin over: slew 61.3 ps at TT at u_regfile.g_matrix[33].entry[16]/CLK (limit 60), the far corner of the 16 registers of an ICGx8DC; slack open on its rows (res_toggle setup -32.9/-34.1/-30.3 ps, tool rows); 58 min beside the own checks and a lane run"
 lane-route-10,2026-12-25,3de6358,tfe_lane,views,,,,0,0,2714.8,,"trial in a scratch worktree, not in the flow: lane-route-9 with the south band's M5 strap nearest the east edge kept and a BUFx4f of its own for the res_toggle register's clock (patch runs/lane_fourth_pass.patch): global route without overflow, 0 routing violations; hold buffers 2,020 at the clock tree, 38 at global route; cell area 58.7% of the core"
 lane-signoff-6,2026-12-25,3de6358,tfe_lane,sign-off,9.0,0,13.9,0,0,2714.8,,"signoff run -j 4 (no --record) on lane-route-10: FAIL only on record (core and die area differ from those recorded for lane-signoff-4: 4624.7 and 5010.1 um2 against 4310.8 and 4683.3), 26 checks pass, slack (+9.0 ps setup, +13.9 ps hold), clocks, ir, drc, lvs, bench, mutants among them; the top is not yet rebuilt on this lane"
+top-eco-12,2026-12-25,aa301c5,courser_tfe,ECO,,,1.3,,,,,"make top-final from top-route-9 with the third ECO session (clock-pin slew at TT): the ECO and hold sessions as top-eco-11; u_regfile.g_matrix[33].u_gate.u_icg_clone1 LVT to SLVT, sink slew 61.3 -> 58.4 ps at TT, and u_regfile.g_matrix[20].u_gate.u_icg_clone1, 58.2 -> 56.3 ps; worst hold +1.3 ps before and after; ECO, final and GDS 10 min 53 s"
+top-final-9,2026-12-25,aa301c5,courser_tfe,final,,,,,,,,"fill, DEF, netlist, SPEF and GDS from top-eco-12; gate-v1-report on the final database 0 and 0"
+checks-flat-11,2026-12-25,aa301c5,courser_tfe,sign-off,4.4,0,1.3,,,,,"make flat-timing on top-final-9: all targets met; setup +4.4 ps at SS in func_a and func_b, +322.1 ps shift, +180.3 ps at FF; hold +15.4 ps at SS and +1.3 ps at FF in every mode; self-test fails"
+checks-clock-9,2026-12-25,aa301c5,courser_tfe,sign-off,,,,,,,,"make clock-check on top-final-9: lanes as checks-clock-8; clk_core 306.9-386.0 ps from the port at SS (mean 347.4), skew 79.1 ps; insertion over 350 ps; self-test fails"
+checks-layout-10,2026-12-25,aa301c5,courser_tfe,sign-off,,,,,,,,"make layout-check on top-final-9: SLVT 27.3% lane, 6.2% top, 22.3% whole; channels 5.49 um; M7 10.3%, reserve clear; lane utilization 62.7% the one failure; self-test fails"
+top-scan-shift-10,2026-12-25,aa301c5,courser_tfe,sign-off,,,,,,,,"make scan-shift-top on top-final-9: SCAN SHIFT PASS, 40 chains; self-test with a broken chain 32 fails"
+handoff-5,2026-12-25,aa301c5,courser_tfe,hand-off,,,,,,,,"make handoff on top-final-9: GDS, LEF, netlist, SPEF, Liberty for func_a, func_b and shift at SS, TT and FF, an SDC per mode; 6 min"
+top-signoff-11,2026-12-25,aa301c5,courser_tfe,sign-off,-34.1,-45.4,-217.5,0,0,8128.0,53320,"signoff run -j 8 --record, full, on top-final-9 with the pending list of aa301c5: OPEN, 28 passed; open: slack, each miss under its row (figures as top-signoff-10); clocks pass, clock-pin slew 58.4 ps at TT; drc pass on 141 of 704 windows; IR 1.77% VDD, 1.73% VSS; power 191.2 mW; mutants 29 of 30 and 20 of 20; 1 h 9 min beside the own checks and a worktree build"

@@ -9,7 +9,7 @@ courser_tfe,exceptions,18
 courser_tfe,hold_slack_ns,-0.217518
 courser_tfe,max_delays_ns,0.445
 courser_tfe,period_ns,0.889
-courser_tfe,power_mw,191.161
+courser_tfe,power_mw,191.162
 courser_tfe,setup_slack_ns,-0.21425
 courser_tfe,synth_cells,40314
 courser_tfe,timed_endpoints,65188

@@ -5,7 +5,7 @@ This pass took the lane trial of the fifth pass into the flow, signed the lane
 off, and rebuilt the top's detailed route with a fix for its one DRC marker.
 The lane failed its sign-off, so the lane flow went back to that of
 lane-signoff-4 and the top was rebuilt on that lane from its global route. The
-runs are lane-route-8 to top-signoff-10 in ``runs/runs.csv``.
+runs are lane-route-8 to top-signoff-11 in ``runs/runs.csv``.
 
 The lane sized at 54% (commits ``8e95dba`` and ``68a8d69``)
 -----------------------------------------------------------
@@ -93,3 +93,60 @@ ENA pins, an M1 stub alone, with no access point (DRT-0073), so the flow
 covers the DC gates only (``a084b15``): 677 ICGx8DC, whose four pins all have
 M2 bars. Block obstructions were tried first and do not work: the router's
 pin access ignores them (the same access-point counts with and without).
+
+The top on the signed lane (top-route-9 to top-signoff-11)
+----------------------------------------------------------
+
+With the lane of lane-signoff-4 back, the top's database up to global route
+is that of the fifth pass (top-grt-9, same inputs), so ``make top-final``
+started from detailed routing (``make -o build/courser_tfe/5_1_grt.odb``).
+
+- top-route-9: 25,515 violations after the first pass, 0 after the eighth;
+  ``make gate-v1-report`` on the routed database: 0 router V1 cuts inside a
+  DC gate's outline and 0 under 23 nm from a gate's cut (154 and 1 on
+  top-route-6); its self-test, one cut added 14 nm beside a gate's CLK cut,
+  fails.
+- top-eco-11 and top-final-8: the ECO's swaps as in the fifth pass (43
+  setup, 3 slew, 17 hold, and the verified hold swap of
+  u_regfile.matrix_index[1]).
+- top-signoff-10 (full, ``--record``, drc row removed): SIGNOFF FAIL, 27
+  passed. drc passes. One new miss:
+
+  .. code-block:: text
+
+     FAIL  clocks       12 of 15 items passed
+             fail slew/func_a/TT: 61.261 ps (at most 60), u_regfile.g_matrix[33].entry[16]$_DFF_P_/CLK; 1 of 8866 pins over
+
+  The pin is the far corner of the 16 registers that
+  u_regfile.g_matrix[33].u_gate.u_icg_clone1 (ICGx8DC, the kit's strongest
+  gate) drives across about 40 um; a session at TT on the final parasitics
+  read 61.26 ps there too, and 58.2 ps at the next worst gate's sinks, with
+  every other gate under 57 ps. Since the gate cannot grow, a third ECO
+  session (``flow/scripts/top_eco_clock.tcl``, commit ``aa301c5``) loads the
+  typical and the fast corner and takes a gate whose sinks read over 58 ps
+  one flavour faster, keeping the swap where they fall under 59 ps and hold
+  stays met: u_regfile.g_matrix[33].u_gate.u_icg_clone1 61.3 -> 58.4 ps and
+  u_regfile.g_matrix[20].u_gate.u_icg_clone1 58.2 -> 56.3 ps, both LVT to
+  SLVT, worst hold +1.3 ps before and after (top-eco-12).
+- Own checks on top-final-9: flat timing all met (setup +4.4 ps at SS,
+  +180.3 ps at FF; hold +15.4 ps at SS, +1.3 ps at FF, checks-flat-11);
+  clk_core 306.9 to 386.0 ps, skew 79.1 ps (checks-clock-9); gate V1 report
+  0 and 0 on the final database.
+- top-signoff-11 (full, ``--record``, on top-final-9 with the pending list
+  of ``aa301c5``): **SIGNOFF OPEN**, 28 passed; open: slack.
+
+  .. code-block:: text
+
+     PASS  clocks       15 of 15 items passed, 2964 s
+     PASS  drc          3 of 3 items passed, 4115 s
+             note: the deck ran on 141 of the die's 704 windows; --seed draws others
+     PASS  mutants      2 of 2 items passed, 4130 s
+     SIGNOFF OPEN courser_tfe (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+  Clock-pin slew 58.4 ps at TT; IR drop 1.77% VDD, 1.73% VSS; 191.2 mW; the
+  slack misses are the rows of ``signoff/pending``: res_toggle setup -32.9,
+  -34.1 and -30.3 ps at SS, and the ``tool:`` rows of the lanes' port
+  budgets.
+
+Next: the top on the lane of lane-signoff-6, from its views and floorplan;
+the bumps file follows the new die (``make top-bumps``).

@@ -13,24 +13,26 @@ each lane's Farrow resampler. The design is closed in three modes: `func_a`
 
 ![routed top](runs/courser_tfe_routed.png)
 
-The routed top (run top-final-7): eight lane columns along the south edge,
+The routed top (run top-final-9): eight lane columns along the south edge,
 four facing SRAM pairs and the core logic in the north band; the south
 channel holds the port buffers and the sample-clock trunks.
 
 The design is **not signed off**. The lane partition gives SIGNOFF PASS (run
 lane-signoff-4, and again from a clean clone through `make signoff`, run
-make-signoff-1). The top was rebuilt from its clock tree in a fifth pass,
-and its full sign-off run with `--record` (run top-signoff-8) passed 26
-checks, among them rtl, electrical, equivalence, LVS, routing, IR drop,
-macros, crossings, gate-level bench and mutants. Clock-pin slew is now met
-(58.0 ps at TT, limit 60), so that run failed only on the three pending rows
-kept for it, which no longer fail. With those rows removed, the same full
-run on the pending list of this commit (run top-signoff-9) gives **SIGNOFF
-OPEN**: 27 checks pass, clocks among them, and every miss of slack and drc
-stands in `signoff/pending` with its figure. The top's figures
-below come from the build of commit `acd2eab` and the runs named (the run
-table is `runs/runs.csv`, records in `runs/*.rst`; this pass is
-`runs/top_fifth_pass.rst`), the lane's from commits `4e64be7` to `29dce28`.
+make-signoff-1). The top was rebuilt from its global route in a sixth pass:
+detailed routing now reaches the DC clock gates on their M2 bars, which
+removed the one DRC marker (V1.S.2, at a clock gate's CLK pin), and a third
+ECO session takes two clock gates to SLVT for the clock-pin slew that the
+new route raised at one pin. Its full sign-off run with `--record` (run
+top-signoff-11) gives **SIGNOFF OPEN**: 28 checks pass, drc and clocks among
+them, and every miss, all of slack, stands in `signoff/pending` with its
+figure. The top's figures below come from the build of
+commit `aa301c5` and the runs named (the run table is `runs/runs.csv`,
+records in `runs/*.rst`; this pass is `runs/sixth_pass.rst`), the lane's
+from commits `4e64be7` to `29dce28`. A lane sized at 54%, which routes at
+58.7% of its core and passes every check of its own sign-off but the figure
+record (trial lane-signoff-6), stands as `runs/lane_fourth_pass.patch`; the
+top is not yet rebuilt on it.
 
 RTL freeze is declared at commit `66cb53d`. The RTL last changed in `6479104`;
 later RTL changes need a reason from a report, a review or a failing test.
@@ -44,26 +46,26 @@ later RTL changes need a reason from a report, a review or a failing test.
 | block throughput | 256 lane cycles per block | 256.0 | bench workload_a |
 | last sample to Farrow word, clk_a | 160 ns | 114.7 ns (120.0 on clk_b) | bench workload_a, workload_b |
 | lane sign-off, all checks | SIGNOFF PASS | PASS, 26 checks | lane-signoff-4, make-signoff-1 |
-| top sign-off, all checks | SIGNOFF PASS | OPEN: 27 passed; slack and drc open on pending rows | top-signoff-9 (open) |
+| top sign-off, all checks | SIGNOFF PASS | OPEN: 28 passed; slack open on pending rows | top-signoff-11 (open) |
 | lane setup/hold, extracted, 5% OCV | >= 0 | setup +19.9 ps SS, hold +12.0 ps FF (func_a) | lane-signoff-4 |
-| top setup, extracted, 5% OCV | >= 0 | views: -34.2 ps SS on 5 lane res_toggle crossings, core paths met; flat: +4.2 ps SS, +180.3 ps FF | top-signoff-8, checks-flat-9 (open) |
-| top hold, flat with the lanes' netlists | >= 0 | +1.6 ps at FF and +9.3 ps at SS in every mode | checks-flat-9 |
+| top setup, extracted, 5% OCV | >= 0 | views: -34.1 ps SS on 4 lane res_toggle crossings, core paths met; flat: +4.4 ps SS, +180.3 ps FF | top-signoff-11, checks-flat-11 (open) |
+| top hold, flat with the lanes' netlists | >= 0 | +1.3 ps at FF and +15.4 ps at SS in every mode | checks-flat-11 |
 | lane static IR drop | 0.5% (lane's share) | 0.38% VDD, 0.43% VSS | lane-signoff-4 |
-| top static IR drop | 2.5% (top's share) | 1.78% VDD, 1.73% VSS | top-signoff-8 |
-| lane insertion from the lane's pins, SS | 600 ps | 228.1 to 260.2 ps (323.8 to 360.6 ps from the top's port), skew 31.2 ps | checks-clock-7 |
-| lane insertion, func_a against func_b | 40 ps | 2.0 ps at most | checks-clock-7 |
-| clk_core insertion and skew, SS | 350 ps, 80 ps | 305.9 to 384.6 ps from the port, skew 78.7 ps | checks-clock-7 (insertion open) |
-| clock-pin slew, TT | 60 ps (sign-off) | 58.0 ps | top-signoff-8 |
-| lane utilization | 58% | 58.3% placed, 62.7% routed; 58.6% routed in a trial lane sized at 54% | lane-place-2, checks-layout-8 (open), lane-route-7 |
-| channels between partitions | <= 10 um | 5.49 um | checks-layout-8 |
-| SLVT share | <= 35% | 27.3% lane, 6.1% top, 22.3% whole design | checks-layout-8 |
-| M7 tracks kept free | one third | 10.3% of M7 used, reserve stripes clear | checks-layout-8 |
-| top detailed routing | 0 violations | 0 after eight passes; sign-off's routing check passes | top-route-6, top-signoff-8 |
-| DRC and LVS, top | pass | LVS pass; DRC one V1.S.2 marker on 141 sampled windows, at a clock gate's pin (open) | top-signoff-8 |
+| top static IR drop | 2.5% (top's share) | 1.77% VDD, 1.73% VSS | top-signoff-11 |
+| lane insertion from the lane's pins, SS | 600 ps | 228.1 to 260.2 ps (323.8 to 360.3 ps from the top's port), skew 31.2 ps | checks-clock-9 |
+| lane insertion, func_a against func_b | 40 ps | 1.8 ps at most | checks-clock-9 |
+| clk_core insertion and skew, SS | 350 ps, 80 ps | 306.9 to 386.0 ps from the port, skew 79.1 ps | checks-clock-9 (insertion open) |
+| clock-pin slew, TT | 60 ps (sign-off) | 58.4 ps (61.3 ps before the clock-gate swaps, top-signoff-10) | top-signoff-11 |
+| lane utilization | 58% | 58.3% placed, 62.7% routed; 58.7% routed in a trial lane sized at 54% | lane-place-2, checks-layout-10 (open), lane-signoff-6 |
+| channels between partitions | <= 10 um | 5.49 um | checks-layout-10 |
+| SLVT share | <= 35% | 27.3% lane, 6.2% top, 22.3% whole design | checks-layout-10 |
+| M7 tracks kept free | one third | 10.3% of M7 used, reserve stripes clear | checks-layout-10 |
+| top detailed routing | 0 violations | 0 after eight passes; sign-off's routing check passes | top-route-9, top-signoff-11 |
+| DRC and LVS, top | pass | LVS pass; DRC pass on the 141 of 704 windows that sign-off samples; the gate V1 report reads 0 on the whole die | top-signoff-11, top-route-9 |
 | scan shift, all 40 chains, routed top | pass | pass | top-scan-shift-8 |
 | mux: shortest lane-clock pulse | >= 444.5 ps | 444.5 ps (routed lane) | lane-signoff-4 |
 | mux: worst switch | <= 8 destination cycles | 6.33 clk_a cycles | lane-signoff-4 |
-| mutants, top | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (sign-off's draw) | top-signoff-8 |
+| mutants, top | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (sign-off's draw) | top-signoff-11 |
 | coverage, lines and branches | 90% | top 99.0% and 99.1%, lane 100% | top-function-2, lane-function-1 |
 
 ## Closed and open
@@ -82,52 +84,56 @@ Closed at this commit:
   tie cell per pin, the two balanced sample-clock trunks, a scan_en trunk to
   the lanes, the core tree with every gated net driven by its own clock gate,
   a step that moves far leaf sinks to a nearer leaf, global routing with
-  repair margins, detailed routing to zero violations, a threshold-voltage
-  ECO for setup, slew and hold on extracted parasitics with a second session
-  that keeps only the hold swaps that fresh timing confirms, fill,
-  extraction and GDS. In the full sign-off run (top-signoff-8) rtl (every
-  register), electrical (no slew miss), clock-pin slew, equivalence, LVS,
-  routing, grid, IR drop, power, macros, crossings, exceptions, gate-level
-  bench and mutants pass.
+  repair margins, detailed routing to zero violations with the DC clock
+  gates reached on their M2 bars (a V1 obstruction over their masters), a
+  threshold-voltage ECO for setup, slew and hold on extracted parasitics
+  with a second session that keeps only the hold swaps that fresh timing
+  confirms and a third for clock-pin slew at TT, fill, extraction and GDS.
+  In the full sign-off run (top-signoff-11) rtl (every
+  register), electrical, clock-pin slew (58.4 ps at TT), equivalence, DRC,
+  LVS, routing, grid, IR drop, power, macros, crossings, exceptions,
+  gate-level bench and mutants pass.
+- `make gate-v1-report`: the router's V1 cuts against the clock gates' own
+  pin cuts on the whole routed die (0 inside a DC gate, 0 under 23 nm
+  corner to corner, run top-route-9; 154 and 1 on the fifth pass's route,
+  whose 1 was the V1.S.2 marker).
 - Own checks on the routed top: flat timing in every mode and corner (all
-  met: setup +4.2 ps at SS, hold +1.6 ps at FF, run checks-flat-9), scan
-  shift through all 40 chains, lane and core insertion and skew (clk_core
-  skew 78.7 ps), layout rules, and the crossings' held buses before every
+  met: setup +4.4 ps at SS, hold +1.3 ps at FF, run checks-flat-11), scan
+  shift through all 40 chains (top-scan-shift-10), lane and core insertion
+  and skew (clk_core skew 79.1 ps, checks-clock-9), layout rules, and the crossings' held buses before every
   load (`make crossing-hold`, the proof that the two hold false paths of the
   crossings need); each fails on its bad input.
-- `make handoff` on the routed top of this pass (run handoff-3).
+- `make handoff` on the routed top of this pass (run handoff-5).
 
 Open (the sign-off misses and the own checks' failures stand in `signoff/pending`):
 - Lane crossings at the top: the lane res_toggle outputs miss the 445 ps
-  crossing bound by up to 34.2 ps at SS, because the lane view's arc from its
-  clock pin (450 ps) holds the lane's own clock latency, which the bound
-  leaves out; flat timing passes them (+4.2 ps is the worst of all paths).
-  The core's own paths meet. A trial lane with the toggle's register clocked
-  one buffer up its tree gave the arc 352.7 ps (run lane-route-7); it is not
-  yet in the flow, and needs a new lane and the top rebuilt from its
-  floorplan.
+  crossing bound by up to 34.1 ps at SS (run top-signoff-11), because the
+  lane view's arc from its clock pin (434.5 ps into 12.3 fF) holds the lane's
+  own clock latency, which the bound leaves out; flat timing passes them
+  (+4.4 ps is the worst of all paths, checks-flat-11). The core's own paths
+  meet. The lane of trial lane-signoff-6 (`runs/lane_fourth_pass.patch`:
+  sized at 54%, the toggle's register clocked ahead of its leaf buffer
+  through a buffer of its own, the south band's east strap kept) has the
+  arc at 346.9 ps and passes its own sign-off but the figure record; the
+  top is to be rebuilt on it from its views and floorplan (die 324.864 x
+  217.620 um, run top-place-8).
 - Lane port budgets at the top (`tool:` rows): sign-off counts the sample
   inputs and the lanes' scan outputs from the ideal edge because their
-  registers are inside the hardened lanes, which gives up to -217.8 ps of hold
-  and -212.2 ps of output setup (read again in run top-signoff-8); flat
-  timing, which sees those registers, passes both.
-- clk_core insertion 384.6 ps against 350 (skew 78.7 ps meets 80). Gate
+  registers are inside the hardened lanes, which gives up to -217.5 ps of hold
+  and -214.3 ps of output setup (run top-signoff-11); flat timing, which sees
+  those registers, passes both.
+- clk_core insertion 386.0 ps against 350 (skew 79.1 ps meets 80). Gate
   trees of five and four buffers (runs top-cts-13 and -14) did not lower the
   latest arrival.
-- DRC: one V1.S.2 marker (two V1 cuts 23 nm corner to corner) at
-  (14.10, 187.75) um, in one of the 141 windows that the deck sampled, at the
-  same place in the fourth and fifth pass. It lies at the CLK pin of an
-  ICGx8DC, whose LEF pins carry their own V1 cuts, next to the router's V1
-  on the pin; 677 gates are of that cell, so other windows may hold more.
-  DRC on every window is open.
-- Flat setup keeps only +4.2 ps, on the path that the hold step's swap
-  slowed (u_regfile.matrix_index[1] to read_data[31]).
+- DRC runs on the 141 of 704 windows of 10 um that sign-off samples; the
+  gate V1 report covers the whole die for the one rule class that was
+  found (V1.S.2 at the clock gates), and no other rule has been run on
+  every window.
 - The top's part of `make signoff`, which has not run end to end; its steps
-  have run one by one on the build of commit `acd2eab`. The top's figures are
-  recorded in `runs/signoff.csv` (top-signoff-8).
-- Lane utilization 62.7% routed against 58% (a trial lane sized at 54%
-  routed at 58.6%, run lane-route-7); top's own cells 40,330 synthesized
-  against the plan's 16,000.
+  have run one by one (this pass from the global-route database). The top's
+  figures are recorded in `runs/signoff.csv` (top-signoff-11).
+- Lane utilization 62.7% routed against 58% (the trial lane above routes at
+  58.7%); top's own cells 40,330 synthesized against the plan's 16,000.
 - Top mutants: the draw's mutant 7 (the core clock inverted at the clock
   pin of lane bank 5's weight gate) survives the bench. The weights then
   load half a cycle early with the value they would load on the next edge.
