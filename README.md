@@ -100,8 +100,8 @@ Closed at this commit:
 - Own checks on the routed top: flat timing in every mode and corner (all
   met: setup +4.4 ps at SS, hold +1.3 ps at FF, run checks-flat-11), scan
   shift through all 40 chains (top-scan-shift-10), lane and core insertion
-  and skew (clk_core skew 79.1 ps, checks-clock-9), layout rules, and the crossings' held buses before every
-  load (`make crossing-hold`, the proof that the two hold false paths of the
+  and skew (clk_core skew 79.1 ps, checks-clock-9), layout rules, and the
+  crossings' held buses before every load (`make crossing-hold`, the proof that the two hold false paths of the
   crossings need); each fails on its bad input.
 - `make handoff` on the routed top of this pass (run handoff-5).
 
@@ -160,6 +160,7 @@ command, which is the project's sign-off and is needed for `make test` and
 | `make bench` | the bench's twelve runs, locally |
 | `make xcheck crossing-hold scan-shift scan-shift-top mux-check` | reset unknowns, the crossings' held buses before each load, scan shift through the lane's and the top's chains, the clock mux |
 | `make flat-timing clock-check layout-check` | flat timing with every lane as its routed netlist, clock insertion and skew, SLVT share, utilization, channels and M7 use |
+| `make gate-v1-report` | the router's V1 cuts at the clock gates of the routed top (`GATE_V1_ODB`, default the detailed-route database): none inside a DC gate, none under 23 nm corner to corner from a gate's own cut |
 | `make handoff` | GDS, LEF, netlist, SPEF, Liberty for each mode and corner, and SDC for each mode, in `build/handoff/` |
 | `make signoff` | rebuilds both levels to GDS, runs `signoff` at both levels and every own check, and writes the hand-off; passes only on SIGNOFF PASS at both levels |
 
