@@ -148,5 +148,12 @@ started from detailed routing (``make -o build/courser_tfe/5_1_grt.odb``).
   -34.1 and -30.3 ps at SS, and the ``tool:`` rows of the lanes' port
   budgets.
 
-Next: the top on the lane of lane-signoff-6, from its views and floorplan;
-the bumps file follows the new die (``make top-bumps``).
+A trial top on the lane of lane-signoff-6 (scratch worktree, from synthesis)
+reached global route with +26.1 ps of setup and +15.4 ps of hold in the flow
+mode, the res_toggle crossings included, and no overflow (top-grt-10); its
+detailed route was still running at the end of the session.
+
+Next: adopt the lane of lane-signoff-6 (``git apply
+runs/lane_fourth_pass.patch``), rebuild the top from its views and
+floorplan, with the bumps file following the new die (``make top-bumps``),
+and sign both levels off again.

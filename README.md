@@ -115,8 +115,10 @@ Open (the sign-off misses and the own checks' failures stand in `signoff/pending
   sized at 54%, the toggle's register clocked ahead of its leaf buffer
   through a buffer of its own, the south band's east strap kept) has the
   arc at 346.9 ps and passes its own sign-off but the figure record; the
-  top is to be rebuilt on it from its views and floorplan (die 324.864 x
-  217.620 um, run top-place-8).
+  top is to be rebuilt on it from its views and floorplan: a trial top on
+  it reached global route with +26.1 ps of setup in the flow mode, those
+  crossings included (die 324.864 x 217.620 um, run top-grt-10), and is
+  not yet routed or signed off.
 - Lane port budgets at the top (`tool:` rows): sign-off counts the sample
   inputs and the lanes' scan outputs from the ideal edge because their
   registers are inside the hardened lanes, which gives up to -217.5 ps of hold
