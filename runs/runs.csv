@@ -165,3 +165,4 @@ top-scan-shift-10,2026-12-25,aa301c5,courser_tfe,sign-off,,,,,,,,"make scan-shif
 handoff-5,2026-12-25,aa301c5,courser_tfe,hand-off,,,,,,,,"make handoff on top-final-9: GDS, LEF, netlist, SPEF, Liberty for func_a, func_b and shift at SS, TT and FF, an SDC per mode; 6 min"
 top-signoff-11,2026-12-25,aa301c5,courser_tfe,sign-off,-34.1,-45.4,-217.5,0,0,8128.0,53320,"signoff run -j 8 --record, full, on top-final-9 with the pending list of aa301c5: OPEN, 28 passed; open: slack, each miss under its row (figures as top-signoff-10); clocks pass, clock-pin slew 58.4 ps at TT; drc pass on 141 of 704 windows; IR 1.77% VDD, 1.73% VSS; power 191.2 mW; mutants 29 of 30 and 20 of 20; 1 h 9 min beside the own checks and a worktree build"
 top-grt-10,2026-12-25,3de6358,courser_tfe,global route,26.1,0,15.4,0,,,54309,"trial in a scratch worktree, not in the flow: the top from synthesis to global route on the lane of lane-signoff-6 (die 324.864 x 217.620 um, channels 5.508 um): after repair +26.1 ps setup and +15.4 ps hold in the flow mode, res_toggle crossings included (the same stage read -33 ps on the lane of lane-signoff-4), overflow 0; detailed routing under way at the end of the session"
+top-route-10,2026-12-25,3de6358,courser_tfe,detailed route,,,,,1971,,,"trial in a scratch worktree on top-grt-10 (lane of lane-signoff-6), not converging and stopped by the end of the session: 1,971 violations after the seventh pass (15 at that pass in top-route-9); of the 2,494 in the fifth pass's report, 1,833 lie in the die's north-west 20 x 20 um (x 0-20, y 200-217.6 um), mostly end-of-line keep-out, shorts and cut spacing on M2 near the north edge; the cause there is the next thing to read"

@@ -150,8 +150,12 @@ started from detailed routing (``make -o build/courser_tfe/5_1_grt.odb``).
 
 A trial top on the lane of lane-signoff-6 (scratch worktree, from synthesis)
 reached global route with +26.1 ps of setup and +15.4 ps of hold in the flow
-mode, the res_toggle crossings included, and no overflow (top-grt-10); its
-detailed route was still running at the end of the session.
+mode, the res_toggle crossings included, and no overflow (top-grt-10). Its
+detailed route did not converge: 1,971 violations after the seventh pass
+(top-route-10), 1,833 of the fifth pass's 2,494 in the die's north-west
+20 x 20 um, along the north edge on M2 (end-of-line keep-out, shorts, cut
+spacing). That corner of the new floorplan is to be read before the top is
+rebuilt on the new lane.
 
 Next: adopt the lane of lane-signoff-6 (``git apply
 runs/lane_fourth_pass.patch``), rebuild the top from its views and

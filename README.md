@@ -117,8 +117,9 @@ Open (the sign-off misses and the own checks' failures stand in `signoff/pending
   arc at 346.9 ps and passes its own sign-off but the figure record; the
   top is to be rebuilt on it from its views and floorplan: a trial top on
   it reached global route with +26.1 ps of setup in the flow mode, those
-  crossings included (die 324.864 x 217.620 um, run top-grt-10), and is
-  not yet routed or signed off.
+  crossings included (die 324.864 x 217.620 um, run top-grt-10), but its
+  detailed route did not converge, with most violations in the die's
+  north-west corner (run top-route-10).
 - Lane port budgets at the top (`tool:` rows): sign-off counts the sample
   inputs and the lanes' scan outputs from the ideal edge because their
   registers are inside the hardened lanes, which gives up to -217.5 ps of hold
