@@ -130,6 +130,14 @@ set crossing_delay 444
 set result_ports [get_ports {res_tone_re[*] res_tone_im[*] res_power[*] res_toggle}]
 # Bound, not timed against clk_core, which the lane does not have
 set_max_delay -ignore_clock_latency $crossing_delay -to $result_ports
+if {$mode eq "flow"} {
+  # The top reads this path through the lane's view, whose arc also holds the lane's clock tree (about
+  # 250 ps at SS), against its own 445 ps: the view's arc to res_toggle was 450.2 ps (top-signoff-5). The
+  # flow therefore repairs the result ports to 130 ps from their registers, into the 12 fF that the top's
+  # nets to the north band present (12.3 fF on res_toggle, top-final-5).
+  set_max_delay -ignore_clock_latency 130 -to $result_ports
+  set_load 12 $result_ports
+}
 # No hold check: the receiver samples only after its synchronizer
 set_false_path -hold -to $result_ports
 
@@ -141,6 +149,12 @@ set_max_delay -ignore_clock_latency $crossing_delay -from $update_ports
 set_false_path -hold -from $update_ports
 # upd_ack goes back to the core's synchronizer
 set_max_delay -ignore_clock_latency $crossing_delay -to [get_ports upd_ack]
+if {$mode eq "flow"} {
+  # As for the result ports: the top reads upd_ack through the lane's view, whose arc holds the lane's clock
+  # tree (425.6 ps at 12.3 fF in trial lane-route-7, against the top's 445 ps)
+  set_max_delay -ignore_clock_latency 130 -to [get_ports upd_ack]
+  set_load 12 [get_ports upd_ack]
+}
 # No hold check: the core's synchronizer samples it asynchronously
 set_false_path -hold -to [get_ports upd_ack]
 

@@ -31,8 +31,10 @@ set here [file dirname [info script]]
 set handle [open $here/../flow/scripts/lane_floorplan.tcl]
 set floorplan_script [read $handle]
 close $handle
-if {![regexp -line {^set utilization ([0-9.]+)$} $floorplan_script -> planned] || $planned != 0.58} {
-  fail "the floorplan is not sized for 58% utilization"
+# The plan's 58% is the routed lane's; the netlist is sized below it to leave room for the clock tree, the
+# hold repair and the port buffers, by at most eight points.
+if {![regexp -line {^set utilization ([0-9.]+)$} $floorplan_script -> planned] || $planned > 0.58 || $planned < 0.50} {
+  fail "the floorplan is not sized between 50% and 58% utilization"
 }
 foreach script [glob $here/../flow/scripts/lane_*.tcl] {
   set handle [open $script]
@@ -44,7 +46,7 @@ foreach script [glob $here/../flow/scripts/lane_*.tcl] {
   close $handle
 }
 
-# Utilization of the placed cells, taps aside, within 3 points of 58%
+# Utilization of the placed cells, taps aside, at most the plan's 58% and within 6 points of it
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -53,8 +55,8 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $cell_area / [$core dx] / [$core dy]}]
 puts [format "utilization %.1f%%" $utilization]
-if {abs($utilization - 58.0) > 3.0} {
-  fail [format "utilization %.1f%%, target 58%% +- 3" $utilization]
+if {$utilization > 58.0 || $utilization < 52.0} {
+  fail [format "utilization %.1f%%, target 52%% to 58%%" $utilization]
 }
 
 # Keep-outs: every cell lies in the core, clear of the pin bands, and there are no macros

@@ -61,6 +61,36 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -repair_clock_nets
 
+# Result toggle, one buffer up the tree
+# The top reads res_toggle through this lane's view, whose arc from the clock pin holds the lane's clock tree,
+# against its 445 ps crossing bound: the arc was 450.2 ps at SS (top-signoff-5), of which the tree was about
+# 285 ps. The toggle's register is clocked one level ahead of the registers around it, from the net that
+# feeds its leaf buffer; its data input has over 500 ps to spare, and the repair below sees its hold.
+# Hung on that net directly, the register read 72.0 ps of clock slew at TT against 60 (lane-signoff-5): the
+# net runs 30 um to twelve BUFx24 leaf buffers. It gets a BUFx4f of its own beside it, which the strap step
+# below places like every tree buffer.
+set toggle_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+  if {![string match {u_accum.res_toggle*} [$inst getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  set leaf [[[$clock_pin getNet] getFirstOutput] getInst]
+  if {![string match clkbuf_* [$leaf getName]]} {
+    error "[$inst getName] is clocked by [$leaf getName], not by a tree buffer"
+  }
+  set parent [[$leaf findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $toggle_buffer clkbuf_res_toggle]
+  set net [odb::dbNet_create $block clknet_res_toggle]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $clock_pin disconnect
+  $clock_pin connect $net
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  puts "[$inst getName]: clocked by [$buffer getName] from [$parent getName], ahead of [$leaf getName]"
+}
+global_connect
+
 # Clock buffers on the supply straps
 # A leaf buffer draws the most current of any lane cell, and between two M5 straps it drew it along the thin
 # M1 and M2 rails, which made the lane's worst drop. Each buffer of the tree is moved along its row to

@@ -18,7 +18,9 @@ foreach inst $scan_flops {
 
 # Core from the area at the target utilization, about five times taller than wide.
 # The aspect is the top's: eight columns and their channels span its width, the north band sits above them.
-set utilization 0.58
+# The specification's 58% is the routed lane's: the clock tree, hold repair and the port buffers took a lane
+# sized at 58% to 62.7% (lane-signoff-4), so the netlist is sized at 54%.
+set utilization 0.54
 set aspect 4.5
 set site_width 0.054
 set row_height 0.27

@@ -3,7 +3,10 @@ set ::clock_tree_built 1
 source [file dirname [info script]]/lane_setup.tcl
 
 set_routing_layers -signal M2-M6 -clock M4-M6
-set_global_routing_layer_adjustment M2-M6 0.25
+# A fifth of each layer is held back for detailed routing. At 25% the lane sized at 54% overflowed by one
+# track in a few gcells of the sample-pin band along the south edge, in the incremental route after repair
+# (the stage stopped with GRT-0232; usage 29% overall).
+set_global_routing_layer_adjustment M2-M6 0.20
 
 # route
 # global_route stops on any overflow, so a stage that ends here routed without one.

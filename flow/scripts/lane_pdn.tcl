@@ -22,8 +22,11 @@ lassign [ord::get_core_area] core_x0 core_y0 core_x1 core_y1
 set dbu [$block getDefUnits]
 set m5 [[ord::get_db_tech] findLayer M5]
 set band_top [expr {$core_y0 + 0.513 + 5.4 - 0.144 - 0.1}]
+# The strap nearest the east edge stays: in the lane sized at 54% (core 32.08 um wide) the last band strap
+# stood 4.6 um from that edge, and the rails there drew the lane's worst drop, 0.50% on VDD and 0.56% on VSS
+# at (32.8, 4.9) um (lane-signoff-5).
 set band_straps {}
-for {set x [expr {$core_x0 + 0.3 + 2.7}]} {$x < $core_x1} {set x [expr {$x + 5.4}]} {
+for {set x [expr {$core_x0 + 0.3 + 2.7}]} {$x < $core_x1 - 2.7} {set x [expr {$x + 5.4}]} {
   lappend band_straps [odb::dbObstruction_create $block $m5 [expr {round(($x - 0.1) * $dbu)}] 0 \
     [expr {round(($x + 0.4) * $dbu)}] [expr {round($band_top * $dbu)}]]
 }
