@@ -6,6 +6,8 @@ TOP_ORFS := $(CURDIR)/$(TOP_BUILD)/orfs
 TOP_YOSYS := $(TOP_ORFS)/results/asap7/courser_tfe/base/1_2_yosys.v
 TOP_NETLIST := $(TOP_BUILD)/1_synth.v
 TOP_THREADS ?= 8
+# Placement is pinned at the thread count of the run that the sign-off database comes from (top-place-9).
+TOP_PLACE_THREADS ?= 6
 
 # constraints, one mode per session
 TOP_SDC ?= constraints/courser_tfe.sdc
@@ -112,7 +114,7 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/floorplan.stamp
 	$(TOP_OPENROAD) $(TOP_SCRIPTS)/top_floorplan.tcl > $(TOP_BUILD)/2_floorplan.log 2>&1 || { tail -30 $(TOP_BUILD)/2_floorplan.log; exit 1; }
 
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/place.stamp
-	$(TOP_OPENROAD) $(TOP_SCRIPTS)/top_place.tcl > $(TOP_BUILD)/3_place.log 2>&1 || { tail -30 $(TOP_BUILD)/3_place.log; exit 1; }
+	$(TOP_ENV) TOP_THREADS=$(TOP_PLACE_THREADS) openroad -no_init -threads $(TOP_PLACE_THREADS) -exit $(TOP_SCRIPTS)/top_place.tcl > $(TOP_BUILD)/3_place.log 2>&1 || { tail -30 $(TOP_BUILD)/3_place.log; exit 1; }
 
 $(TOP_BUILD)/ir/summary.txt: $(TOP_BUILD)/ir.stamp
 	mkdir -p $(TOP_BUILD)/ir

@@ -17,6 +17,8 @@ TOP_BACK_SCRIPTS := flow/scripts
 TOP_ROUTE_THREADS ?= 12
 # The clock-tree stage is pinned too.
 TOP_CTS_THREADS ?= 4
+# And global route with its repair (top-grt-13)
+TOP_GRT_THREADS ?= 4
 # The timing ECO on the routed database (see its rule)
 TOP_ECO ?= 1
 TOP_BACK_ORFS = $(abspath $(TOP_BUILD))/orfs
@@ -38,7 +40,7 @@ endef
 TOP_BACK_COMMON = $(TOP_SDC) $(TOP_FLOW_LIBS) $(TOP_BACK_SCRIPTS)/top_corners.tcl
 $(eval $(call top_back_stamp,4_cts,$(TOP_PLACED) $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_cts.tcl,threads $(TOP_CTS_THREADS)))
 $(eval $(call top_back_stamp,5_1_grt,$(TOP_BUILD)/4_cts.odb $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_global_route.tcl,))
-$(eval $(call top_back_stamp,5_2_route,$(TOP_BUILD)/5_1_grt.odb $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_detail_route.tcl,threads $(TOP_ROUTE_THREADS)))
+$(eval $(call top_back_stamp,5_2_route,$(TOP_BUILD)/5_1_grt.odb $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_detail_route.tcl $(TOP_BACK_SCRIPTS)/top_strap_ends.tcl,threads $(TOP_ROUTE_THREADS)))
 $(eval $(call top_back_stamp,5_3_eco,$(TOP_BUILD)/5_2_route.odb $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_extract.tcl $(TOP_BACK_SCRIPTS)/top_eco.tcl $(TOP_BACK_SCRIPTS)/top_eco_hold.tcl $(TOP_BACK_SCRIPTS)/top_eco_clock.tcl,eco $(TOP_ECO) threads $(TOP_ROUTE_THREADS)))
 $(eval $(call top_back_stamp,6_final,$(TOP_BUILD)/5_3_eco.odb $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_final.tcl,))
 $(eval $(call top_back_stamp,6_gds,$(TOP_BUILD)/6_final.def $(TOP_LANE_LEF) $(TOP_LANE_GDS),))
@@ -68,7 +70,7 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_cts.stamp
 
 # global route and repair
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/5_1_grt.stamp
-	TOP_INPUT=$(TOP_BUILD)/4_cts.odb $(TOP_BACK_OPENROAD) $(TOP_BACK_SCRIPTS)/top_global_route.tcl \
+	TOP_INPUT=$(TOP_BUILD)/4_cts.odb $(TOP_BACK_ENV) TOP_THREADS=$(TOP_GRT_THREADS) openroad -no_init -threads $(TOP_GRT_THREADS) -exit $(TOP_BACK_SCRIPTS)/top_global_route.tcl \
 	  > $(TOP_BUILD)/5_1_grt.log 2>&1 || { tail -30 $(TOP_BUILD)/5_1_grt.log; exit 1; }
 
 # detailed route

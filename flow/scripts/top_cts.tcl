@@ -160,9 +160,27 @@ puts "core tree root [$core_root getName], [llength $srams] SRAM clock pins take
 # The core clock pin gets a port buffer like every switching input
 set clock_port [$block findBTerm clk_core]
 set box [$clock_port getBBox]
-insert_buffer -net [[$clock_port getNet] getName] -buffer_cell BUFx12_ASAP7_75t_L \
+insert_buffer -net [[$clock_port getNet] getName] -buffer_cell BUFx12_ASAP7_75t_SL \
   -buffer_name clk_core_port_buffer -net_name clk_core_buffered \
   -location [list [expr {0.5 * ([$box xMin] + [$box xMax]) / $dbu}] [expr {[$box yMin] / double($dbu)}]]
+
+# Core clock mux in SLVT
+# The core tree is SLVT from the port buffer to the register gates, with the test clock mux's gates and
+# OR: in LVT, clk_core reached its registers 306.9 to 386.0 ps after the port at SS (checks-clock-9)
+# against the specification's 350 ps, of which the port buffer and the mux took about 90 ps and five
+# levels of BUFx24 and the leaf buffer about 270 ps. The tree's estimate at this stage fell from 286.7
+# to 396.5 ps (LVT) to 247.4 to 357.5 ps (SLVT, top-cts-19). The sample-clock trunks and the lanes'
+# trees stay LVT, as the plan has it.
+foreach inst [$block getInsts] {
+  if { ![string match u_core_clock_mux.* [$inst getName]] } {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if { [regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin] } {
+    $inst swapMaster [[ord::get_db] findMaster $twin]
+    puts "[$inst getName]: $master to $twin"
+  }
+}
 
 # Clock gate clones
 # Several core gates clock registers spread across the band (the history's write data sits at all eight
@@ -248,7 +266,7 @@ repair_clock_inverters
 # An ICGx2 gave those registers up to 140 ps of clock slew at TT (limit 60) over 16 registers and the
 # spread of a 40 um group (run top-signoff-1), so each such gate becomes an ICGx8DC, whose output
 # transition into 46 fF is 46 ps against the ICGx2's 174.
-set strong_gate [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+set strong_gate [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
 set small_gated {}
 foreach gate [$block getInsts] {
   set gated [$gate findITerm GCLK]
@@ -270,8 +288,8 @@ puts "gated nets left to their gate, now driven by [$strong_gate getName]: [llen
 detailed_placement
 set_cts_config -skip_nets [join $small_gated " "]
 clock_tree_synthesis \
-  -root_buf BUFx24_ASAP7_75t_L \
-  -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+  -root_buf BUFx24_ASAP7_75t_SL \
+  -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
   -sink_clustering_enable \
   -repair_clock_nets
 delete_clock [get_clocks clk_core]
@@ -359,7 +377,7 @@ puts "ungated register leaf buffers: [llength $leaves]"
 # the nearest leaf, so that the SRAM pin sits one buffer below the same branch point as the leaf's flops.
 # The SRAM clock pin (25 fF) at the end of a leaf's net, up to 60 um away, came about 100 ps after the
 # flops around it.
-set sram_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set sram_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 foreach iterm $srams {
   set pin [$iterm getBBox]
   set pin_x [expr {0.5 * ([$pin xMin] + [$pin xMax])}]
@@ -422,8 +440,15 @@ report_trees
 # repair
 # Hold gets 16 ps beyond the constraints' 10 ps, as in the lane, for the spread between this estimate and
 # extracted wiring.
+# Nearly all hold repair here is on scan hops (QN to SI), where the clock-to-output at FF falls short of
+# the 26 ps asked even between registers on one leaf: in LVT buffers it took 8,371 BUFx2 (trial
+# top-cts-17). The hold repair alone may use the kit's delay cells, which the platform's *xp* pattern bars:
+# 5,745 HB4xp67 and 48 BUFx2 then serve (top-cts-19), 2,600 fewer cells and pins for the router, at the
+# same area. The later stages keep them out.
 repair_timing -setup -repair_tns 100
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 16
+set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 detailed_placement
 check_placement -verbose
 

@@ -24,6 +24,9 @@ foreach master $gate_masters {
   puts "V1 obstruction over [$master getName]"
 }
 
+source [file dirname [info script]]/top_strap_ends.tcl
+trim_strap_ends $block
+
 detailed_route \
   -output_drc $build/5_2_route_drc.rpt \
   -drc_report_iter_step 5 \

@@ -70,15 +70,20 @@ set sram_height [um [$sram_master getHeight]]
 # Outline
 # Eight lane columns stand along the south edge with 5 um channels between them. The
 # south channel carries the port buffers and the two sample-clock trunks. The north
-# band holds the SRAM pairs and the top's own cells at 45% utilization, and leaves at
+# band holds the SRAM pairs and the top's own cells at 42% utilization, and leaves at
 # least 10 um under the SRAMs for the result receivers. The scan flops, placed later,
-# add about a tenth to the synthesized area.
+# add about a tenth to the synthesized area. At 45% the band of a top on the lane sized at
+# 54% (die 324.864 x 217.620 um) came out of the clock tree stage at 95 to 110% cell area
+# in 5 um bins west of the first SRAM, where scan flops, register-file muxes and about
+# 660 hold buffers stood, and detailed routing did not converge there (top-route-10: 1,833
+# of 2,494 violations in that corner); at 42% (die 324.864 x 220.590 um) and a placement
+# density of 0.70, the same corner reads 60 to 96% after the tree (top-cts-19).
 set channel 5.0
 set south_channel 6.0
 set edge 6.0
 set margin 1.08
 set macro_halo 1.08
-set top_utilization 0.45
+set top_utilization 0.42
 set scan_growth 1.1
 set lane_pitch [snap_up [expr {$lane_width + $channel}] $x_grid]
 set lane_span [expr {8 * $lane_pitch - ($lane_pitch - $lane_width)}]

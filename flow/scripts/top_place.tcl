@@ -43,8 +43,9 @@ global_connect
 # the port buffers and the sample-clock trunks, and a soft blockage keeps the core's logic out of it:
 # the global placer honours soft blockages, while port buffering, repair and detailed placement do not.
 # Without it, about 2,900 core cells and 412 CORDIC flops spilled into the channel, 140 um south of
-# the rest of the clk_core tree. With the channel out, the band's free area needs a target density
-# of at least 0.69 for the padded cells. Pins and macros are fixed. Timing-driven mode keeps each
+# the rest of the clk_core tree. With the channel out, the band at 45% needed a target density of at
+# least 0.69 for the padded cells; at 42% (see the floorplan) it takes 0.70, so that the clock tree's
+# hold buffers find room beside the scan flops. Pins and macros are fixed. Timing-driven mode keeps each
 # CORDIC step's adder together, whose operands otherwise crossed the band on wire buffers.
 set core [$block getCoreArea]
 set lane_bottom [$core yMax]
@@ -57,7 +58,7 @@ set south_channel [odb::dbBlockage_create $block [$core xMin] [$core yMin] [$cor
 $south_channel setSoft
 puts [format "soft blockage over the south channel, y %.3f to %.3f um" \
   [expr {double([$core yMin]) / $dbu}] [expr {double($lane_bottom) / $dbu}]]
-global_placement -density 0.74 -pad_left 1 -pad_right 1 -timing_driven
+global_placement -density 0.70 -pad_left 1 -pad_right 1 -timing_driven
 
 # Scan chains
 # The core's flops are split by x into eight strips of equal count, one chain a strip. Each chain runs
