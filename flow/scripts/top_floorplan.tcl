@@ -340,7 +340,9 @@ pdngen
 # M7 reserve
 # A third of the M7 tracks, in stripes over the whole outline, stay free for the DSP's
 # cross-chip buses. A stripe is centred in each free stretch of M7 between the strap
-# pairs, so that no supply strap runs in it.
+# pairs, so that no supply strap runs in it. The stretches between the die's edges and
+# the outer straps are reserved whole: on the die of 324.864 um (26.4 periods) the
+# centred stripes alone hold 32.8% of the tracks.
 set m7 [[ord::get_db_tech] findLayer M7]
 set m7_shapes {}
 foreach net_name {VDD VSS} {
@@ -369,6 +371,8 @@ foreach stretch $free {
     set centre [expr {0.5 * ($low + $high)}]
     odb::dbObstruction_create $block $m7 [dbu [expr {$centre - 0.5 * $reserve_width}]] 0 \
       [dbu [expr {$centre + 0.5 * $reserve_width}]] [dbu $die_height]
+  } elseif { ($low == 0.0 || $high == $die_width) && $high - $low >= 0.5 } {
+    odb::dbObstruction_create $block $m7 [dbu $low] 0 [dbu $high] [dbu $die_height]
   }
 }
 
