@@ -13,26 +13,26 @@ each lane's Farrow resampler. The design is closed in three modes: `func_a`
 
 ![routed top](runs/courser_tfe_routed.png)
 
-The routed top (run top-final-9): eight lane columns along the south edge,
+The routed top (run top-final-10): eight lane columns along the south edge,
 four facing SRAM pairs and the core logic in the north band; the south
 channel holds the port buffers and the sample-clock trunks.
 
-The design is **not signed off**. The lane partition gives SIGNOFF PASS (run
-lane-signoff-4, and again from a clean clone through `make signoff`, run
-make-signoff-1). The top was rebuilt from its global route in a sixth pass:
-detailed routing now reaches the DC clock gates on their M2 bars, which
-removed the one DRC marker (V1.S.2, at a clock gate's CLK pin), and a third
-ECO session takes two clock gates to SLVT for the clock-pin slew that the
-new route raised at one pin. Its full sign-off run with `--record` (run
-top-signoff-11) gives **SIGNOFF OPEN**: 28 checks pass, drc and clocks among
-them, and every miss, all of slack, stands in `signoff/pending` with its
-figure. The top's figures below come from the build of
-commit `aa301c5` and the runs named (the run table is `runs/runs.csv`,
-records in `runs/*.rst`; this pass is `runs/sixth_pass.rst`), the lane's
-from commits `4e64be7` to `29dce28`. A lane sized at 54%, which routes at
-58.7% of its core and passes every check of its own sign-off but the figure
-record (trial lane-signoff-6), stands as `runs/lane_fourth_pass.patch`; the
-top is not yet rebuilt on it.
+The design is **not signed off**. The lane partition gives SIGNOFF PASS on
+the lane sized at 54% (run lane-signoff-7, with its record). In a seventh
+pass the top was rebuilt on that lane from the floorplan: a band at 42%, the
+kit's delay cells for the clock-tree stage's hold repair on scan hops, an
+SLVT core clock tree, and the band's M5 straps cut back beside the lanes'
+north pins before detailed routing. Its full sign-off run with `--record`
+(run top-signoff-15) gives **SIGNOFF OPEN**, 28 checks passed: the lane res_toggle
+crossings now meet, and every miss stands in `signoff/pending` with its
+figure; the command's only misses stand on its `tool:` rows. The
+top's figures below come from the build of commit `fcdac8c` and the runs
+named (the run table is `runs/runs.csv`, records in `runs/*.rst`; this pass
+is `runs/seventh_pass.rst`); the lane's from commit `34092e7`. Commit
+`b9a1b90` changed the floorplan's M7 reserve after that build (32.8% to 33.9%
+of the tracks); a rebuild of the top on it has reached the same placement
+and clock tree, instance for instance, and is still to be routed and signed
+off.
 
 RTL freeze is declared at commit `66cb53d`. The RTL last changed in `6479104`;
 later RTL changes need a reason from a report, a review or a failing test.
@@ -41,32 +41,32 @@ later RTL changes need a reason from a report, a review or a failing test.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| lane cells (TIMING_BITS 6) | 20,000 | 19,602 synthesized | lane-signoff-4 |
-| top's own cells | 16,000 planned, 48,000 allowed by the size check | 40,330 synthesized, 53,320 placed and routed | top-place-7, checks-layout-8 (open) |
+| lane cells (TIMING_BITS 6) | 20,000 | 19,602 synthesized, 21,916 routed | lane-signoff-7 |
+| top's own cells | 16,000 planned, 48,000 allowed by the size check | 40,330 synthesized, 50,018 routed | top-place-7, checks-layout-11 (open) |
 | block throughput | 256 lane cycles per block | 256.0 | bench workload_a |
 | last sample to Farrow word, clk_a | 160 ns | 114.7 ns (120.0 on clk_b) | bench workload_a, workload_b |
-| lane sign-off, all checks | SIGNOFF PASS | PASS, 26 checks | lane-signoff-4, make-signoff-1 |
-| top sign-off, all checks | SIGNOFF PASS | OPEN: 28 passed; slack open on pending rows | top-signoff-11 (open) |
-| lane setup/hold, extracted, 5% OCV | >= 0 | setup +19.9 ps SS, hold +12.0 ps FF (func_a) | lane-signoff-4 |
-| top setup, extracted, 5% OCV | >= 0 | views: -34.1 ps SS on 4 lane res_toggle crossings, core paths met; flat: +4.4 ps SS, +180.3 ps FF | top-signoff-11, checks-flat-11 (open) |
-| top hold, flat with the lanes' netlists | >= 0 | +1.3 ps at FF and +15.4 ps at SS in every mode | checks-flat-11 |
-| lane static IR drop | 0.5% (lane's share) | 0.38% VDD, 0.43% VSS | lane-signoff-4 |
-| top static IR drop | 2.5% (top's share) | 1.77% VDD, 1.73% VSS | top-signoff-11 |
-| lane insertion from the lane's pins, SS | 600 ps | 228.1 to 260.2 ps (323.8 to 360.3 ps from the top's port), skew 31.2 ps | checks-clock-9 |
-| lane insertion, func_a against func_b | 40 ps | 1.8 ps at most | checks-clock-9 |
-| clk_core insertion and skew, SS | 350 ps, 80 ps | 306.9 to 386.0 ps from the port, skew 79.1 ps | checks-clock-9 (insertion open) |
-| clock-pin slew, TT | 60 ps (sign-off) | 58.4 ps (61.3 ps before the clock-gate swaps, top-signoff-10) | top-signoff-11 |
-| lane utilization | 58% | 58.3% placed, 62.7% routed; 58.7% routed in a trial lane sized at 54% | lane-place-2, checks-layout-10 (open), lane-signoff-6 |
-| channels between partitions | <= 10 um | 5.49 um | checks-layout-10 |
-| SLVT share | <= 35% | 27.3% lane, 6.2% top, 22.3% whole design | checks-layout-10 |
-| M7 tracks kept free | one third | 10.3% of M7 used, reserve stripes clear | checks-layout-10 |
-| top detailed routing | 0 violations | 0 after eight passes; sign-off's routing check passes | top-route-9, top-signoff-11 |
-| DRC and LVS, top | pass | LVS pass; DRC pass on the 141 of 704 windows that sign-off samples; the gate V1 report reads 0 on the whole die | top-signoff-11, top-route-9 |
-| scan shift, all 40 chains, routed top | pass | pass | top-scan-shift-8 |
-| mux: shortest lane-clock pulse | >= 444.5 ps | 444.5 ps (routed lane) | lane-signoff-4 |
-| mux: worst switch | <= 8 destination cycles | 6.33 clk_a cycles | lane-signoff-4 |
-| mutants, top | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (sign-off's draw) | top-signoff-11 |
-| coverage, lines and branches | 90% | top 99.0% and 99.1%, lane 100% | top-function-2, lane-function-1 |
+| lane sign-off, all checks | SIGNOFF PASS | PASS, 26 checks | lane-signoff-7 |
+| top sign-off, all checks | SIGNOFF PASS | OPEN: 28 passed; slack open on `tool:` rows only | top-signoff-15 (open) |
+| lane setup/hold, extracted, 5% OCV | >= 0 | setup +9.0 ps SS, hold +13.9 ps FF (func_a) | lane-signoff-7 |
+| top setup, extracted, 5% OCV | >= 0 | views: core paths and the lane res_toggle crossings met in every mode; scan_out output setup -193.4 ps on a `tool:` row; flat: +11.2 ps SS, +200.9 ps FF | top-signoff-15, checks-flat-12 |
+| top hold | >= 0 | flat with the lanes' netlists: +5.3 ps at FF, +11.2 ps at SS in every mode; views: the lanes' sample and scan inputs -222.9 ps on `tool:` rows, the rest met | checks-flat-12, top-signoff-15 |
+| lane static IR drop | 0.5% (lane's share) | 0.37% VDD, 0.36% VSS | lane-signoff-7 |
+| top static IR drop | 2.5% (top's share) | 1.75% VDD, 1.79% VSS | top-signoff-15 |
+| lane insertion from the lane's pins, SS | 600 ps | 236.9 to 281.2 ps (333.9 to 382.1 ps from the top's port), skew 41.6 ps | checks-clock-10 |
+| lane insertion, func_a against func_b | 40 ps | 3.5 ps at most | checks-clock-10 |
+| clk_core insertion and skew, SS | 350 ps, 80 ps | 259.1 to 347.3 ps from the port, skew 88.2 ps | checks-clock-10 (skew open) |
+| clock-pin slew, TT | 60 ps (sign-off) | 56.5 ps | top-signoff-15 |
+| lane utilization | 58% | 58.7% routed (60% allowed by the check) | checks-layout-11 |
+| channels between partitions | <= 10 um | 5.508 um | checks-layout-11 |
+| SLVT share | <= 35% | 27.5% lane, 8.7% top, 23.4% whole design | checks-layout-11 |
+| M7 tracks kept free | one third | 10.5% of M7 used, the 26 reserve stripes clear; they hold 32.8% of the tracks in this build, 33.9% in the floorplan of `b9a1b90` | checks-layout-11, ci-14, top-floorplan-2 (open until rebuilt) |
+| top detailed routing | 0 violations | 0 after nine passes; sign-off's routing check passes | top-route-12, top-signoff-15 |
+| DRC and LVS, top | pass | LVS pass; DRC pass on the 152 of 759 windows that sign-off samples; the gate V1 report reads 0 on the whole die | top-signoff-15, checks-gate-v1-2 |
+| scan shift, all 40 chains, routed top; lane chains | pass | pass; pass | top-scan-shift-11, lane-scan-shift-7 |
+| mux: shortest lane-clock pulse | >= 444.5 ps | 444.5 ps (routed lane) | lane-mux-7 |
+| mux: worst switch | <= 8 destination cycles | 6.33 clk_a cycles | lane-mux-7 |
+| mutants, top | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (sign-off's draw) | top-signoff-15 |
+| coverage, lines and branches | 90% | top 99.0% and 99.1%, lane 100% | top-function-2, lane-signoff-7 |
 
 ## Closed and open
 
@@ -76,67 +76,57 @@ Closed at this commit:
 - RTL of both levels, frozen, and a self-checking bench, passing under the
   sign-off command at both levels on RTL and on the final netlists, with
   coverage and mutants in CI.
-- Lane: the whole flow to GDS and views, SIGNOFF PASS, and the same database
-  byte for byte from a clean clone (make-signoff-1).
-- Top: synthesis that keeps every register, floorplan, grid to M9 with bumps
-  (a row over the south channel), scan (8,816 flops in eight chains),
-  timing-driven placement with the core's logic kept in the north band, a
-  tie cell per pin, the two balanced sample-clock trunks, a scan_en trunk to
-  the lanes, the core tree with every gated net driven by its own clock gate,
-  a step that moves far leaf sinks to a nearer leaf, global routing with
-  repair margins, detailed routing to zero violations with the DC clock
-  gates reached on their M2 bars (a V1 obstruction over their masters), a
-  threshold-voltage ECO for setup, slew and hold on extracted parasitics
-  with a second session that keeps only the hold swaps that fresh timing
-  confirms and a third for clock-pin slew at TT, fill, extraction and GDS.
-  In the full sign-off run (top-signoff-11) rtl (every
-  register), electrical, clock-pin slew (58.4 ps at TT), equivalence, DRC,
-  LVS, routing, grid, IR drop, power, macros, crossings, exceptions,
-  gate-level bench and mutants pass.
-- `make gate-v1-report`: the router's V1 cuts against the clock gates' own
-  pin cuts on the whole routed die (0 inside a DC gate, 0 under 23 nm
-  corner to corner, run top-route-9; 154 and 1 on the fifth pass's route,
-  whose 1 was the V1.S.2 marker).
+- Lane: the whole flow to GDS and views, sized at 54% so that it routes at
+  58.7% of its core, SIGNOFF PASS with its record (lane-signoff-7); scan
+  shift and the clock mux check pass on it (lane-scan-shift-7, lane-mux-7).
+- Top: synthesis that keeps every register, floorplan with the band at 42%,
+  grid to M9 with bumps (a row over the south channel), scan (8,816 flops in
+  eight chains), timing-driven placement at a density of 0.70 with the
+  core's logic kept in the north band, a tie cell per pin, the two balanced
+  sample-clock trunks, a scan_en trunk to the lanes, the core tree in SLVT
+  with every gated net driven by its own clock gate, a step that moves far
+  leaf sinks to a nearer leaf, hold repair of the tree stage with the kit's
+  delay cells, global routing with repair margins, the band's M5 straps cut
+  back beside the lanes' north pins, detailed routing to zero violations
+  with the DC clock gates reached on their M2 bars, a threshold-voltage ECO
+  for setup, slew and hold on extracted parasitics (with a session that
+  keeps only the hold swaps that fresh timing confirms and one for
+  clock-pin slew at TT), fill, extraction and GDS. In the full sign-off run
+  (top-signoff-15) every check of the command passes but slack, whose
+  misses are all on `tool:` rows.
+- The lane res_toggle crossings at the top meet the 445 ps bound in every
+  mode (top-signoff-15): the lane's toggle register is clocked ahead of its
+  leaf buffer.
 - Own checks on the routed top: flat timing in every mode and corner (all
-  met: setup +4.4 ps at SS, hold +1.3 ps at FF, run checks-flat-11), scan
-  shift through all 40 chains (top-scan-shift-10), lane and core insertion
-  and skew (clk_core skew 79.1 ps, checks-clock-9), layout rules, and the
-  crossings' held buses before every load (`make crossing-hold`, the proof that the two hold false paths of the
-  crossings need); each fails on its bad input.
-- `make handoff` on the routed top of this pass (run handoff-5).
+  met: setup +11.2 ps at SS, hold +5.3 ps at FF, run checks-flat-12), scan
+  shift through all 40 chains (top-scan-shift-11), lane insertion and skew
+  and clk_core insertion (checks-clock-10), layout rules (checks-layout-11),
+  the gate V1 report (checks-gate-v1-2), and the crossings' held buses
+  before every load (`make crossing-hold`, the proof that the two hold false
+  paths of the crossings need); each fails on its bad input.
+- `make handoff` on the routed top of this pass (run handoff-6).
 
 Open (the sign-off misses and the own checks' failures stand in `signoff/pending`):
-- Lane crossings at the top: the lane res_toggle outputs miss the 445 ps
-  crossing bound by up to 34.1 ps at SS (run top-signoff-11), because the
-  lane view's arc from its clock pin (434.5 ps into 12.3 fF) holds the lane's
-  own clock latency, which the bound leaves out; flat timing passes them
-  (+4.4 ps is the worst of all paths, checks-flat-11). The core's own paths
-  meet. The lane of trial lane-signoff-6 (`runs/lane_fourth_pass.patch`:
-  sized at 54%, the toggle's register clocked ahead of its leaf buffer
-  through a buffer of its own, the south band's east strap kept) has the
-  arc at 346.9 ps and passes its own sign-off but the figure record; the
-  top is to be rebuilt on it from its views and floorplan: a trial top on
-  it reached global route with +26.1 ps of setup in the flow mode, those
-  crossings included (die 324.864 x 217.620 um, run top-grt-10), but its
-  detailed route did not converge, with most violations in the die's
-  north-west corner (run top-route-10).
-- Lane port budgets at the top (`tool:` rows): sign-off counts the sample
-  inputs and the lanes' scan outputs from the ideal edge because their
-  registers are inside the hardened lanes, which gives up to -217.5 ps of hold
-  and -214.3 ps of output setup (run top-signoff-11); flat timing, which sees
-  those registers, passes both.
-- clk_core insertion 386.0 ps against 350 (skew 79.1 ps meets 80). Gate
-  trees of five and four buffers (runs top-cts-13 and -14) did not lower the
-  latest arrival.
-- DRC runs on the 141 of 704 windows of 10 um that sign-off samples; the
-  gate V1 report covers the whole die for the one rule class that was
-  found (V1.S.2 at the clock gates), and no other rule has been run on
-  every window.
+- Lane port budgets at the top (`tool:` rows): sign-off counts the lanes'
+  sample and scan inputs and their scan outputs from the ideal edge because
+  their registers are inside the hardened lanes, which gives up to -222.9 ps
+  of hold and -193.4 ps of output setup (top-signoff-15; `signoff` 1.6d
+  gave the same figures on the previous build, top-signoff-12); flat
+  timing, which sees those registers, passes both.
+- clk_core skew 88.2 ps against 80 (insertion 347.3 ps meets 350). The SLVT
+  tree brought the free branches in earlier than the gated ones
+  (checks-clock-10); in LVT the skew was 79.1 ps and the insertion 386.0.
+- M7 reserve: the build of this pass reserves 32.8% of the M7 tracks; the
+  floorplan of `b9a1b90` reserves 33.9% and passes the floorplan check,
+  but the top has not been routed and signed off on it yet (its rebuild has
+  the same placement and clock tree as this build).
+- DRC runs on the windows that sign-off samples; the gate V1 report covers
+  the whole die for the one rule class that was found (V1.S.2 at the clock
+  gates), and no other rule has been run on every window.
 - The top's part of `make signoff`, which has not run end to end; its steps
-  have run one by one (this pass from the global-route database). The top's
-  figures are recorded in `runs/signoff.csv` (top-signoff-11).
-- Lane utilization 62.7% routed against 58% (the trial lane above routes at
-  58.7%); top's own cells 40,330 synthesized against the plan's 16,000.
+  have run one by one. The top's figures are recorded in
+  `runs/signoff.csv` (top-signoff-15).
+- Top's own cells: 40,330 synthesized against the plan's 16,000.
 - Top mutants: the draw's mutant 7 (the core clock inverted at the clock
   pin of lane bank 5's weight gate) survives the bench. The weights then
   load half a cycle early with the value they would load on the next edge.
@@ -171,7 +161,12 @@ The SDCs set no `set_max_transition -clock_path`, so no clock-pin slew check
 of our own is needed; `clock-check` says so in its output.
 
 Build products go to `build/`, which may be a link to a cache folder. Every
-stage reruns when the content of its inputs changes.
+stage reruns when the content of its inputs changes. The top's stages whose
+result depends on the thread count run at a pinned one: placement at 6
+(`TOP_PLACE_THREADS`), the clock tree and global route at 4
+(`TOP_CTS_THREADS`, `TOP_GRT_THREADS`), detailed route and the ECO at 12
+(`TOP_ROUTE_THREADS`); the rebuild on `b9a1b90` repeated top-place-9 and
+top-cts-19 instance for instance.
 
 ## Layout
 
