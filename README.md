@@ -34,6 +34,12 @@ of the tracks); a rebuild of the top on it has reached the same placement
 and clock tree, instance for instance, and is still to be routed and signed
 off.
 
+One departure from the architecture's plan, which makes clock cells LVT: the
+core clock tree (clk_core's port buffer, the test clock mux, the tree and
+the DC clock gates) is SLVT, since in LVT its insertion was 386.0 ps against
+the specification's 350 (checks-clock-9); the sample-clock trunks and the
+lanes' trees stay LVT.
+
 RTL freeze is declared at commit `66cb53d`. The RTL last changed in `6479104`;
 later RTL changes need a reason from a report, a review or a failing test.
 
