@@ -176,6 +176,8 @@ Open after this pass
 - The ``tool:`` rows of the lanes' port budgets (above); flat timing passes
   those paths (checks-flat-12).
 - clk_core skew 88.2 ps against 80 (checks-clock-10).
-- The top on the M7 reserve of ``b9a1b90``: placed, clock tree and global
-  route done (top-place-10, top-grt-14), to be routed and signed off.
+- The top on the M7 reserve of ``b9a1b90``: placed, clock tree, global
+  route, detailed route (0 violations after nine passes) and GDS done
+  (top-place-10, top-grt-14, top-route-13, top-final-11), to be checked and
+  signed off.
 - The top's part of ``make signoff`` end to end.

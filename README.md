@@ -31,8 +31,8 @@ named (the run table is `runs/runs.csv`, records in `runs/*.rst`; this pass
 is `runs/seventh_pass.rst`); the lane's from commit `34092e7`. Commit
 `b9a1b90` changed the floorplan's M7 reserve after that build (32.8% to 33.9%
 of the tracks); a rebuild of the top on it has reached the same placement
-and clock tree, instance for instance, and is still to be routed and signed
-off.
+and clock tree, instance for instance, and routed to zero violations and to
+GDS (top-final-11), but is not yet checked or signed off.
 
 One departure from the architecture's plan, which makes clock cells LVT: the
 core clock tree (clk_core's port buffer, the test clock mux, the tree and
@@ -123,9 +123,10 @@ Open (the sign-off misses and the own checks' failures stand in `signoff/pending
   tree brought the free branches in earlier than the gated ones
   (checks-clock-10); in LVT the skew was 79.1 ps and the insertion 386.0.
 - M7 reserve: the build of this pass reserves 32.8% of the M7 tracks; the
-  floorplan of `b9a1b90` reserves 33.9% and passes the floorplan check,
-  but the top has not been routed and signed off on it yet (its rebuild has
-  the same placement and clock tree as this build).
+  floorplan of `b9a1b90` reserves 33.9% and passes the floorplan check;
+  the top rebuilt on it (same placement and clock tree as this build) is
+  routed to zero violations and to GDS (top-final-11) but not yet checked
+  or signed off.
 - DRC runs on the windows that sign-off samples; the gate V1 report covers
   the whole die for the one rule class that was found (V1.S.2 at the clock
   gates), and no other rule has been run on every window.
