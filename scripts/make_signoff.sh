@@ -3,6 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+# Thread count of the lane's build and of each sign-off run; the top's stages keep their own pins
 threads=${SIGNOFF_THREADS:-8}
 results=()
 failed=0
@@ -22,15 +23,24 @@ step() {
 
 # Only SIGNOFF PASS passes here; OPEN and the rest fail this step.
 signoff_level() {
-  local level=$1
+  local level=$1 jobs=${2:-$threads}
   mkdir -p build/signoff
-  signoff run signoff/$level.toml -j "$threads" --out build/signoff/$level 2>&1 | tee build/signoff/$level.log
+  signoff run signoff/$level.toml -j "$jobs" --out build/signoff/$level 2>&1 | tee build/signoff/$level.log
   [ "${PIPESTATUS[0]}" -eq 0 ] && tail -n 1 build/signoff/$level.log | grep -q '^SIGNOFF PASS'
 }
 
+# The lane's sign-off runs beside the top's build, which needs only the lane's views, with four jobs.
 step lane-build make lane-final lane-views LANE_THREADS="$threads"
-step lane-signoff signoff_level tfe_lane
-step top-build make top-views top-final TOP_THREADS="$threads"
+signoff_level tfe_lane 4 > build/lane-signoff.out 2>&1 &
+lane_pid=$!
+lane_start=$SECONDS
+step top-build make top-views top-final
+if wait "$lane_pid"; then
+  results+=("pass  lane-signoff ($((SECONDS - lane_start)) s)")
+else
+  results+=("FAIL  lane-signoff ($((SECONDS - lane_start)) s)")
+  failed=1
+fi
 step top-signoff signoff_level courser_tfe
 step xcheck make xcheck
 step crossing-hold make crossing-hold
@@ -40,6 +50,7 @@ step mux-check make mux-check CHECK_LANE_ODB=build/tfe_lane/6_final.odb
 step flat-timing make flat-timing
 step clock-check make clock-check
 step layout-check make layout-check
+step gate-v1-report make gate-v1-report
 step handoff make handoff
 
 printf '%s\n' "${results[@]}"
