@@ -417,6 +417,10 @@ detailed_placement
 read_flow_constraints
 estimate_parasitics -placement
 
+# Core tree balance: relays for far, late buffers and pads ahead of early leaves
+source [file dirname [info script]]/top_cts_balance.tcl
+estimate_parasitics -placement
+
 # insertion at the lanes' clock pins and the core tree
 proc report_trees {} {
   foreach clock {clk_a scan_clk} {
