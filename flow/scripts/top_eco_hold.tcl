@@ -4,17 +4,22 @@
 # u_regfile.g_matrix[40].entry[9]/SI (22.3 ps of setup at its output) from being swapped, so sign-off read
 # -4.2 ps of hold in shift at FF there (top-signoff-7, stopped) and flat timing the same in every mode at FF
 # (checks-flat-8). This session starts from the ECO's database with
-# fresh timing. On each path that keeps less than 5 ps of hold at the fast corner, the cells from the launch
-# on are tried one flavour slower with replace_cell, which the timer follows; a swap stays only where the
-# path's hold improves, 3 ps of setup stay at the cell's outputs and a flop keeps 5 ps of hold at its inputs.
+# fresh timing. On each path that keeps less than the target's hold at the fast corner, the cells from the
+# launch on are tried one flavour slower with replace_cell, which the timer follows; a swap stays only where
+# the path's hold improves, 3 ps of setup stay at the cell's outputs and a flop keeps the target's hold at its
+# inputs.
 # The swap needs no new placement or routing, as in the ECO.
+# The target is 10 ps, not 5: flat timing reads the scan_en port's hold 7.4 ps below this session, since
+# there the mean clock arrival that the port's budget counts from takes in the lanes' registers too. With
+# 5 ps, the shift path from scan_en to u_estimator.u_cordic.g_step[15].next_z[16] kept 6.4 ps here and read
+# -0.9 ps in flat timing at FF (checks-flat-14).
 source [file dirname [info script]]/top_corners.tcl
 read_flow_constraints
 foreach corner $corners {
   read_spef -corner $corner $build/5_3_eco_input.spef
 }
 
-set hold_target 5.0
+set hold_target 10.0
 set setup_floor 3.0
 set db [ord::get_db]
 
