@@ -31,14 +31,19 @@ signoff_level() {
 
 # The lane's sign-off runs beside the top's build, which needs only the lane's views, with four jobs.
 step lane-build make lane-final lane-views LANE_THREADS="$threads"
-signoff_level tfe_lane 4 > build/lane-signoff.out 2>&1 &
+(
+  start=$SECONDS
+  signoff_level tfe_lane 4 > build/lane-signoff.out 2>&1
+  status=$?
+  echo "$((SECONDS - start))" > build/lane-signoff.seconds
+  exit $status
+) &
 lane_pid=$!
-lane_start=$SECONDS
 step top-build make top-views top-final
 if wait "$lane_pid"; then
-  results+=("pass  lane-signoff ($((SECONDS - lane_start)) s)")
+  results+=("pass  lane-signoff ($(cat build/lane-signoff.seconds) s, beside the top's build)")
 else
-  results+=("FAIL  lane-signoff ($((SECONDS - lane_start)) s)")
+  results+=("FAIL  lane-signoff ($(cat build/lane-signoff.seconds 2>/dev/null || echo '?') s, beside the top's build)")
   failed=1
 fi
 step top-signoff signoff_level courser_tfe
