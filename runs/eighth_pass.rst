@@ -160,7 +160,10 @@ The worktree held no ``build/signoff/tfe_lane``, so levels found no run of
 the lane's own, and power and IR took the lanes at their Liberty alone
 (the repository's build counts each lane with the 14.56 mW of its run:
 193.5 mW in top-signoff-16). The record that run wrote is not kept. Levels,
-power and IR are judged again in the repository's build (top-signoff-17b).
+power and IR, judged again in the repository's build (top-signoff-17b,
+``--only levels,power,ir``): levels pass, power 193.6 mW, IR 1.746% VDD and
+1.7937% VSS at u_lane7. Every check of the command therefore passes on
+top-final-13 but slack, which is open on the ``tool:`` rows alone.
 
 Open after this pass
 --------------------

@@ -26,14 +26,14 @@ brings every leaf of the tree to the latest one's register arrival with
 buffers in front of it, so that clk_core's skew at SS falls from 84.4 ps to
 33.4 ps (checks-clock-11, checks-clock-13), and a hold ECO target of 10 ps
 that covers flat timing's port paths. Its full sign-off run (run
-top-signoff-17, in a scratch worktree) gives SIGNOFF FAIL with 27 checks
-passed: slack is open on the command's `tool:` rows alone (`signoff/pending`),
-and levels failed because that folder held no run of the lane's own, which
-also left the lanes' power out of its power and IR figures. Levels, power
-and IR are being judged again in the repository's own build
-(top-signoff-17b, not finished at this commit). The build before the
-balance step gave **SIGNOFF OPEN** with 28 checks passed, levels included
-(top-signoff-16). The
+top-signoff-17, in a scratch worktree) gave 27 checks passed, slack open on
+the command's `tool:` rows alone (`signoff/pending`), and levels failed
+because that folder held no run of the lane's own, which also left the
+lanes' power out of its power and IR figures. Run again in the repository's
+build (top-signoff-17b), levels, power (193.6 mW) and IR (1.75% VDD, 1.79%
+VSS) pass. So every check of the command passes on this top but slack,
+which is open on `tool:` rows only: **SIGNOFF OPEN**, as for the build
+before the balance step (top-signoff-16, one full run, 28 passed). The
 top's figures below come from the build of commit `73fc4ee` (top-final-13)
 and the runs named; the lane's from commit `34092e7`. The run table is
 `runs/runs.csv`, the records `runs/*.rst` (this pass: `runs/eighth_pass.rst`),
@@ -58,12 +58,12 @@ later RTL changes need a reason from a report, a review or a failing test.
 | block throughput | 256 lane cycles per block | 256.0 | bench workload_a |
 | last sample to Farrow word, clk_a | 160 ns | 114.7 ns (120.0 on clk_b) | bench workload_a, workload_b |
 | lane sign-off, all checks | SIGNOFF PASS | PASS, 26 checks; 27 with the record compared | lane-signoff-7, lane-signoff-8 |
-| top sign-off, all checks | SIGNOFF PASS | FAIL in a scratch folder: 27 passed, slack open on `tool:` rows only, levels failed for want of the lane's run there; OPEN with 28 passed on the build before the balance step | top-signoff-17, top-signoff-16 (open) |
+| top sign-off, all checks | SIGNOFF PASS | OPEN: every check passes but slack, open on `tool:` rows only (27 passed in the full run in a scratch folder, whose levels check lacked the lane's run; levels, power and IR pass in the repository's build) | top-signoff-17, top-signoff-17b (open) |
 | lane setup/hold, extracted, 5% OCV | >= 0 | setup +9.0 ps SS, hold +13.9 ps FF (func_a) | lane-signoff-7 |
 | top setup, extracted, 5% OCV | >= 0 | views: core paths and the lane res_toggle crossings met in every mode; scan_out output setup -193.4 ps on a `tool:` row; flat: +2.7 ps SS (shift, the scan_en port), +11.2 ps in func_a, +202.5 ps FF | top-signoff-17, checks-flat-15 |
 | top hold | >= 0 | flat with the lanes' netlists: +39.8 ps at SS, +10.4 ps at FF in func_a and func_b, 0.0 ps at FF in shift (an input port's path to u_packet.accepting); views: the lanes' sample and scan inputs -223.1 ps on `tool:` rows, the rest met | checks-flat-15, top-signoff-17 |
 | lane static IR drop | 0.5% (lane's share) | 0.37% VDD, 0.36% VSS | lane-signoff-7 |
-| top static IR drop | 2.5% (top's share) | 1.75% VDD, 1.79% VSS on the build before the balance step; 1.70% and 1.37% on this build with the lanes' power left out | top-signoff-16, top-signoff-17 |
+| top static IR drop | 2.5% (top's share) | 1.75% VDD, 1.79% VSS | top-signoff-17b |
 | lane insertion from the lane's pins, SS | 600 ps | 236.9 to 281.2 ps (333.9 to 382.0 ps from the top's port), skew 41.6 ps | checks-clock-13 |
 | lane insertion, func_a against func_b | 40 ps | 3.9 ps at most | checks-clock-13 |
 | clk_core insertion and skew, SS | 350 ps, 80 ps | 312.5 to 345.9 ps from the port, skew 33.4 ps | checks-clock-13 |
@@ -108,8 +108,8 @@ Closed at this commit:
   hold swaps that fresh timing confirms and one for clock-pin slew at TT),
   fill, extraction and GDS. In the full sign-off run (top-signoff-17) every
   check of the command passes but slack, whose misses are all on `tool:`
-  rows, and levels, which failed there only for want of the lane's run in
-  that scratch folder.
+  rows (with levels, power and IR judged in the repository's build,
+  top-signoff-17b).
 - The lane res_toggle crossings at the top meet the 445 ps bound in every
   mode (top-signoff-17): the lane's toggle register is clocked ahead of its
   leaf buffer.
@@ -130,12 +130,11 @@ Closed at this commit:
   `tool:` rows clear, `make signoff` cannot pass.
 
 Open (the sign-off misses stand in `signoff/pending`):
-- Sign-off of the balanced top in the repository's own build: the full run
-  (top-signoff-17) ran in a scratch worktree without the lane's sign-off
-  folder, so its levels check failed and its power (77.1 mW) and IR
-  (1.70% VDD, 1.37% VSS) figures leave the lanes' 14.56 mW each out; those
-  three are being judged again (top-signoff-17b), and the record stays that
-  of top-signoff-16.
+- The sign-off record `runs/signoff.csv` is that of top-signoff-16 (the
+  build before the balance step), since the full run on this build
+  (top-signoff-17) ran in a scratch folder without the lane's run and
+  wrote its power as 77.1 mW; this build's figures lie within its 2%
+  (cell area 8,098.8 against 8,055.2 um2, power 193.6 against 193.5 mW).
 - Lane port budgets at the top (`tool:` rows): sign-off counts the lanes'
   sample and scan inputs and their scan outputs from the ideal edge because
   their registers are inside the hardened lanes, which gives up to -223.1 ps
