@@ -74,3 +74,8 @@ max = 256
 [[goal]]
 figure = "bench_update_latency_ns"
 max = 160
+
+# Outline at RTL freeze: eight lane columns at 58% with their channels, about 3:2
+[[goal]]
+figure = "die_area_um2"
+max = 72000

@@ -27,3 +27,8 @@ name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.010, 0.150]
+
+# Outline at RTL freeze: the lane's cells at 58% utilization of its core, with its ring
+[[goal]]
+figure = "die_area_um2"
+max = 5100
