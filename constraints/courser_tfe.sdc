@@ -106,6 +106,10 @@ set_timing_derate -late -cell_delay 1.10 $history_ram
 
 # Sample and Farrow interfaces, against the mean arrival at the lanes' port registers
 set lane_outside [at_mean_arrival $lane_clock]
+if {[llength [info commands flat_register_reference]]} {
+  # Flat timing, with the lanes as netlists, counts these from the lanes' registers alone
+  set lane_outside [flat_register_reference $lane_clock lanes]
+}
 set sample_ports [get_ports {lane*_smp_data[*] lane*_smp_valid}]
 set farrow_ports [get_ports {lane*_frw_word[*] lane*_frw_strobe}]
 switch $mode {
@@ -130,6 +134,10 @@ set_output_delay {*}$lane_outside -min 0 $farrow_ports
 
 # Packet streams, on the core clock
 set core_outside [at_mean_arrival $core_clock]
+if {[llength [info commands flat_register_reference]]} {
+  # Flat timing counts these from the top's registers alone, as sign-off and the flow do
+  set core_outside [flat_register_reference $core_clock top]
+}
 set packet_inputs [get_ports {pkt_in_data[*] pkt_in_valid pkt_out_ready}]
 set packet_outputs [get_ports {pkt_in_ready pkt_out_data[*] pkt_out_valid}]
 set packet_delay [expr {$mode eq "shift" ? 2500 : 550}]

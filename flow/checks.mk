@@ -52,13 +52,13 @@ FLAT_DAMAGE ?=
 FLAT_BUILD ?= $(CHECK_BUILD)/flat
 FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(filter-out none,$(FLAT_TOP_SPEF)) $(FLAT_LANE_NETLIST) $(FLAT_LANE_SPEF) \
   $(FLAT_SDC) $(FLAT_DAMAGE) constraints/courser_tfe.sdc flow/scripts/top_libraries.tcl scripts/flat_timing.tcl
-FLAT_TIMING_RESULTS = $(foreach corner,SS FF,$(foreach mode,func_a func_b shift,$(FLAT_BUILD)/$(mode)_$(corner).result))
+FLAT_TIMING_RESULTS = $(foreach corner,SS TT FF,$(foreach mode,func_a func_b shift,$(FLAT_BUILD)/$(mode)_$(corner).result))
 FLAT_CLOCK_RESULTS = $(foreach corner,SS FF,$(foreach mode,func_a func_b,$(FLAT_BUILD)/$(mode)_$(corner).result))
 
 flat_corner = $(lastword $(subst _, ,$(1)))
 flat_mode = $(patsubst %_$(call flat_corner,$(1)),%,$(1))
 
-# A session takes one thread, and two run side by side. OpenSTA only warns where a SPEF names a
+# A session takes one thread, and two or three run side by side. OpenSTA only warns where a SPEF names a
 # pin or net that the netlist lacks and leaves that part of the net out, so such a session fails.
 $(FLAT_BUILD)/%.result: $(FLAT_INPUTS)
 	@mkdir -p $(@D)
@@ -80,12 +80,14 @@ flat-timing:
 	$(flat_inputs_present)
 	rm -rf $(FLAT_BUILD)/self_test_timing
 	$(MAKE) --no-print-directory FLAT_BUILD=$(FLAT_BUILD)/self_test_timing FLAT_SDC=tests/cases/flat_tight_core.sdc \
-	  $(FLAT_BUILD)/self_test_timing/func_a_SS.result
+	  FLAT_DAMAGE=tests/cases/flat_untimed_port.tcl $(FLAT_BUILD)/self_test_timing/func_a_SS.result
 	tclsh scripts/flat_check.tcl timing $(FLAT_BUILD)/self_test_timing/func_a_SS.result \
 	  > $(FLAT_BUILD)/self_test_timing/check.txt; test $$? -eq 1
 	grep -q '^FAIL func_a SS setup slack' $(FLAT_BUILD)/self_test_timing/check.txt
-	@echo "self-test: flat timing with clk_core tightened fails"; cat $(FLAT_BUILD)/self_test_timing/check.txt
-	$(MAKE) --no-print-directory -j 2 $(FLAT_TIMING_RESULTS)
+	grep -q '^FAIL func_a SS samples: 1 of 2056 ports untimed in setup' $(FLAT_BUILD)/self_test_timing/check.txt
+	grep -q '^FAIL func_a SS lane_scan_out: 1 of 32 ports untimed in setup' $(FLAT_BUILD)/self_test_timing/check.txt
+	@echo "self-test: flat timing with clk_core tightened and two ports untimed fails"; cat $(FLAT_BUILD)/self_test_timing/check.txt
+	$(MAKE) --no-print-directory -j 3 $(FLAT_TIMING_RESULTS)
 	tclsh scripts/flat_check.tcl timing $(FLAT_TIMING_RESULTS)
 
 clock-check:

@@ -27,7 +27,7 @@ proc read_result {path} {
   set file [open $path]
   set lines [split [string trim [read $file]] "\n"]
   close $file
-  set result [dict create estimate 0 lanes {}]
+  set result [dict create estimate 0 lanes {} ports {} endpoints {} references {}]
   foreach line $lines {
     if {[regsub { ESTIMATE: no top parasitics$} $line {} line]} {
       dict set result estimate 1
@@ -42,6 +42,16 @@ proc read_result {path} {
         count pin_min pin_mean pin_max - port_min port_mean port_max]} {
       dict set result lanes $k [dict create clock $clock count $count pin_min $pin_min pin_mean $pin_mean \
         pin_max $pin_max port_min $port_min port_mean $port_mean port_max $port_max]
+    } elseif {[regexp "^ports (\\d) (\\S+) pin $spread port $spread\$" $line -> k clock \
+        count pin_min pin_mean pin_max - port_min port_mean port_max]} {
+      dict set result ports $k [dict create clock $clock count $count pin_min $pin_min pin_mean $pin_mean \
+        pin_max $pin_max port_min $port_min port_mean $port_mean port_max $port_max]
+    } elseif {[regexp "^endpoints (\\S+) (\\d+) setup (\\d+) (none|$number) (\\S+) hold (\\d+) (none|$number) (\\S+)\$" \
+        $line -> group count setup_timed setup_worst setup_at hold_timed hold_worst hold_at]} {
+      dict set result endpoints $group [dict create count $count setup_timed $setup_timed setup_worst $setup_worst \
+        setup_at $setup_at hold_timed $hold_timed hold_worst $hold_worst hold_at $hold_at]
+    } elseif {[regexp "^reference (\\S+) (\\S+) (\\S+) (\\d+) ($number) ($number)\$" $line -> clock side pin count mean at]} {
+      dict set result references "$clock $side" [list $pin $count $mean $at]
     } elseif {[regexp "^core (\\S+) port $spread\$" $line -> clock count low mean high]} {
       dict set result core [dict create clock $clock count $count min $low mean $mean max $high]
     } elseif {[regexp {^runtime (\d+)$} $line -> seconds]} {
@@ -70,6 +80,7 @@ if {$command eq "timing"} {
   if {![llength $arguments]} {
     broken "no results to judge"
   }
+  set sessions [dict create]
   puts [format "%-8s %-6s %12s %12s %12s %12s %8s" mode corner "setup WNS" "setup TNS" "hold WNS" "hold TNS" runtime]
   foreach path $arguments {
     set result [read_result $path]
@@ -84,8 +95,63 @@ if {$command eq "timing"} {
     if {$hold_worst < 0} {
       fail [format "%s %s hold slack %.1f ps" $mode $corner $hold_worst]
     }
+    foreach check {setup hold} worst [list $setup_worst $hold_worst] {
+      if {![info exists margin($check)] || $worst < [lindex $margin($check) 0]} {
+        set margin($check) [list $worst $mode $corner]
+      }
+    }
+    dict set sessions $path $result
   }
   flush_failures
+
+  # Sign-off counts these ports from the ideal edge (its pending rows), so every one must be
+  # timed here, to its registers inside the lanes, in every mode and corner.
+  puts "\nports that sign-off counts from the ideal edge, timed to the lanes' registers (worst slack, ps)"
+  puts [format "%-8s %-6s %-14s %6s %7s %9s  %-22s %7s %9s  %-22s" mode corner group ports "setup" worst at "hold" worst at]
+  dict for {path result} $sessions {
+    lassign [dict get $result session] mode corner
+    if {![dict size [dict get $result endpoints]]} {
+      broken "$path: no endpoints lines"
+    }
+    foreach group {samples lane_scan_in lane_scan_out} {
+      if {![dict exists $result endpoints $group]} {
+        broken "$path: no endpoints line for $group"
+      }
+      set entry [dict get $result endpoints $group]
+      dict with entry {
+        puts [format "%-8s %-6s %-14s %6d %7d %9s  %-22s %7d %9s  %-22s" $mode $corner $group $count \
+          $setup_timed $setup_worst $setup_at $hold_timed $hold_worst $hold_at]
+        if {$count == 0} {
+          fail "$mode $corner $group: no ports"
+        }
+        foreach check {setup hold} timed [list $setup_timed $hold_timed] worst [list $setup_worst $hold_worst] {
+          if {$timed != $count} {
+            fail "$mode $corner $group: [expr {$count - $timed}] of $count ports untimed in $check"
+          } elseif {$worst < 0} {
+            fail "$mode $corner $group: $check slack $worst ps"
+          }
+        }
+      }
+    }
+  }
+  flush_failures
+
+  # references of the port budgets
+  puts "\nport budget references (clock, registers, their mean arrival and the reference register's, ps)"
+  dict for {path result} $sessions {
+    lassign [dict get $result session] mode corner
+    dict for {key value} [dict get $result references] {
+      lassign $value pin count mean at
+      puts [format "%-8s %-6s %-16s %6d %8.1f %8.1f  %s" $mode $corner $key $count $mean $at $pin]
+    }
+  }
+
+  # The margin goal is reported, not judged: the limits are the slack figures above.
+  foreach check {setup hold} {
+    lassign $margin($check) worst mode corner
+    puts [format "margin: worst %s %.1f ps (%s %s), goal 5 ps %s" $check $worst $mode $corner \
+      [expr {$worst >= 5 ? "met" : "not met"}]]
+  }
 
 } elseif {$command eq "clock"} {
   set split [lsearch -exact $arguments --]

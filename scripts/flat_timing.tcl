@@ -71,6 +71,38 @@ proc set_case_analysis {value objects} {
 
 # The SDC measures the mean clock arrival at the port registers, so the clocks are propagated
 # before it is read.
+# Read flat, a clock's registers include the lanes' own, which sign-off and the flow never see
+# behind the lanes' views. The SDC calls this proc where it exists, so that the top's ports count
+# from the top's registers, as in sign-off and the flow, and the lanes' ports from the lanes'.
+proc flat_register_reference {clock side} {
+  set clock [get_clocks $clock]
+  set_propagated_clock $clock
+  set pins {}
+  set times {}
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    set in_lane [string match u_lane* [get_full_name $pin]]
+    if {$in_lane != ($side eq "lanes")} continue
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {$early eq "" || $late eq "" || abs($late) > 1e6} continue
+    lappend pins $pin
+    lappend times [expr {0.5 * ($early + $late)}]
+  }
+  if {![llength $pins]} {
+    error "flat_register_reference: no $side register on [get_full_name $clock]"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set nearest 0
+  for {set k 1} {$k < [llength $pins]} {incr k} {
+    if {abs([lindex $times $k] - $mean) < abs([lindex $times $nearest] - $mean)} {
+      set nearest $k
+    }
+  }
+  set pin [lindex $pins $nearest]
+  set ::flat_reference([get_full_name $clock],$side) [format "%s %d %.1f %.1f" [get_full_name $pin] \
+    [llength $pins] $mean [lindex $times $nearest]]
+  return [list -clock $clock -reference_pin $pin]
+}
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 rename set_case_analysis {}
@@ -118,6 +150,60 @@ foreach {check side} {setup max hold min} {
   set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
   puts $out [format "%s %.1f %.1f%s" $check $worst $total $tag]
 }
+# References of the port budgets
+foreach key [lsort [array names ::flat_reference]] {
+  lassign [split $key ,] clock side
+  puts $out "reference $clock $side $::flat_reference($key)"
+}
+
+# Ports whose budgets sign-off counts from the ideal edge
+# Each must be timed here, to its registers inside the lane, in setup and hold.
+# A port's slack is read at the leaf pins on its net, the port buffer's, through which only its own
+# paths run.
+proc port_slack {port side} {
+  set worst ""
+  set net [get_nets -quiet [get_full_name $port]]
+  if {$net eq ""} {
+    error "no net named after the port [get_full_name $port]"
+  }
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin is_hierarchical]} continue
+    set slack [get_property $pin [expr {$side eq "max" ? "slack_max" : "slack_min"}]]
+    if {$slack eq "" || $slack eq "INF" || abs($slack) > 1e6} continue
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+set sample_ports [get_ports {lane*_smp_data[*] lane*_smp_valid}]
+set lane_scan_in {}
+set lane_scan_out {}
+for {set bit 0} {$bit < 32} {incr bit} {
+  lappend lane_scan_in [get_ports "scan_in\[$bit\]"]
+  lappend lane_scan_out [get_ports "scan_out\[$bit\]"]
+}
+foreach {group ports} [list samples $sample_ports lane_scan_in $lane_scan_in lane_scan_out $lane_scan_out] {
+  set line "endpoints $group [llength $ports]"
+  foreach side {max min} {
+    set timed 0
+    set worst ""
+    set worst_port -
+    foreach port $ports {
+      set slack [port_slack $port $side]
+      if {$slack eq ""} continue
+      incr timed
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+        set worst_port [get_full_name $port]
+      }
+    }
+    set worst [expr {$worst eq "" ? "none" : [format %.1f $worst]}]
+    append line " [expr {$side eq "max" ? "setup" : "hold"}] $timed $worst $worst_port"
+  }
+  puts $out $line
+}
+
 report_checks -path_delay max -group_path_count 1 -digits 1 -format end > $result.setup.rpt
 report_checks -path_delay max -group_path_count 3 -digits 1 >> $result.setup.rpt
 report_checks -path_delay min -group_path_count 1 -digits 1 -format end > $result.hold.rpt
@@ -169,6 +255,29 @@ if {$mode in {func_a func_b}} {
       error "no lane register of u_lane$k on $lane_clock"
     }
     puts $out "lane $k $lane_clock pin [spread $from_pin] port [spread $from_port]$tag"
+
+    # the port registers alone: those at the sample inputs and at the Farrow outputs
+    array unset port_registers
+    foreach end [find_timing_paths -from [get_ports "lane${k}_smp_*"] -path_delay max \
+                   -group_path_count 100000 -endpoint_path_count 1] {
+      set port_registers([get_full_name [get_cells -of_objects [$end pin]]]) 1
+    }
+    foreach end [find_timing_paths -to [get_ports "lane${k}_frw_*"] -path_delay max \
+                   -group_path_count 100000 -endpoint_path_count 1] {
+      set port_registers([get_full_name [get_cells -of_objects [lindex [[$end path] pins] 0]]]) 1
+    }
+    set from_port {}
+    set from_pin {}
+    foreach pin $registers {
+      if {![info exists port_registers([get_full_name [get_cells -of_objects $pin]])]} continue
+      set time [arrival $pin]
+      lappend from_port $time
+      lappend from_pin [expr {$time - $entry}]
+    }
+    if {[llength $from_port] < 257} {
+      error "u_lane$k: only [llength $from_port] port registers on $lane_clock"
+    }
+    puts $out "ports $k $lane_clock pin [spread $from_pin] port [spread $from_port]$tag"
   }
 
   # the SRAMs have no flop in their timing model, so their clock pins are added by name

@@ -21,11 +21,17 @@ step() {
   fi
 }
 
+# RECORD=1 writes both runs' figures to runs/signoff.csv.
+record=()
+if [ "${RECORD:-0}" = 1 ]; then
+  record=(--record)
+fi
+
 # Only SIGNOFF PASS passes here; OPEN and the rest fail this step.
 signoff_level() {
   local level=$1 jobs=${2:-$threads}
   mkdir -p build/signoff
-  signoff run signoff/$level.toml -j "$jobs" --out build/signoff/$level 2>&1 | tee build/signoff/$level.log
+  signoff run signoff/$level.toml -j "$jobs" ${record[@]+"${record[@]}"} --out build/signoff/$level 2>&1 | tee build/signoff/$level.log
   [ "${PIPESTATUS[0]}" -eq 0 ] && tail -n 1 build/signoff/$level.log | grep -q '^SIGNOFF PASS'
 }
 
@@ -46,7 +52,16 @@ else
   results+=("FAIL  lane-signoff ($(cat build/lane-signoff.seconds 2>/dev/null || echo '?') s, beside the top's build)")
   failed=1
 fi
-step top-signoff signoff_level courser_tfe
+
+# The top's sign-off runs beside the own checks, which only read the build, with six jobs.
+(
+  start=$SECONDS
+  signoff_level courser_tfe 6 > build/top-signoff.out 2>&1
+  status=$?
+  echo "$((SECONDS - start))" > build/top-signoff.seconds
+  exit $status
+) &
+top_pid=$!
 step xcheck make xcheck
 step crossing-hold make crossing-hold
 step scan-shift make scan-shift CHECK_LANE_ODB=build/tfe_lane/6_final.odb
@@ -57,6 +72,12 @@ step clock-check make clock-check
 step layout-check make layout-check
 step gate-v1-report make gate-v1-report
 step handoff make handoff
+if wait "$top_pid"; then
+  results+=("pass  top-signoff ($(cat build/top-signoff.seconds) s, beside the own checks)")
+else
+  results+=("FAIL  top-signoff ($(cat build/top-signoff.seconds 2>/dev/null || echo '?') s, beside the own checks)")
+  failed=1
+fi
 
 printf '%s\n' "${results[@]}"
 if [ "$failed" -eq 0 ]; then
