@@ -801,35 +801,187 @@ runs measure the figure.
 Size
 ----
 
+Each unit's cells are given below as estimated before the first synthesis,
+as synthesized, which is now the plan, and as routed. The synthesized
+figures are those of the netlists from which the routed top of run
+top-final-13 and the lane of run lane-signoff-7 were built, and the routed
+figures come from those two final databases. All were counted by ``make
+size-report`` (run size-count-1). No figure includes the SRAMs, the lanes
+as macros, taps or fill.
+
+The synthesized netlist is flat, and only registers and clock gates keep
+their unit's name. We therefore count each unnamed logic cell with the
+unit of its nearest loads towards a register, SRAM or lane pin or output
+port, and by majority where those loads belong to several units. At the
+top this decides only 187 of 31,270 cells, and in the lane 8 of 18,317.
+The routed count of a unit keeps the cells of synthesis that remain there,
+and the cells that the flow adds (hold, port and repair buffers, the clock
+trees, balance pads and tie cells) have rows of their own. The drop from
+synthesized to routed logic is exactly the synthesis buffers that
+placement removes (2,621 at the top and 1,192 per lane).
+
 .. list-table::
    :header-rows: 1
 
    * - unit
-     - cells, estimated
+     - estimated
+     - plan (synthesized)
+     - routed
    * - lane: input registers and rounding
      - 1,500
+     - 909
+     - 909
    * - lane: 64 product arrays at 6 bits
      - 9,000
+     - 15,712
+     - 14,590
    * - lane: sum trees, accumulators, result registers
      - 5,500
-   * - lane: return path, clock mux, resets, repair buffers
-     - 4,000
+     - 2,740
+     - 2,678
+   * - lane: return path, clock mux, resets, tie cells and tied scan outputs
+     - 4,000 (with repair buffers)
+     - 241
+     - 233
+   * - lane: cells of the flow (hold 2,116, repair 837, port 407, clock tree 146)
+     - in the row above
+     - none
+     - 3,506
    * - lane total
      - 20,000
+     - 19,602
+     - 21,916
    * - top: CORDIC
      - 4,500
-   * - top: fit engine and window sums
+     - 8,670
+     - 8,442
+   * - top: unwrap
+     - not estimated
+     - 3,897
+     - 3,664
+   * - top: window sums and fit engine
      - 6,000
+     - 10,387 (4,936 and 5,451)
+     - 9,716
+   * - top: word builder
+     - not estimated
+     - 316
+     - 316
+   * - top: event intake of the estimator
+     - not estimated
+     - 486
+     - 434
    * - top: receivers, mailboxes, registers, packets, SRAM control
      - 5,500
+     - 16,558
+     - 15,612
+   * - of which the register file
+     -
+     - 9,919
+     - 9,218
+   * - of which history control (the SRAM wrappers and their control)
+     -
+     - 3,349
+     - 3,185
+   * - of which the mailboxes
+     -
+     - 1,543
+     - 1,492
+   * - of which the packet engine
+     -
+     - 687
+     - 628
+   * - of which the receivers
+     -
+     - 655
+     - 669
+   * - of which the clear timer, arbiter, core clock mux, resets and tie cells
+     -
+     - 405
+     - 420
+   * - top: cells of the flow (hold 6,294, repair 2,863, port 2,478, clock tree 356, balance pads 216, scan_en trunk 7)
+     - not estimated
+     - none
+     - 12,214
    * - top's own total
      - 16,000
+     - 40,314
+     - 50,398
    * - whole block, 8 lanes and the top
      - 176,000
+     - 197,130
+     - 225,726
 
-The product arrays dominate the lane and scale with the square of
-``TIMING_BITS``, so 5 or 7 bits move the lane by roughly 3,000 cells either
-way.
+The lane's total came out close to its estimate, but its parts did not.
+Each product array takes about 240 cells against the 140 planned. Every
+product is written on operands sign-extended to 13 bits, and the lane's
+synthesis leaves the adders to ABC because the kit's full-adder map gave
+slow arrays at 889 ps, so a full adder becomes XNOR and MAJ gates (the
+netlist holds no full-adder cell). The sum trees reduce the terms to
+16-bit beat sums in carry-save form, and the accumulators and the held
+result are six 24-bit registers with little logic, so that part needs half
+its estimate. The input registers are the 450 flops planned (257 input
+bits and 193 rounded), but the rounding takes about one cell per bit. The
+return path, clock mux and resets are three 32-bit word registers and a
+few gates. The estimate's 4,000 cells there were meant mainly for repair
+buffers, which the flow adds after synthesis (3,506 routed cells per lane,
+more than half of them hold buffers).
+
+At the top every unit from the unwrap to the word carries 44-bit phases,
+sums and theta, where the plan's estimate assumed 40 bits.
+
+- The CORDIC has 18 register stages, each with 26-bit x and y (the 24-bit
+  totals and two guard bits) and a 20-bit z, which gives 1,277 flops and
+  about 72 bits of addition per stage.
+- The unwrap keeps a 44-bit phase and a 44-bit offset for every lane (704
+  of its 714 flops) and was not in the estimate.
+- The window sums hold S0 and S1 for eight lanes (704 flops) with their
+  adders. The fit engine's single multiplier is a 44 x 32-bit radix-4
+  Booth array in four register stages, and theta is three 44-bit
+  registers.
+- The register file is the largest unit. Its 48 x 32-bit fit matrix takes
+  1,536 flops and has two full read ports: the fit's registered port (1,228
+  cells) and the packet read path (3,734 cells, together with the read mux
+  of every other register). The sixteen 32-bit result and word counters
+  take another 2,080 cells.
+- History control holds the 64-bit read-data register of each SRAM wrapper
+  (512 flops), the selection of the reading lane's word and the rounding of
+  tone and power.
+- Each mailbox holds two 32-bit words, the kept word and the held
+  ``upd_word``.
+
+At 5 timing bits the lane synthesizes to 15,800 cells and at 7 bits to
+27,054 (record Lane size against TIMING_BITS), so the product arrays
+dominate the lane at every accepted width.
+
+Area to recover after the release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The function stays as it is. The count shows the following cells that
+serve only the repair margins or a duplicated port, with their figures
+from run size-count-1.
+
+- Lane hold buffers: 2,116 BUFx2 per lane (154.3 um2), 16,928 in the
+  block. Of these, 819 sit on the sample inputs, whose minimum input delay
+  is 0 from the mean clock arrival although every path from the top's port
+  passes a port buffer, 631 on scan hops, 665 on paths between registers
+  and one on scan enable.
+- Top hold buffers: 6,294 (631.9 um2), of which 5,856 sit on scan hops
+  alone, between one flop's QN and the next flop's SI (592.0 um2), and
+  another 174 on scan hops whose net also feeds logic. The clock tree stage
+  left 5,985 hold cells in its database (its message reports 4,756), 5,663
+  of them on scan hops alone. The hops matter only in scan shift, at
+  200 MHz, but the flow repairs them in its own mode, where scan_en is
+  free, with the 16 ps margin of every path.
+- The register file's second matrix read port: about 1,200 cells, the size
+  of the fit's port (1,228), if packet reads of the matrix went through the
+  fit's port.
+- Clock tree dummy loads: 64 at the top (13.0 um2) and 58 per lane (7.5
+  um2), 528 in the block.
+
+The 35 tie cells at the top (one per tied pin, 1.5 um2) are placed that way
+on purpose, because one shared TIELO net read 416 ps of slew, and leave
+almost nothing to recover.
 
 Port budgets
 ------------

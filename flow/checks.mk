@@ -130,3 +130,18 @@ gate-v1-report:
 	test -s $(GATE_V1_ODB)
 	! GATE_V1_ODB=$(GATE_V1_ODB) GATE_V1_SELF_TEST=1 openroad -no_init -exit -python scripts/gate_v1_report.py
 	GATE_V1_ODB=$(GATE_V1_ODB) openroad -no_init -exit -python scripts/gate_v1_report.py
+
+# Cell counts of both levels by unit, from the synthesized netlists, and by kind, from the routed databases.
+# The inputs are read, not made, so the report never starts a rebuild.
+SIZE_TOP_NETLIST ?= build/courser_tfe/1_synth.v
+SIZE_LANE_NETLIST ?= build/tfe_lane/synth.v
+SIZE_TOP_ODB ?= build/courser_tfe/6_final.odb
+SIZE_LANE_ODB ?= build/tfe_lane/6_final.odb
+SIZE_BUILD = $(CHECK_BUILD)/size
+
+.PHONY: size-report
+size-report:
+	python3 scripts/size_report.py --self-test
+	mkdir -p $(SIZE_BUILD)
+	python3 scripts/size_report.py --top-netlist $(SIZE_TOP_NETLIST) --lane-netlist $(SIZE_LANE_NETLIST) \
+	  --top-odb $(SIZE_TOP_ODB) --lane-odb $(SIZE_LANE_ODB) --work $(SIZE_BUILD) --out $(SIZE_BUILD)/size.txt
