@@ -10,6 +10,11 @@ subcarrier in SRAM, and fits common delay, drift and dispersion skew across
 the eight subcarriers. Each lane gets back a 32-bit delay-and-rate word for its
 Farrow resampler. Ports, registers and packets are in the interface page.
 
+The layout and timing figures on this page are those of the routed top of
+run top-final-13 and the routed lane of run lane-signoff-7, each with the run
+that measured it. Where the built design moved away from the plan, both
+figures are given with the reason.
+
 Sizing parameter
 ----------------
 
@@ -195,7 +200,15 @@ differs from ``upd_ack`` the lane captures ``upd_word`` into a gated register
 at the north end. A middle register halfway down the column and the Farrow
 registers at the south pins follow, so ``frw_word`` changes and
 ``frw_strobe`` rises two lane cycles after the capture. Each of the two steps
-covers about half of the column's 141.5 um in one lane cycle.
+covers about half of the column's 146.3 um in one lane cycle.
+
+The routed lane of run lane-signoff-7 follows this order. The clock mux and
+its pin buffers stand within 3 um of the south edge, the input registers
+within 9 um and the Farrow registers at 7 to 8 um. The products spread from
+about 17 to 123 um and the trees from 85 to 138 um, with the middle
+registers of the return path at 74 um. The accumulators start at 129 um, and
+the capture register of the return path and the held result registers fill
+the last 9 um under the north pins.
 
 Top units
 ---------
@@ -509,19 +522,36 @@ a wide margin.
 Clocks
 ------
 
-clk_a, clk_b and scan_clk enter at the south centre. clk_a and clk_b each
-run as a trunk east and west along the south channel to the clock pins at
-the south centre of every column. The two trunks are built alike, with the
-same buffers and mirrored routes, and the near lanes get extra delay so that
-every lane sees one insertion. scan_clk has a trunk of its own along the
-same channel and a branch up the channel between lanes 3 and 4 to the core's
-test clock mux. It needs no balancing between lanes, because with
-``scan_en`` held at 1 the only paths are along the chains, and no chain
-leaves its level.
+clk_a, clk_b and scan_clk enter at the south centre, 1.152 um apart, and
+each reaches the clock pins at the south centre of the eight columns through
+a trunk of its own in the south channel. A trunk is a binary tree of
+``BUFx12f_ASAP7_75t_L`` buffers in one row. The buffer at the die centre
+drives two buffers two lane pitches away, each of those drives two more one
+pitch away, and each of the last four drives the pins of the two lanes half
+a pitch to either side. Every lane therefore sees the same three buffers and
+the same wire lengths, so no lane needs extra delay. The three trunks stand
+in rows 0.54 um apart (scan_clk, clk_a and clk_b from the south) and are
+built alike, so clk_a and clk_b reach each lane at the same time. The centre
+buffers of clk_a and clk_b are the first cells behind their ports. scan_clk
+keeps a port buffer, which feeds its trunk and a branch that climbs the
+channel between lanes 3 and 4 to the core's test clock mux, with one buffer
+at the foot of the channel and one at its head. scan_clk's trunk is balanced
+like the others, although it needs no balancing: with ``scan_en`` held at 1
+the only paths are along the chains, and no chain leaves its level.
 
-clk_core enters at the north centre. ``tfe_test_clock_mux`` selects scan_clk
-in place of clk_core while ``test_mode`` is high. It is built from two clock
-gates into an OR2, so every output pulse is whole, and it is static in use.
+On the routed top a trunk takes 96.8 to 99.9 ps on clk_a and 97.6 to
+100.9 ps on clk_b at SS, taken as the difference between the mean arrivals
+at a lane's registers from the top's port and from the lane's pin (run
+checks-clock-13). The plan's 170 ps allowed for a trunk that delays its near
+lanes to match the far ones. The binary tree needs no such delay, so the
+trunk came out at about 100 ps.
+
+clk_core enters at the north centre, where a port buffer
+(``BUFx12_ASAP7_75t_SL``) drives the test clock mux ``tfe_test_clock_mux``.
+It selects scan_clk in place of clk_core while ``test_mode`` is high. It is
+built from two clock gates into an OR2, so every output pulse is whole, and
+it is static in use. The mux stands at the foot of the north band beside
+the head of the scan branch, at about x = 175 um (run top-final-13).
 
 Lane clock mux
 ~~~~~~~~~~~~~~
@@ -540,6 +570,13 @@ by ``test_mode``. A third gate passes scan_clk while ``test_mode`` is high.
 The three gated clocks meet in one OR3, so the test clock adds no mux stage.
 The gates and the OR3 are LVT clock cells (``ICGx2_ASAP7_75t_L``,
 ``OR3x4_ASAP7_75t_L``).
+
+Each of the lane's three clock pins drives a ``BUFx12_ASAP7_75t_L`` beside the
+mux, since the mux's flops need a driver other than the pin. The mux, its
+three buffers and its four flops stand within 3 um of the lane's south edge
+at its centre (run lane-signoff-7). The mux check on that routed lane, with
+200 selects each way, gives a shortest lane-clock pulse of 444.5 ps and a
+worst switch of 6.33 clk_a cycles (run lane-checks-8).
 
 A gate's latch takes its enable while its clock is low, so the last pulse
 of the old side is the one that starts on the edge where its x2 falls, and
@@ -566,6 +603,10 @@ of the new clock until the new side's first edge.
      - 6.0
 
 Both switches finish well inside the requirement's 8 destination cycles.
+The mux check on the routed lane, a four-state simulation with both sample
+clocks free-running at unrelated phases and 200 selects each way, measures a
+worst switch of 6.33 clk_a cycles and a shortest lane-clock pulse of
+444.5 ps against 444.5 ps (run lane-checks-8).
 The new side's x1 samples the old x2 only after it has fallen, so the first
 new edge comes at least 2 new periods after the old x2 falls, while the old
 pulse ends half an old period after it. The gap between the clocks is
@@ -590,8 +631,56 @@ and the power-up case is inside the reset chain above. Note that a forced
 load of the first flops during reset could open both gates if the select
 moved while the reset was asserted, which is why there is none.
 
+Core clock tree
+~~~~~~~~~~~~~~~
+
+The core tree runs from the test clock mux to the 8,882 clock pins of the
+top's registers and SRAMs (run checks-clock-13). It is SLVT from the port
+buffer through the mux to the clock gates. This departs from the plan,
+which makes every clock cell LVT, because in LVT the core clock reached its
+registers 306.9 to 386.0 ps after the port at SS against the limit of 350 ps
+(run checks-clock-9). The sample-clock trunks and the lanes' trees stay LVT.
+The clock tree stage (``flow/scripts/top_cts.tcl``) builds it in these steps:
+
+1. A clock gate whose registers span more than 40 um, or number more than 16,
+   is cloned, one copy per group of at most 16 registers within 40 um. Every
+   gated net is then left to its gate with no buffer below it, and each of
+   these gates is an ``ICGx8DC_ASAP7_75t_SL`` (631 on the routed top),
+   because an ``ICGx2`` gave such registers up to 140 ps of clock slew at TT
+   against 60 ps (run top-signoff-1).
+2. The tree builder builds the free tree from ``BUFx12_ASAP7_75t_SL``,
+   ``BUFx16f_ASAP7_75t_SL`` and ``BUFx24_ASAP7_75t_SL`` buffers, with 257
+   ``BUFx24`` leaf buffers on the routed top.
+3. A register more than 40 um from its leaf buffer moves to the nearest leaf
+   of the same tree.
+4. Each SRAM clock pin gets a ``BUFx12f_ASAP7_75t_SL`` of its own, driven from
+   the net that drives the nearest ungated register leaf, so that each SRAM
+   is clocked with the registers around it.
+5. The balance step (``flow/scripts/top_cts_balance.tcl``) measures every
+   leaf (a buffer above registers, a clock gate or an SRAM's buffer) by the
+   middle of its registers' arrivals, and brings each leaf to the latest
+   one's arrival with ``BUFx4f_ASAP7_75t_SL`` pads in front of it. A pad
+   serves a whole branch where every leaf below it wants one. A pad is kept
+   only where its branch's timing, read again at once, improves and no leaf
+   passes the latest one, so the insertion stays where it was.
+
+The balance step is there because the builder balances the clock gates' CLK
+pins against the free registers, so the registers behind a gate come one gate
+later, and because one fourth-level buffer drove twelve leaf buffers in a
+cluster 50 um away. Without it the routed top read 260.0 to 344.4 ps from
+the port at SS, a skew of 84.4 ps against 80 ps (run checks-clock-11, on
+top-final-11). The step puts in 216 pads and brings the stage's estimate
+from a spread of 72.6 ps to 21.6 ps after the mux (run top-cts-21). The
+routed top reads 312.5 to 345.9 ps from the port, a skew of 33.4 ps (run
+checks-clock-13). The pads cost hold repair: the stage took 4,756 hold
+buffers against 3,863 before (runs top-cts-21 and top-cts-19), because the
+free registers now capture later.
+
 Insertion budget
 ~~~~~~~~~~~~~~~~
+
+The budget is the plan's. The built figures are at SS on the routed top with
+the routed lanes (run checks-clock-13).
 
 .. list-table::
    :header-rows: 1
@@ -599,25 +688,36 @@ Insertion budget
    * - clock
      - segment
      - budget
+     - as built
    * - lane clock
      - trunk, top pin to lane pin
      - 170 ps
+     - 96.8 to 100.9 ps
    * -
      - glitch-free mux, clock gate and OR3 in LVT
      - 115 ps
+     - not measured apart on this lane
    * -
      - lane tree
      - 250 ps
+     - 236.9 to 281.2 ps with the mux, from the lane pin
    * -
      - total, limit 600 ps
      - 535 ps
+     - 333.9 to 382.0 ps
    * - clk_core
      - test clock mux and north tree, limit 350 ps
      - 300 ps
+     - 312.5 to 345.9 ps
 
-Skew is limited to 80 ps for each clock. The mux's 115 ps assume LVT cells.
-In RVT the mux alone took about 147 ps at SS and the lane clock came to about
-685 ps (design review case R9).
+Skew is limited to 80 ps for each clock. As built it is 41.6 ps within a
+lane and 33.4 ps on clk_core. The mux's 115 ps assume LVT cells. In RVT the
+mux alone took about 147 ps at SS and the lane clock came to about 685 ps
+(design review case R9). On an earlier lane the mux took 92 ps from the
+``clk_a`` pin to the OR3 output (run lane-signoff-2). The core tree is 46 ps
+over its budget, because it drives 8,882 clock pins across the 68 um band
+and the balance step brings every leaf to the latest one. It stays inside
+the 350 ps limit only in SLVT.
 
 Each lane's insertion in func_a and func_b must agree within 40 ps, because
 the DSP balances its demux and resampler clocks to one figure. The lane tree
@@ -625,69 +725,113 @@ after the OR3 is common to both modes and drops out of the difference. What
 remains is the mismatch of the two trunks up to that lane and the difference
 between the mux's clk_a and clk_b branches (clock gate and OR3 input pin).
 We give the trunks 25 ps and the mux 15 ps of the 40 ps, and build both
-branches of every mux from the same cells with matched input wiring.
+branches of every mux from the same cells with matched input wiring. As
+built, the mean insertions of the two modes differ by at most 3.9 ps (run
+checks-clock-13).
 
 Floorplan
 ---------
 
-The die is sized from the lane column. The figures below are the plan's
-estimates from the planned cell counts. The lane as built is smaller. Its
-first placement (run lane-place-2) has 2,511 um2 of cells in a core of
-30.94 x 139.32 um at 58% utilization, which makes a column of 33.1 x 141.5 um
-with its pin margins, against the estimate of 34 x 152 um. The top's
-floorplan takes the built column, so its outline comes out smaller than the
-estimate as well.
+The die is sized from the lane column. The plan estimated the column from
+the planned cell count, while the floorplan scripts size it from the
+synthesized netlist, so the built outline differs. The built figures below
+are read from the routed lane of run lane-signoff-7 and the routed top of run
+top-final-13.
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
-     - value
-     - derivation
+     - plan
+     - as built
+     - derivation as built
    * - lane cell area
      - 3,000 um2
-     - 20,000 cells at about 0.15 um2 each, scan flops included
+     - 2,499 um2 at the floorplan, 2,714.8 um2 routed
+     - 19,602 synthesized cells of 0.12 um2 on average with the scan swap,
+       then clock tree, hold repair and port buffers
    * - lane column
      - 34 x 152 um
-     - 3,000 / 0.58 = 5,170 um2 as a column about 4.5 times taller than
-       wide (563 rows of 0.27 um)
+     - 34.236 x 146.340 um
+     - a core of 32.076 x 144.180 um (2,499 / 0.54, aspect 4.5) and a
+       1.08 um margin
+   * - lane utilization
+     - 58%
+     - 54% at the floorplan, 58.7% routed
+     - the clock tree, hold repair and port buffers add 4.7 points (run
+       checks-layout-14)
+   * - channel between lanes
+     - 5 um
+     - 5.508 um
+     - lane pitch 39.744 um, rounded up to the 0.576 um grid
    * - eight columns
      - 307 um
-     - 8 x 34 um and seven 5 um channels
+     - 312.444 um
+     - 8 x 34.236 um and seven 5.508 um channels
    * - die width
      - 320 um
-     - 307 um and about 6.5 um at each side
+     - 324.864 um
+     - the columns and about 6 um at each side
    * - south channel
      - 6 um
-     - port buffers of 2,320 south pins (about 240 um2) and the trunks
+     - 6.144 um
+     - port buffers of 2,323 south pins and the three clock trunks
    * - north band
      - 55 um
-     - 42 um SRAMs along the north edge and a 13 um row under them for the
-       receivers, mailboxes and the turn of the result buses
+     - 68.106 um
+     - the eight SRAMs and the top's 5,898 um2 of synthesized cells, plus a
+       tenth for scan, at 42%
    * - die height
      - 213 um
-     - 6 + 152 + 55 um
+     - 220.590 um
+     - 6.144 + 146.340 + 68.106 um
    * - outline
      - 320 x 213 um, 1.50
+     - 324.864 x 220.590 um, 1.47
      - 3:2, wider than tall
    * - SRAM pair
      - 40 x 42 um
-     - two 16.72 x 42 um macros facing across a 6.5 um pin channel
+     - 41.488 x 42.000 um
+     - two 16.72 x 42 um macros facing across an 8.048 um pin channel
 
-The lanes stand in lane order from the west (``u_lane0``) along the south
-edge. Each SRAM pair has one macro mirrored so that the two pin edges face
-each other across the channel between them. The four pairs sit over lanes
-0 and 1, 2 and 3, 4 and 5, and 6 and 7, so each SRAM is close to its own
-lane's receiver. The CORDIC, fit engine, register file and packet engine
-sit at the north centre between the two middle pairs, where clk_core and
-the packet ports enter. The plan gave the north band about 11,000 um2 of free
-area for 2,400 um2 of top cells. As built, the top synthesizes to 5,900 um2 and
-the scan flops add about a tenth, so the floorplan sizes the band for 45%
-utilization of that area. The die is then 315.6 x 214.7 um (aspect 1.47), with
-a 67 um north band.
+The lane came out shorter than planned because its cells average 0.12 um2
+rather than 0.15 um2. It is sized at 54%, because the clock tree, hold
+repair and port buffers took a lane sized at 58% to 62.7% (run
+lane-signoff-4). The north band came out deeper than planned because the
+top's own logic is about 2.5 times the plan's 2,400 um2, and because it is
+filled to 42% only. At 45% the band's north-west corner came out of the clock
+tree at 95 to 110% cell area in 5 um bins and did not route (run
+top-route-10). At 42% the same corner reads 60 to 96% (run top-cts-19).
 
-Pins sit on M5 on the north and south edges, 708 tracks across a 34 um
-column and 6,666 across the die.
+The lanes stand in lane order from the west along the south edge, with
+``u_lane0`` at x = 6.336 um and every lane at y = 6.144 um. Each SRAM pair is
+centred over the channel between its two lanes, 0 and 1, 2 and 3, 4 and 5,
+or 6 and 7, so each SRAM is close to its own lane's receiver. The west macro
+of each pair is mirrored, so that the two pin edges face each other across
+the pair's channel. The SRAMs stand 1.2 um under the north edge (y = 177.408
+to 219.408 um), which leaves 24.9 um of band under them. Rows stop one
+1.08 um halo short of every macro, and the lane channels and the SRAM pin
+channels hold no rows.
+
+Inside the band the cells are placed by timing, not by unit. On the routed
+top the receivers stand in a row at the foot of the band, each above its
+own lane (y = 155 to 158 um), and each history wrapper's registers sit beside
+their SRAM. The shared units spread across the band rather than gathering at
+its centre: the register file mostly in the west half, the fit engine around
+x = 115 um, the window sums around x = 245 um and the CORDIC in the east. The
+packet engine stands at the north centre under its ports (run top-final-13).
+
+Every signal pin is on M5, which runs north and south. The lane's pins are
+two tracks apart, 0.024 x 0.216 um, with the three clocks at the centre of
+the south edge. The top's pins are 0.024 x 0.288 um. Each sample and Farrow
+pin of the top stands straight below the lane pin that it serves, and the
+three clocks stand at the die's centre. On the north edge each pin sits in
+the gap between SRAM pairs nearest the logic that it serves. The packet
+ports, ``clk_core``, ``rst_core_n`` and the top's own chain ports (scan bits 39
+to 32) share the centre gap (x = 150 to 177 um), each lane's ``rst_lane_n`` bit
+and chain ports lie in the gap nearest that lane, and ``test_mode`` and
+``scan_en`` lie in the east gap. The track counts below are of the routed
+top's M5 grid (pitch 0.048 um).
 
 .. list-table::
    :header-rows: 1
@@ -698,31 +842,38 @@ column and 6,666 across the die.
      - used
    * - lane south
      - 293 (257 sample, 33 word, 3 clock)
-     - 708
+     - 713
      - 41%
    * - lane north
      - 119 (73 result, 34 update, 4 control, 8 scan)
-     - 708
+     - 713
      - 17%
    * - top south
      - 2,323 (290 under each column, 3 clock at the centre)
-     - 708 under each column
+     - 713 under each column
      - 41%
    * - top north
      - 160 (68 packet, 10 clock and reset, 82 test)
-     - 6,666
+     - 6,768
      - 2.4%
 
 With one pin on every second track the busiest edge, a lane's south edge,
-is 83% full. At ``TIMING_BITS`` = 7 the lane's north edge grows to 125 pins.
+is 82% full. At ``TIMING_BITS`` = 7 the lane's north edge grows to 125 pins.
 
-Partitions route to M6 and the top to M7. One third of the M7 tracks, 1,667
-of 5,000, is kept free over the whole outline for the DSP's cross-chip buses,
-by routing blockages in regular stripes. Over the columns the top routes
-nothing but its supply straps, because every lane signal leaves its column
-through the column's own south or north edge. So the reserve costs the top
-routing only in the north band, where M2 to M6 carry most of the wiring and
-M5 to M7 can pass over the SRAMs, which block M1 to M4 only.
+Partitions route to M6 and the top to M7. A third of the M7 tracks is kept
+free over the whole outline for the DSP's cross-chip buses, by routing
+blockages in stripes. A 4.096 um stripe (64 tracks) is centred in every free
+stretch between the M7 strap pairs, which repeat every 12.288 um, so no
+supply strap runs in a stripe. The two stretches between the die's edges and
+the outer straps (1.068 and 2.508 um) are reserved whole, because the
+centred stripes alone held 32.8%. The 28 stripes hold 1,720 of the die's
+5,076 M7 tracks, 33.9% (run top-floorplan-2), against the plan's 1,667 of
+5,000 on the planned outline. Every lane signal leaves its column through the
+column's own south or north edge, so the reserve costs the top routing
+mainly in the north band, where M2 to M6 carry most of the wiring and M5 to
+M7 can pass over the SRAMs, which block M1 to M4 only. The routed top uses
+10.5% of the M7 tracks (503 um of signal wire), and every stripe is clear
+(run checks-layout-14).
 
 Power
 -----
@@ -740,19 +891,67 @@ in about 40 x 42 um, about 6 W/mm2 over its own area and at least 4 W/mm2
 over a 50 um bump cell. At that density the top alone would drop 3.3% to
 6.8% (design review case R8). We therefore put a VDD and a VSS bump site
 over each pair, halve the bump pitch over the north band and widen the M8
-and M9 straps there. The first row of sites sits over the south channel,
-with a site on every column, because the channel's port buffers switch
-every lane cycle and were 25 um from the nearest site before. The top's grid
-runs to M9, and the lanes connect to it through their M6 supply pins. The
-drop is checked at the floorplan with these sources and again on the routed
-top.
+straps there, while M9 keeps one width over the whole die. The floorplan
+stage (``flow/scripts/top_floorplan.tcl``) places 88 sites, 44 on each rail,
+in columns half a lane pitch (19.872 um) apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rows
+     - y
+     - sites
+   * - one over the south channel
+     - 9.0 um
+     - 16, one on every column
+   * - three over the lanes, a lane pitch apart
+     - 48.7, 88.5 and 128.2 um
+     - 8 each, on every other column
+   * - three over the north band, half a lane pitch apart
+     - 162.4, 182.3 and 202.2 um
+     - 16 each, so that every SRAM pair has a VDD and a VSS site over it
+
+The row over the south channel has a site on every column, because the
+channel's port buffers switch every lane cycle. With the first row 25 um up
+they dropped 2.94% of VDD against 2.5% (run top-signoff-1), and with this row
+1.68% (run ir-bumps-1). Each site feeds its rail's M9 strap at three points
+under its 16 um pad. The sites go to the hand-off as its bump file.
+
+.. list-table:: Top power grid (run top-final-13)
+   :header-rows: 1
+
+   * - layer
+     - straps
+   * - M1, M2
+     - followpins on every row
+   * - M5, M6
+     - 0.12 um and 0.288 um at a 5.4 um pitch, and M5 straps every 2.16 um
+       over the SRAMs' M4 pins
+   * - M7
+     - 0.544 um pairs every 12.288 um, one between each two reserve stripes
+   * - M8
+     - 1.6 um at 19.872 um over the lanes, 2.0 um at 9.936 um over the band
+   * - M9
+     - 1.6 um in VDD and VSS pairs under every bump column, 19.872 um apart
+
+The lanes connect to the grid through their M6 supply pins. On the routed
+databases the top drops 1.75% on VDD and 1.79% on VSS against 2.5%, worst at
+``u_lane7``, with each lane at the 14.56 mW of its own run and 193.6 mW in all
+(run top-signoff-17b). A lane drops 0.37% on VDD and 0.36% on VSS against
+0.5% (run lane-signoff-7). The drop at the floorplan, with the SRAMs alone as
+sources, read 0.77% on VDD and 0.84% on VSS (run top-ir-2), but that was
+an earlier floorplan, before the row over the south channel and the deeper
+band. It has not been run on the current floorplan.
 
 Threshold voltages
 ------------------
 
 LVT is the first choice, and flops and clock cells are LVT. Paths with
 slack move to RVT to save leakage. SLVT is used only where LVT can't close
-a path and must stay at or under 35% of the cells of each level.
+a path and must stay at or under 35% of the cells of each level. The core
+clock tree is the one exception, in SLVT (see Core clock tree). As
+built, SLVT is 27.5% of the lane's cells, 9.4% of the top's own (4,732 of
+50,398) and 23.5% of the whole design (run checks-layout-14).
 
 Latency
 -------
@@ -795,8 +994,9 @@ all seven others and is granted last.
 
 That leaves 42 ns against the limit. A lane that is granted at once takes
 about 55 ns. On clk_b the two lane steps take 8 ns each and the worst case
-comes to about 123 ns, which is not a requirement. The testbench's workload
-runs measure the figure.
+comes to about 123 ns, which is not a requirement. The testbench's
+``workload_a`` run measures 114.7 ns on clk_a, on the RTL and on the final
+netlists (run top-signoff-17).
 
 Size
 ----
@@ -834,8 +1034,17 @@ way.
 Port budgets
 ------------
 
-Port budgets count from the mean clock arrival at the port registers.
-Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF.
+Port budgets count from the mean clock arrival at the port registers. The
+constraints take, at every corner, the register whose clock arrival lies
+nearest the mean as the reference pin of each delay, so a budget means the
+same at the pin whatever the clock tree's insertion. In func_a, for
+example, a sample may change at ``lane<k>_smp_data`` up to 0.444 ns after
+the clk_a edge reaches the lane's input registers, and a Farrow word must
+reach ``lane<k>_frw_word`` at least 0.400 ns before the next such edge. On
+the routed top that edge reaches a lane's registers 357.4 to 363.9 ps (mean
+over each lane) after it reaches the clk_a or clk_b port (run
+checks-clock-13). Every input is driven by ``BUFx4_ASAP7_75t_R`` and every
+output is loaded with 5 fF.
 
 .. list-table::
    :header-rows: 1
@@ -843,21 +1052,49 @@ Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF.
    * - ports
      - func_a
      - func_b
+     - shift
    * - ``lane<k>_smp_data``, ``lane<k>_smp_valid`` (input delay)
      - 0.444 ns
      - 0.667 ns
+     - 2.5 ns
    * - ``lane<k>_frw_word``, ``lane<k>_frw_strobe`` (output delay)
      - 0.400 ns
      - 0.600 ns
+     - 2.5 ns
    * - ``pkt_*`` (input and output delay)
      - 0.550 ns
      - 0.550 ns
+     - 2.5 ns
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - half a period of the chain's clock
+     - half a period of the chain's clock
+     - 2.5 ns
+
+In shift the functional ports only need to hold still. A scan port takes
+half a period of its chain's clock, the lane clock for bits 31 to 0 and the
+core clock for bits 39 to 32 and ``scan_en``.
+
+At the top the lanes' port registers are inside the hardened lanes. In the
+top's own sessions, which read each lane as its timing view, no register of
+the top runs on a lane clock, so the lane ports' budgets count from the ideal
+clock edge at the port. Sign-off at the top reads them the same way, which
+gives the lanes' sample and scan inputs up to -223.1 ps of hold and the lane
+chains' ``scan_out`` -193.4 ps of output setup (run top-signoff-17). These are
+the ``tool:`` rows of ``signoff/pending``. Flat timing, which reads every lane
+as its routed netlist, counts from the mean arrival at the lanes' port
+registers as intended, and meets every budget in every mode and corner (run
+checks-flat-15). Its thinnest margins are on port paths in shift, +2.7 ps of
+setup from ``scan_en`` at SS and 0.0 ps of hold from an input port to the
+packet engine at FF. The hand-off's SDC files give the budgets as plain
+delays against each clock, without the reference pin.
 
 A lane's south ports see the top's budgets plus the path between the top
-pin and the lane pin, which is a port buffer in the south channel (about
-25 ps at SS) and up to 15 um of wire, 40 ps in all. Both levels count from the
-mean arrival at the same port registers, so the trunk's insertion drops out.
-The lane's budgets are therefore the top's plus 40 ps.
+pin and the lane pin, which is a port buffer in the south channel
+(``BUFx2_ASAP7_75t_L`` on the routed top, under its pin) and the wire up to the
+lane pin straight above it. The lane's constraints allow 40 ps for that path
+(about 25 ps for the buffer at SS and up to 15 um of wire). Both levels count
+from the mean arrival at the same port registers, so the trunk's insertion
+drops out. The lane's budgets are therefore the top's plus 40 ps.
 
 .. list-table::
    :header-rows: 1
