@@ -25,128 +25,136 @@ Top ports
      - in
      - 256
      - lane k
-     - south
+     - south, under lane k
      - one beat of samples, see Sample beat
    * - ``lane<k>_smp_valid``
      - in
      - 1
      - lane k
-     - south
+     - south, under lane k
      - the beat is valid
    * - ``lane<k>_frw_word``
      - out
      - 32
      - lane k
-     - south
+     - south, under lane k
      - delay and rate word for the Farrow resampler
    * - ``lane<k>_frw_strobe``
      - out
      - 1
      - lane k
-     - south
+     - south, under lane k
      - high for one lane cycle when ``frw_word`` changes
    * - ``clk_a``
      - in
      - 1
      -
-     - south
+     - south centre
      - sample clock A, 1.125 GHz
    * - ``clk_b``
      - in
      - 1
      -
-     - south
+     - south centre
      - sample clock B, 750 MHz, asynchronous to ``clk_a``
    * - ``scan_clk``
      - in
      - 1
      -
-     - south
+     - south centre
      - scan shift clock, 200 MHz
    * - ``clk_core``
      - in
      - 1
      -
-     - north
+     - north centre
      - core clock, 1.0 GHz, asynchronous to both sample clocks
    * - ``rst_core_n``
      - in
      - 1
      - async
-     - north
+     - north centre
      - core reset, active low
    * - ``rst_lane_n``
      - in
      - 8
      - async
-     - north
+     - north, bit k nearest lane k
      - bit k resets lane k, active low
    * - ``pkt_in_data``
      - in
      - 32
      - clk_core
-     - north
+     - north centre
      - request stream data
    * - ``pkt_in_valid``
      - in
      - 1
      - clk_core
-     - north
+     - north centre
      - request word valid
    * - ``pkt_in_ready``
      - out
      - 1
      - clk_core
-     - north
+     - north centre
      - request word accepted when valid and ready are both high
    * - ``pkt_out_data``
      - out
      - 32
      - clk_core
-     - north
+     - north centre
      - response stream data
    * - ``pkt_out_valid``
      - out
      - 1
      - clk_core
-     - north
+     - north centre
      - response word valid
    * - ``pkt_out_ready``
      - in
      - 1
      - clk_core
-     - north
+     - north centre
      - response word taken when valid and ready are both high
    * - ``test_mode``
      - in
      - 1
      - static
-     - north
+     - north, east
      - scan test; low in functional operation
    * - ``scan_en``
      - in
      - 1
      - scan_clk
-     - north
+     - north, east
      - shift enable
    * - ``scan_in``
      - in
      - 40
      - scan_clk
-     - north
+     - north, see below
      - chain inputs: bits 4k+3 to 4k are lane k's chains, bits 39 to 32 the top's own
    * - ``scan_out``
      - out
      - 40
      - scan_clk
-     - north
+     - north, see below
      - chain outputs, numbered as ``scan_in``
 
 The lane clock of lane k is ``clk_a`` or ``clk_b``, chosen by bit k of the
 applied clock select (register ``CLK_SEL``). ``lane<k>_smp_*`` are sampled, and
 ``lane<k>_frw_*`` launched, on the rising edge of that clock. In the RTL the
-scan outputs are tied low and the scan inputs are unused; the chains are added
-in the layout.
+scan outputs are tied low and the scan inputs are unused. The chains are
+added in the layout, four in each lane and eight in the top's own logic.
+
+Every signal pin is on M5. The edges above are those of the routed top's
+abstract (run handoff-8). "North centre" is the gap between the two middle
+SRAM pairs, and a lane's chain ports (bits 4k+3 to 4k) lie with its
+``rst_lane_n`` bit in the north gap nearest lane k, while the top's own chain
+ports (bits 39 to 32) lie in the centre gap. The top's supply pins are its M8
+and M9 straps, and the DSP must feed them at the bump sites of the hand-off's
+bump file (specification, Power).
 
 Lane partition ports
 --------------------
@@ -179,7 +187,7 @@ following. ``W`` is ``RESULT_BITS``.
      - in
      - 1 each
      -
-     - south
+     - south centre
      - clocks
    * - ``clk_sel``
      - in
@@ -235,6 +243,9 @@ following. ``W`` is ``RESULT_BITS``.
      - scan_clk
      - north
      - the lane's four chains
+
+The lane's supply pins are its M6 straps, which the top's M7 straps cross
+(run lane-signoff-7).
 
 Sample beat
 -----------
