@@ -2,9 +2,13 @@ Design review
 =============
 
 Each row is a fault shown by working a concrete case through the plan, with
-the fix that the specification now carries and the run that covers it. R1 to R9 come from the first review and S1 to S5 from
-the second. Bench runs are named by their ``+test`` name, and the reference
-model's self-checks are the tests of ``model/test_model.py``.
+the fix that the specification now carries and the run that covers it. R1 to
+R9 come from the first review and S1 to S5 from the second. Bench runs are
+named by their ``+test`` name. Every bench run passes in CI (run ci-17) and in
+the top's sign-off on the RTL and on the final netlist (run top-signoff-17).
+The reference model's self-checks are the tests of ``model/test_model.py``,
+run by ``make model-test`` and in CI (run ci-17). Other checks are named by
+their make target and the last run that passed them.
 
 .. list-table::
    :header-rows: 1
@@ -79,8 +83,10 @@ model's self-checks are the tests of ``model/test_model.py``.
      - medium
      - We simulate with our own model of ``fakeram_256x64`` (plain write,
        unknown until written), and the wrapper registers the read data.
-     - bench ``window`` at N = 1 on RTL and netlist, four-state simulation
-       after reset
+     - bench ``window`` at N = 1 on the RTL and the final netlist
+       (top-signoff-17), ``make xcheck`` on the RTL (make-signoff-1). The
+       four-state check with the routed lane netlist last ran on an earlier
+       lane (lane-xcheck-3) and has not run on the lane of lane-signoff-7.
    * - R8
      - A facing SRAM pair draws 10 mW in about 40 x 42 um. At that density
        the top alone would drop 3.3% to 6.8% against its 2% share.
@@ -88,8 +94,9 @@ model's self-checks are the tests of ``model/test_model.py``.
      - A VDD and a VSS bump site over each pair, half the bump pitch and
        wider M8 and M9 straps over the north band, and the split moved to
        0.5% in a lane and 2.5% at the top.
-     - floorplan-stage drop run with the SRAM sources, sign-off ir check on
-       the routed top
+     - sign-off ir on the routed top (top-signoff-17b: 1.75% VDD, 1.79%
+       VSS). ``make top-ir`` at the floorplan with the SRAM sources ran on an
+       earlier floorplan (top-ir-2) and has not run on the current one.
    * - R9
      - The mux chain (ICG, OR2, AO22) took 147 ps at SS in RVT against a
        90 ps budget that only SLVT met, and the lane clock came to about
@@ -97,8 +104,9 @@ model's self-checks are the tests of ``model/test_model.py``.
      - medium
      - LVT first, the test clock folded into the mux as a third gate into
        an OR3, and the mux budgeted at 115 ps (535 ps in all).
-     - per-lane insertion in func_a and func_b, measured on the routed lane
-       and the top's trunks
+     - ``make clock-check``, per-lane insertion in func_a and func_b from the
+       top's ports through the trunks and the routed lanes (checks-clock-13:
+       333.9 to 382.0 ps, modes within 3.9 ps)
    * - S1
      - Each lane unwrapped its phase from its own first angle. With a true
        delay of 0.5 symbol read as 0.49 on lanes 0 to 3 and 0.51 on lanes 4
@@ -128,7 +136,8 @@ model's self-checks are the tests of ``model/test_model.py``.
      - high
      - The register file applies select changes at least 16 core cycles
        apart, and the lane requires ``clk_sel`` to hold for 16 ns.
-     - bench ``mixed_clocks``, mux check on the routed lane
+     - bench ``mixed_clocks``, ``make mux-check`` on the routed lane
+       (lane-checks-8)
    * - S4
      - After a lane reset or a clock switch the fit kept the lane's old
        window, mixing phases from before and after the event for up to N
@@ -151,30 +160,52 @@ model's self-checks are the tests of ``model/test_model.py``.
 Coverage status
 ---------------
 
-What has run, at the commit that the README names:
+What has run on the builds that the specification describes:
 
-- The model's self-checks (16) pass.
-- The bench's twelve runs pass under the sign-off command at both levels.
-  The checks behind R1 to R7 and S1 to S5 are listed by run at the top of
+- The model's self-checks (16) pass (ci-17).
+- The bench passes under the sign-off command at both levels, on the RTL
+  and on the netlists (top-signoff-17, lane-signoff-7). The checks
+  behind R1 to R7 and S1 to S5 are listed by run at the top of
   ``tb/courser_tfe_tb.sv``.
-- The four-state reset check passes on the RTL. On the placed lane netlist
-  the lane's scan outputs stayed unknown after reset, which is open.
-- The floorplan-stage drop run read 0.80% at the top with the SRAM sources
-  alone (run top-floorplan-1), an estimate because the top's cells were not
-  placed and the lanes' current was left out. The sign-off ir check of the
-  top has not run, since the top is not routed.
-- The mux check passed on the placed lane with 200 selects each way, and
-  shows both gates open when selects come closer than about 4.5 ns, which
-  the 16-cycle hold prevents. It has not run on the routed lane yet.
-- Per-lane insertion was measured on the routed lane (245 to 273 ps at SS
-  from the lane's pins, 3 ps between the modes, run lane-signoff-2). The
-  top's trunks are not built, so the insertion from the top's pins is open.
+- The four-state reset check passes on the RTL (make-signoff-1). With the
+  routed lane netlist in every lane it passed on an earlier lane
+  (lane-xcheck-3), and has not run on the lane of lane-signoff-7.
+- Sign-off ir on the routed top reads 1.75% VDD and 1.79% VSS against 2.5%
+  (top-signoff-17b), and in the lane 0.37% and 0.36% against 0.5%
+  (lane-signoff-7). The floorplan-stage drop run read 0.77% VDD and 0.84% VSS
+  with the SRAM sources alone (top-ir-2), an estimate on an earlier
+  floorplan, and has not run on the current one.
+- The mux check passes on the routed lane with 200 selects each way: the
+  shortest lane-clock pulse is 444.5 ps and the worst switch 6.33 clk_a
+  cycles (lane-checks-8). Selects closer than about 4.5 ns open both gates,
+  which the 16-cycle hold prevents (a trial on the placed lane, in the record
+  of own-checks-2).
+- Per-lane insertion from the top's ports is 333.9 to 382.0 ps at SS, 236.9
+  to 281.2 ps of it from the lane's pins, and the modes differ by at most
+  3.9 ps (checks-clock-13).
 
 Raised without a failing case
 -----------------------------
 
-Three points were raised without a case that shows a fault. They are left
+Three points were raised without a case that shows a fault, and were left
 to the first synthesis and placement. The fit engine may need more than its
 6,000 cells to keep one event every eight core cycles. At ``TIMING_BITS`` = 7
 the product stage nears the 889 ps period. The test clock mux on clk_core
 may push its tree past the 300 ps budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - outcome
+   * - fit engine size
+     - not settled by unit. The top's own logic synthesizes to 40,314 cells
+       against the plan's 16,000 (top-signoff-16), and no run counts the fit
+       engine's share.
+   * - product stage at ``TIMING_BITS`` = 7
+     - not run. ``TIMING_BITS`` is 6, and the lane meets setup at 6 bits by
+       +9.0 ps at SS (lane-signoff-7).
+   * - core tree past 300 ps
+     - yes. clk_core reaches its registers in up to 345.9 ps from the port
+       at SS, inside the 350 ps limit only with the tree in SLVT
+       (checks-clock-13).
