@@ -1,52 +1,180 @@
 Integration notes
 =================
 
-``courser_tfe`` is handed to the DSP top as one hard macro of about
-320 x 213 um in ASAP7. Inside it, eight copies of the lane partition
-``tfe_lane`` stand along the south edge, and the top's own logic and the
-eight history SRAMs fill the north band. The macro routes up to M7 and
-leaves a third of the M7 tracks free for the DSP. Ports, registers and
-packets are specified on the interface page, and the floorplan, clocking
-and budgets in the specification.
+``courser_tfe`` is handed to the DSP top as one hard macro in ASAP7, with
+an outline of 324.864 x 220.590 um (71,661.7 um2) as the routed database of
+run top-final-13 gives it. Eight copies of the lane partition ``tfe_lane``
+stand along the south edge, and the top's own logic and the eight history
+SRAMs fill the north band. The macro routes up to M7, keeps a third of the
+M7 tracks free for the DSP's cross-chip buses, and carries its supply grid
+on M8 and M9. Ports, registers and packets are specified on the interface
+page, and the floorplan, clocking and budgets in the specification.
 
 Views
 -----
 
-The Makefile builds every view from a clean checkout. None of the layout
-views exists yet, because the flow has not reached routing.
+``make handoff`` writes every view from the final routed databases of both
+levels into ``build/handoff`` and then reads the views back as the DSP top
+would (below). The figures on this page come from the hand-off of
+top-final-13 and the lane of lane-signoff-7 (run handoff-9).
 
 .. list-table::
    :header-rows: 1
 
    * - view
+     - files
      - content
-     - status
    * - GDS
-     - the routed top with the eight lanes merged
-     - not built yet
+     - ``courser_tfe/courser_tfe.gds``
+     - the routed top with the eight ``tfe_lane`` instances merged
+       (209,372 shapes and 178 child cells in the lane structure). The
+       kit's ``fakeram_256x64`` has no layout, so its eight instances
+       are empty structures that the DSP top must merge from its own SRAM
+       layout. ``gds_content.txt`` lists them.
    * - LEF
-     - outline, pins, obstructions up to M7 with the M7 reserve left open
-     - not built yet
+     - ``courser_tfe/courser_tfe.lef``
+     - outline, signal pins, VDD and VSS as the M9 straps, obstructions on
+       M1 to M8 with the M7 reserve left open, M9 blocked between the straps
    * - Liberty
-     - one per mode (func_a, func_b, shift) and corner (SS at 0.63 V and
-       100 C, FF at 0.77 V and 0 C)
-     - not built yet
+     - ``courser_tfe/courser_tfe_<mode>_<corner>.lib``
+     - one view per mode (func_a, func_b, shift) and corner (SS at 0.63 V
+       and 100 C, TT, FF at 0.77 V and 0 C), each written from that mode's
+       constraints, so it carries only that mode's clocks
    * - netlist
-     - Verilog of the top and of ``tfe_lane``, with scan chains
-     - not built yet
+     - ``courser_tfe/courser_tfe.v``, ``tfe_lane/tfe_lane.v``
+     - final netlists of the top and of the lane, scan inserted, with the
+       chain lists ``courser_tfe.chains`` (40 chains: the top's 8,816 scan
+       flops in eight, and four through each lane) and ``tfe_lane.chains``
    * - SPEF
-     - one per corner, for the top and for the lane
-     - not built yet
+     - ``courser_tfe/courser_tfe.spef``, ``tfe_lane/tfe_lane.spef``
+     - parasitics of the top and of the lane. The kit has one RC set, so
+       the same SPEF serves every corner.
    * - SDC
-     - one per mode, as used for sign-off
-     - being written
+     - ``courser_tfe/courser_tfe_<mode>.sdc``,
+       ``courser_tfe/courser_tfe_<mode>_boundary.sdc``
+     - the top's constraints of each mode, resolved to the routed tree, for
+       timing the netlist with its SPEF, and the boundary constraints (clocks, port
+       budgets, port cases and exceptions) for timing the Liberty view
+   * - lane views
+     - ``tfe_lane/``
+     - GDS, LEF, Liberty for each mode and corner, netlist, SPEF and SDC of
+       the lane partition
    * - mux check
-     - four-state simulation of the routed lane with both sample clocks
-       free-running, at least 200 selects each way
-     - not run yet
+     - ``mux_check/``
+     - traces of the four-state simulation of the routed lane with both
+       sample clocks free-running and at least 200 selects each way
+   * - bump sites
+     - ``courser_tfe/bump_sites.toml``
+     - the supply points on the M9 straps (see Power)
    * - lane insertion
-     - clock insertion of every lane in func_a and func_b
-     - not measured yet
+     - ``courser_tfe/lane_insertion.txt``
+     - the table under Clocks, from flat timing
+   * - read-back
+     - ``readback.txt``
+     - what the DSP top's tools read from the views
+
+The read-back (``scripts/handoff_readback.py``) starts a fresh session with
+the kit's technology LEF and the hand-off LEF alone, links each Liberty view
+in a wrapper whose ports have the macro's pin names, and reads the mode's
+boundary SDC. It fails on an unmatched name in the SDC, on a view with an
+arc related to a clock of another mode, on a port with a budget but no arc,
+and on a pin off its side or an M7 reserve under one third. Before that it
+must reject a damaged copy of the hand-off (``tests/cases/handoff_damage.py``).
+
+Outline and pins
+----------------
+
+Every signal pin is on M5 at the south or north edge, and the lanes' pins
+stand in lane order, lane 0 at the west.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - ports
+   * - south
+     - M5
+     - 2,323
+     - ``lane<k>_smp_data``, ``lane<k>_smp_valid``, ``lane<k>_frw_word``,
+       ``lane<k>_frw_strobe``, ``clk_a``, ``clk_b``, ``scan_clk``
+   * - north
+     - M5
+     - 160
+     - ``clk_core``, packet streams, ``rst_core_n``, ``rst_lane_n``,
+       ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - whole height
+     - M9
+     - 16 VDD, 16 VSS straps
+     - supply straps 1.6 um wide, 2.4 um apart within a pair, pairs at a pitch of 19.872 um
+
+M7 reserve
+----------
+
+The LEF blocks M7 over the whole outline except 28 stripes of the full
+height, which are the routing blockages that the top's floorplan put in
+place and that no wire of the top enters (run checks-layout-14). The
+read-back counts them as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - openings
+     - 28, each the full height of 220.590 um
+   * - width
+     - 4.096 um each, except the west stretch between the die edge and the
+       first strap (1.068 um), 110.072 um in all
+   * - M7 tracks free
+     - 1,718 of 5,076 (33.8%), counting a track on the kit's 64 nm grid as
+       free when its whole wire lies inside an opening
+
+The DSP may route over the macro on M7 in those stripes only. M1 to M6 and
+M8 are blocked whole, and M9 is blocked between the supply straps.
+
+Power
+-----
+
+The grid is fed at 44 VDD and 44 VSS bump sites. Over the lanes they stand
+at a pitch of 39.744 um, in a row of eight per net at y = 9.0 um and rows
+of four at 48.744, 88.488 and 128.232 um. Over the north band the pitch is
+halved, with rows of eight per net at 162.420, 182.292 and 202.164 um, so
+each SRAM pair has a VDD and a VSS site of its own. Each bump feeds its
+net's M9 strap at three points 6 um apart, and ``bump_sites.toml`` gives
+these 132 points per net. The IR figures below hold only with supply at
+exactly those points, so the DSP's bumps or straps must land on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - power, func_a, sustained workload at TT
+     - 193.6 mW: lanes 116.5 mW (14.56 mW each), SRAMs 62.6 mW, the top's
+       own cells 14.6 mW
+     - top-signoff-17b, lane-signoff-7
+   * - supply current at 0.70 V
+     - about 277 mA
+     - from the power above
+   * - power in func_b and in shift
+     - not measured
+     -
+   * - static IR drop, top's share (limit 2.5%)
+     - 1.75% VDD (12.2 mV), 1.79% VSS (12.6 mV), both at ``u_lane7``
+     - top-signoff-17b
+   * - static IR drop, lane's share (limit 0.5%)
+     - 0.37% VDD, 0.36% VSS
+     - lane-signoff-7
+
+The sign-off command takes the power from the testbench's sustained run
+``workload_a`` in func_a and counts each lane at the power of the lane's own
+run. No sustained run on ``clk_b`` has been taken through power analysis,
+so the func_b figure is missing, and shift has no workload. The SRAM figure
+rests on the kit's abstract SRAM model with 5 mW per SRAM set in the
+sign-off limits, so it and the IR drop are estimates.
 
 Clocks
 ------
@@ -82,9 +210,260 @@ Clocks
 
 ``clk_a``, ``clk_b`` and ``clk_core`` are asynchronous to each other. Each
 lane picks its sample clock through its own glitch-free mux, so lanes can
-run on different clocks. A lane's insertion in func_a and in func_b differ
-by at most 40 ps, so the demux and resampler clocks of that lane can be
-balanced to one figure. The per-lane figures will come with the views.
+run on different clocks. The DSP balances each lane's demux and resampler
+clocks to the insertion below, which is the same in both modes within a few
+picoseconds.
+
+The table gives the clock insertion from the macro's ``clk_a`` pin in
+func_a and from its ``clk_b`` pin in func_b to each lane's registers, with
+each register's arrival taken midway between its early and late arrival,
+and the difference of the means (func_b less func_a). The figures are flat
+timing's, read from the results in ``build/checks/flat`` with which the
+hand-off of run handoff-9 was built. Those results hold only the figures
+over all 1,271 registers of each lane (``lane`` lines) and were written
+before top-final-13 reached that folder, and their run is not recorded.
+The port registers' own figures (``ports`` lines) come with the next flat
+timing run, and ``make handoff`` takes those and fails without them.
+
+.. list-table:: Lane insertion, ps
+   :header-rows: 1
+
+   * - corner
+     - lane
+     - func_a min
+     - func_a mean
+     - func_a max
+     - func_b min
+     - func_b mean
+     - func_b max
+     - difference
+   * - SS
+     - 0
+     - 334.1
+     - 357.6
+     - 375.7
+     - 337.6
+     - 361.1
+     - 379.2
+     - +3.5
+   * - SS
+     - 1
+     - 334.1
+     - 357.6
+     - 375.7
+     - 337.6
+     - 361.1
+     - 379.2
+     - +3.5
+   * - SS
+     - 2
+     - 336.5
+     - 360.0
+     - 378.1
+     - 340.4
+     - 363.9
+     - 381.9
+     - +3.9
+   * - SS
+     - 3
+     - 336.5
+     - 360.0
+     - 378.1
+     - 340.4
+     - 363.9
+     - 381.9
+     - +3.9
+   * - SS
+     - 4
+     - 336.9
+     - 360.4
+     - 378.5
+     - 340.6
+     - 364.1
+     - 382.2
+     - +3.7
+   * - SS
+     - 5
+     - 336.9
+     - 360.4
+     - 378.5
+     - 340.6
+     - 364.1
+     - 382.2
+     - +3.7
+   * - SS
+     - 6
+     - 333.5
+     - 357.0
+     - 375.0
+     - 337.0
+     - 360.5
+     - 378.6
+     - +3.5
+   * - SS
+     - 7
+     - 333.5
+     - 357.0
+     - 375.0
+     - 337.0
+     - 360.5
+     - 378.6
+     - +3.5
+   * - FF
+     - 0
+     - 206.7
+     - 225.9
+     - 243.0
+     - 208.6
+     - 227.9
+     - 244.9
+     - +2.0
+   * - FF
+     - 1
+     - 206.7
+     - 225.9
+     - 243.0
+     - 208.6
+     - 227.9
+     - 244.9
+     - +2.0
+   * - FF
+     - 2
+     - 208.8
+     - 228.1
+     - 245.2
+     - 211.0
+     - 230.2
+     - 247.3
+     - +2.1
+   * - FF
+     - 3
+     - 208.8
+     - 228.1
+     - 245.2
+     - 211.0
+     - 230.2
+     - 247.3
+     - +2.1
+   * - FF
+     - 4
+     - 209.0
+     - 228.3
+     - 245.4
+     - 211.2
+     - 230.4
+     - 247.5
+     - +2.1
+   * - FF
+     - 5
+     - 209.0
+     - 228.3
+     - 245.4
+     - 211.2
+     - 230.4
+     - 247.5
+     - +2.1
+   * - FF
+     - 6
+     - 206.0
+     - 225.3
+     - 242.4
+     - 208.2
+     - 227.4
+     - 244.5
+     - +2.1
+   * - FF
+     - 7
+     - 206.0
+     - 225.3
+     - 242.4
+     - 208.2
+     - 227.4
+     - 244.5
+     - +2.1
+
+The two modes differ by at most 3.9 ps at SS and 2.1 ps at FF, against the
+specification's 40 ps.
+
+Port budgets at the pins
+------------------------
+
+The port budgets of the specification (Port budgets) count from the mean
+clock arrival at the lanes' port registers, the registers at the sample
+inputs and the Farrow outputs. The DSP side therefore launches samples and
+captures Farrow words on clocks balanced to the mean insertion of the table
+above: a demux register of lane k is clocked that long after the edge at
+the macro's ``clk_a`` or ``clk_b`` pin. A sample bit may then change from
+0 ps after the DSP's edge (hold budget) to 444 ps after it in func_a and
+667 ps in func_b (setup budget), and a Farrow word is stable at the pins
+from 400 ps (600 ps in func_b) before the DSP's capturing edge. Packets
+count in the same way from the mean arrival of ``clk_core`` at the core's
+registers, 550 ps each way.
+
+Take lane 0's sample inputs in func_a at SS, where the table's mean
+insertion is 357.6 ps. The func_a SS view puts the latest setup at
+``lane0_smp_data[101]``, -15.2 ps against ``clk_a`` at the macro's pin, and
+the largest hold at ``lane0_smp_valid``, 191.1 ps. With the setup
+uncertainty of 27 ps a sample must reach the pin 889 - 27 + 15.2 =
+877.2 ps after the edge at the ``clk_a`` pin, and with the hold uncertainty
+of 10 ps it must stay until 201.1 ps after it. The DSP's demux register is
+clocked 357.6 ps after that edge, so within the budget the sample arrives
+by 357.6 + 444 = 801.6 ps, which leaves 75.6 ps of setup at the pins, and
+changes no earlier than 357.6 ps, which leaves 156.5 ps of hold. On the
+output side the view gives at most 552.3 ps from the ``clk_a`` pin to
+``lane0_frw_word[9]`` with the 5 fF load. The DSP captures 357.6 + 889 =
+1,246.6 ps after the edge and needs the word 400 ps before that, at
+846.6 ps, which leaves 294.3 ps. These margins are the view's, with the
+5% OCV derates of sign-off, and they assume the DSP clocks its registers
+at exactly the mean insertion. Flat timing gives the margins inside the
+macro on every path.
+
+Two tools read these budgets differently, and the difference explains the
+rows marked ``tool:`` in ``signoff/pending``:
+
+- The sign-off command times the top with each lane as its Liberty view,
+  where the lanes' registers are not registers, so the mean arrival over
+  the top's registers leaves them out and the budgets of the lanes' sample
+  and scan inputs and of ``scan_out[31:0]`` count from the ideal edge at
+  the port. It reads up to -223.1 ps of hold on the 2,088 sample and lane
+  scan inputs and -193.4 ps of output setup on ``scan_out`` (run
+  top-signoff-17). The read-back of the views with ideal clocks at the
+  wrapper's ports gives the same picture (setup -197.3 ps, hold -225.9 ps
+  in func_a at SS, run handoff-9).
+- Flat timing reads the top with every lane as its routed netlist and
+  parasitics, so it measures the budgets from the lanes' registers as the
+  specification states. Its worst figures are +11.2 ps setup and +39.8 ps
+  hold at SS, and +10.4 ps hold at FF, in func_a (run checks-flat-15).
+
+Packet and core scan budgets count from registers that both tools see, so
+both read them alike.
+
+Latency
+-------
+
+The testbench's sustained runs measure a block's last valid beat at the
+lane's pins to the ``frw_strobe`` of the word that contains it, worst over
+every word of the sustained window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - lane clock
+     - latency
+     - limit
+   * - ``workload_a``
+     - ``clk_a``
+     - 114.681 ns
+     - 160 ns
+   * - ``workload_b``
+     - ``clk_b``
+     - 119.970 ns
+     -
+
+Both figures come from the sign-off command's testbench runs of
+top-signoff-16, on RTL and on the final netlist of top-final-11 alike. They
+were not run on the netlist of top-final-13, whose RTL is the same.
 
 Modes
 -----
@@ -123,22 +502,41 @@ drives are switched without a handshake.
 Resets
 ------
 
-At power-up, start all clocks and hold ``rst_core_n`` and every bit of
-``rst_lane_n`` low for at least 16 ``clk_b`` cycles (21.3 ns). Both sample
-clocks must run during a lane reset, because each lane's clock mux has a
-side on each of them and its flops settle only on their own clocks. The
-resets can be released in any order. ``CLK_SEL`` is then 0 and every lane
-runs on ``clk_a``.
+Every reset asserts asynchronously and is released through a two-flop
+synchronizer (``tfe_reset_sync``) in each domain that it clears. The
+minimum lengths come from the interface page (Resets), where the
+specification shows that they cover the longest chain of clears.
 
-The core accepts its first request word at the third ``clk_core`` rising
-edge after ``rst_core_n`` rises. Lane k accepts beats from the third rising
-edge of its lane clock after ``rst_lane_n[k]`` rises, and the beat at that
-edge is the first of a block.
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - first transfer accepted
+   * - ``rst_core_n``
+     - 16 ``clk_core`` cycles (16 ns)
+     - a request word at the third ``clk_core`` rising edge after the
+       release
+   * - ``rst_lane_n[k]``
+     - 16 ``clk_b`` cycles (21.3 ns), on either sample clock
+     - a beat at the third rising edge of lane k's clock after the release,
+       and that beat is the first of a block
+   * - both together
+     - 16 ``clk_b`` cycles
+     - as above for each
+
+At power-up, start all clocks and hold ``rst_core_n`` and every bit of
+``rst_lane_n`` low for at least 16 ``clk_b`` cycles. Both sample clocks
+must run during a lane reset, because each lane's clock mux has a side on
+each of them and its flops settle only on their own clocks. The resets can
+be released in any order. ``CLK_SEL`` is then 0 and every lane runs on
+``clk_a``.
 
 A core reset alone returns every register except ``CLK_SEL`` to its reset
 value, so software must program the block again. The lanes keep running on
 their clocks and keep their last Farrow word, and an update on its way to a
-lane completes.
+lane completes. ``CLK_SEL`` bit k returns to 0 only while ``rst_core_n`` and
+``rst_lane_n[k]`` are asserted together.
 
 Bring-up
 --------
@@ -189,10 +587,22 @@ shows it. From then on each enabled lane gets one word per block, counted in
 Switching a lane's clock
 ------------------------
 
-Write ``CLK_SEL`` with bit k changed. The change is applied once 16 core
-cycles have passed since the lane's last applied change, and ``STATUS`` bits
-15:8 show it. The lane's clock switches within 6 cycles of the new clock,
-and the DSP moves the lane's demux and resampler to the same clock. Lane k is
+Write ``CLK_SEL`` with bit k changed. The register file applies the change
+once 16 core cycles have passed since the lane's last applied change (a
+hold counter loaded with 15 at each change, in ``tfe_regfile``), and never
+while ``rst_core_n`` or ``rst_lane_n[k]`` is asserted. A later write within
+those 16 cycles is applied when they end, and ``STATUS`` bits 15:8 show the
+applied select. The hold keeps the lane's ``clk_sel`` pin steady for 16 ns,
+which the mux needs because a second change inside its 4.4 ns busy time
+could open both gates.
+
+The lane's mux then stops the old clock and starts the new one. From
+``clk_a`` to ``clk_b`` the new clock's first edge comes within 2 ``clk_a``
+plus 3 ``clk_b`` cycles (5.8 ns), and from ``clk_b`` to ``clk_a`` within
+2 ``clk_b`` plus 3 ``clk_a`` cycles (5.3 ns). The mux check on the routed
+lane measured the worst switch at 6.33 ``clk_a`` cycles against 8 and the
+shortest lane-clock pulse at 444.5 ps against half a ``clk_a`` period, 444.5 ps (run lane-checks-8).
+The DSP moves the lane's demux and resampler to the same clock. Lane k is
 cleared, its first result after the change is dropped, and it restarts by
 the start rule. Its window is full again N + 1 blocks after the switch, and
 its Farrow word holds its last value until then.
@@ -218,35 +628,3 @@ The counters ``RESULTS<k>`` and ``WORDS<k>`` are not reset. The lane's first
 result comes 256 valid beats after it starts taking beats, and from there
 the lane refills as after a clock switch, with the same choice about
 ``LANE_ENABLE``.
-
-M7 reserve
-----------
-
-One third of the M7 tracks, over the whole outline, is left free for the
-DSP's cross-chip buses. The macro blocks M7 in regular stripes and leaves
-the rest open, so the LEF shows the free tracks. The DSP may route over the
-macro in those tracks only, since M8 and M9 carry the macro's supply grid.
-The stripe pitch is set by the top's floorplan stage, which is not built
-yet.
-
-Power
------
-
-The macro's grid runs to M9 and is fed at bump sites in a regular array,
-with half the pitch over the north band and one VDD and one VSS site over
-each of the four SRAM pairs. Each SRAM is counted at 5 mW, so a pair draws
-10 mW in about 40 x 42 um. The static IR drop is held to 2.5% at the top and
-0.5% in a lane, and both figures assume supply at exactly those sites, so
-the DSP's bumps or straps must land on them. The top's floorplan stage
-writes the list of sites, and the hand-off carries it.
-
-Port budgets
-------------
-
-The port budgets are given in the specification (Port budgets) and set in
-the SDC of each mode. They count from the mean clock arrival at the port
-registers, so the DSP side owns the rest of each period. For example, in
-func_a a sample beat may reach ``lane<k>_smp_data`` up to 0.444 ns after the
-mean arrival of ``clk_a`` at the lane's input registers, and a Farrow word
-leaves the macro's pins at least 0.400 ns before the next such edge. Every
-port is timed with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load.
