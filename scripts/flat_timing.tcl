@@ -262,9 +262,16 @@ if {$mode in {func_a func_b}} {
                    -group_path_count 100000 -endpoint_path_count 1] {
       set port_registers([get_full_name [get_cells -of_objects [$end pin]]]) 1
     }
-    foreach end [find_timing_paths -to [get_ports "lane${k}_frw_*"] -path_delay max \
-                   -group_path_count 100000 -endpoint_path_count 1] {
-      set port_registers([get_full_name [get_cells -of_objects [lindex [[$end path] pins] 0]]]) 1
+    set farrow 0
+    foreach pin $registers {
+      set name [get_full_name [get_cells -of_objects $pin]]
+      if {[string match "u_lane$k/u_return.frw_*" $name]} {
+        set port_registers($name) 1
+        incr farrow
+      }
+    }
+    if {$farrow < 2} {
+      error "u_lane$k: no Farrow register on $lane_clock"
     }
     set from_port {}
     set from_pin {}
@@ -274,7 +281,7 @@ if {$mode in {func_a func_b}} {
       lappend from_port $time
       lappend from_pin [expr {$time - $entry}]
     }
-    if {[llength $from_port] < 257} {
+    if {[llength $from_port] < 257 + $farrow} {
       error "u_lane$k: only [llength $from_port] port registers on $lane_clock"
     }
     puts $out "ports $k $lane_clock pin [spread $from_pin] port [spread $from_port]$tag"

@@ -71,6 +71,7 @@ step flat-timing make flat-timing
 step clock-check make clock-check
 step layout-check make layout-check
 step gate-v1-report make gate-v1-report
+step size-report make size-report
 step handoff make handoff
 if wait "$top_pid"; then
   results+=("pass  top-signoff ($(cat build/top-signoff.seconds) s, beside the own checks)")
