@@ -9,10 +9,8 @@
 # the path's hold improves, 3 ps of setup stay at the cell's outputs and a flop keeps the target's hold at its
 # inputs.
 # The swap needs no new placement or routing, as in the ECO.
-# The target is 10 ps, not 5: flat timing reads the scan_en port's hold 7.4 ps below this session, since
-# there the mean clock arrival that the port's budget counts from takes in the lanes' registers too. With
-# 5 ps, the shift path from scan_en to u_estimator.u_cordic.g_step[15].next_z[16] kept 6.4 ps here and read
-# -0.9 ps in flat timing at FF (checks-flat-14).
+# The target is 10 ps, not 5, to leave flat timing its 5 ps of hold margin on the port paths: it picks the
+# ports' reference register at each corner alone, and this session across both corners.
 source [file dirname [info script]]/top_corners.tcl
 read_flow_constraints
 foreach corner $corners {
