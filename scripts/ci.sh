@@ -3,21 +3,21 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
+mkdir -p build/ci
+results=build/ci/results.txt
+: > "$results"
 
+# Steps in background groups count through the results file.
 step() {
   local name=$1
   shift
   echo "=== $name"
   local start=$SECONDS
   if "$@"; then
-    passed=$((passed + 1))
+    echo "pass $name" >> "$results"
     echo "=== $name: pass ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo "FAIL $name" >> "$results"
     echo "=== $name: FAIL ($((SECONDS - start)) s)"
   fi
 }
@@ -33,47 +33,79 @@ signoff_step() {
   tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
-mkdir -p build/ci
+# A background group writes its own log, printed when the group is joined, so that each step's lines stay
+# together. A group that dies fails the run.
+mkdir -p build/ci/groups
+declare -A group_pids
+group_failures=()
 
-step model python3 model/test_model.py
-step xcheck make xcheck
-step crossing-hold make crossing-hold
+group() {
+  local name=$1
+  shift
+  {
+    local start=$SECONDS
+    "$@"
+    echo "=== group $name: from $start s to $SECONDS s"
+  } > "build/ci/groups/$name.log" 2>&1 &
+  group_pids[$name]=$!
+}
 
-# function groups of both levels, in the background while the lane is built
-signoff_step build/ci/courser_tfe.function.log signoff/courser_tfe.toml \
-  --only lock,design,bench,coverage,mutants -j 4 --out build/ci/courser_tfe.function > /dev/null 2>&1 &
-top_function=$!
-signoff_step build/ci/tfe_lane.function.log signoff/tfe_lane.toml \
-  --only lock,design,bench,coverage,mutants -j 3 --out build/ci/tfe_lane.function > /dev/null 2>&1 &
-lane_function=$!
+join_group() {
+  local name=$1
+  wait "${group_pids[$name]}"
+  local status=$?
+  cat "build/ci/groups/$name.log"
+  if [ "$status" -ne 0 ]; then
+    group_failures+=("group $name (exit $status)")
+    echo "=== group $name: FAIL (exit $status)"
+  fi
+}
+
+function_groups() {
+  local level=$1
+  local jobs=$2
+  step "$level-function" signoff_step "build/ci/$level.function.log" "signoff/$level.toml" \
+    --only lock,design,bench,coverage,mutants -j "$jobs" --out "build/ci/$level.function"
+}
+
+own_checks() {
+  step model python3 model/test_model.py
+  step xcheck make xcheck
+  step crossing-hold make crossing-hold
+}
+
+lane_checks() {
+  step lane-check make lane-check
+  step lane-early signoff_step build/ci/tfe_lane.early.log signoff/tfe_lane.toml \
+    --early build/tfe_lane/3_3_place.odb -j 4 --out build/ci/tfe_lane.early
+}
+
+# Thread counts stay pinned, because a run repeats exactly only at its own count. The own checks and the
+# top's synthesis take one thread each, beside the lane's synthesis, which takes one too.
+group courser_tfe-function function_groups courser_tfe 4
+group tfe_lane-function function_groups tfe_lane 3
+group own-checks own_checks
+group top-synth step top-synth make top-synth
 
 step lane-place make lane-place LANE_THREADS=8
-step lane-check make lane-check
-step lane-early signoff_step build/ci/tfe_lane.early.log signoff/tfe_lane.toml \
-  --early build/tfe_lane/3_3_place.odb -j 4 --out build/ci/tfe_lane.early
-step top-synth make top-synth
+
+# lane checks beside the top's views, floorplan and early run
+group lane-checks lane_checks
+join_group top-synth
 step top-views make top-views TOP_LANE_ODB=build/tfe_lane/3_3_place.odb
 step top-floorplan make top-floorplan top-check TOP_LANE_ODB=build/tfe_lane/3_3_place.odb
 step top-early signoff_step build/ci/courser_tfe.early.log signoff/courser_tfe.toml \
   --early build/courser_tfe/1_synth.v -j 4 --out build/ci/courser_tfe.early
 
-# the function groups started above
-for level in tfe_lane courser_tfe; do
-  if [ "$level" = tfe_lane ]; then job=$lane_function; else job=$top_function; fi
-  echo "=== $level function groups"
-  if wait "$job"; then
-    passed=$((passed + 1))
-    echo "=== $level-function: pass"
-  else
-    failed=$((failed + 1))
-    failures+=("$level-function")
-    echo "=== $level-function: FAIL"
-  fi
-  cat build/ci/$level.function.log
+for name in own-checks lane-checks tfe_lane-function courser_tfe-function; do
+  join_group "$name"
 done
 
-for name in "${failures[@]}"; do
+passed=$(grep -c '^pass ' "$results")
+failed=$(grep -c '^FAIL ' "$results")
+for name in $(sed -n 's/^FAIL //p' "$results") "${group_failures[@]}"; do
   echo "failed: $name"
 done
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+echo "=== landing checks: $SECONDS s"
+echo "$passed passed, $((failed + ${#group_failures[@]})) failed"
+[ "$failed" -eq 0 ] && [ "${#group_failures[@]}" -eq 0 ]
