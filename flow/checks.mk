@@ -85,8 +85,9 @@ flat-timing:
 	  > $(FLAT_BUILD)/self_test_timing/check.txt; test $$? -eq 1
 	grep -q '^FAIL func_a SS setup slack' $(FLAT_BUILD)/self_test_timing/check.txt
 	grep -q '^FAIL func_a SS samples: 1 of 2056 ports untimed in setup' $(FLAT_BUILD)/self_test_timing/check.txt
+	grep -q '^FAIL func_a SS farrow: 1 of 264 ports untimed in setup' $(FLAT_BUILD)/self_test_timing/check.txt
 	grep -q '^FAIL func_a SS lane_scan_out: 1 of 32 ports untimed in setup' $(FLAT_BUILD)/self_test_timing/check.txt
-	@echo "self-test: flat timing with clk_core tightened and two ports untimed fails"; cat $(FLAT_BUILD)/self_test_timing/check.txt
+	@echo "self-test: flat timing with clk_core tightened and three ports untimed fails"; cat $(FLAT_BUILD)/self_test_timing/check.txt
 	$(MAKE) --no-print-directory -j 3 $(FLAT_TIMING_RESULTS)
 	tclsh scripts/flat_check.tcl timing $(FLAT_TIMING_RESULTS)
 

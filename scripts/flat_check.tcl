@@ -113,7 +113,7 @@ if {$command eq "timing"} {
     if {![dict size [dict get $result endpoints]]} {
       broken "$path: no endpoints lines"
     }
-    foreach group {samples lane_scan_in lane_scan_out} {
+    foreach group {samples farrow lane_scan_in lane_scan_out} {
       if {![dict exists $result endpoints $group]} {
         broken "$path: no endpoints line for $group"
       }

@@ -177,13 +177,15 @@ proc port_slack {port side} {
   return $worst
 }
 set sample_ports [get_ports {lane*_smp_data[*] lane*_smp_valid}]
+set farrow_ports [get_ports {lane*_frw_word[*] lane*_frw_strobe}]
 set lane_scan_in {}
 set lane_scan_out {}
 for {set bit 0} {$bit < 32} {incr bit} {
   lappend lane_scan_in [get_ports "scan_in\[$bit\]"]
   lappend lane_scan_out [get_ports "scan_out\[$bit\]"]
 }
-foreach {group ports} [list samples $sample_ports lane_scan_in $lane_scan_in lane_scan_out $lane_scan_out] {
+foreach {group ports} [list samples $sample_ports farrow $farrow_ports lane_scan_in $lane_scan_in \
+                          lane_scan_out $lane_scan_out] {
   set line "endpoints $group [llength $ports]"
   foreach side {max min} {
     set timed 0
@@ -256,22 +258,22 @@ if {$mode in {func_a func_b}} {
     }
     puts $out "lane $k $lane_clock pin [spread $from_pin] port [spread $from_port]$tag"
 
-    # the port registers alone: those at the sample inputs and at the Farrow outputs
+    # the port registers alone, by their RTL names: sample (u_round.beat, beat_valid) and Farrow registers
     array unset port_registers
-    foreach end [find_timing_paths -from [get_ports "lane${k}_smp_*"] -path_delay max \
-                   -group_path_count 100000 -endpoint_path_count 1] {
-      set port_registers([get_full_name [get_cells -of_objects [$end pin]]]) 1
-    }
+    set sample 0
     set farrow 0
     foreach pin $registers {
       set name [get_full_name [get_cells -of_objects $pin]]
-      if {[string match "u_lane$k/u_return.frw_*" $name]} {
+      if {[string match "u_lane$k/u_round.beat*" $name]} {
+        set port_registers($name) 1
+        incr sample
+      } elseif {[string match "u_lane$k/u_return.frw_*" $name]} {
         set port_registers($name) 1
         incr farrow
       }
     }
-    if {$farrow < 2} {
-      error "u_lane$k: no Farrow register on $lane_clock"
+    if {$sample != 257 || $farrow != 33} {
+      error "u_lane$k: $sample sample and $farrow Farrow registers on $lane_clock, expected 257 and 33"
     }
     set from_port {}
     set from_pin {}
@@ -280,9 +282,6 @@ if {$mode in {func_a func_b}} {
       set time [arrival $pin]
       lappend from_port $time
       lappend from_pin [expr {$time - $entry}]
-    }
-    if {[llength $from_port] < 257 + $farrow} {
-      error "u_lane$k: only [llength $from_port] port registers on $lane_clock"
     }
     puts $out "ports $k $lane_clock pin [spread $from_pin] port [spread $from_port]$tag"
   }
