@@ -215,17 +215,14 @@ clocks to the insertion below, which is the same in both modes within a few
 picoseconds.
 
 The table gives the clock insertion from the macro's ``clk_a`` pin in
-func_a and from its ``clk_b`` pin in func_b to each lane's registers, with
-each register's arrival taken midway between its early and late arrival,
-and the difference of the means (func_b less func_a). The figures are flat
-timing's, read from the results in ``build/checks/flat`` with which the
-hand-off of run handoff-9 was built. Those results hold only the figures
-over all 1,271 registers of each lane (``lane`` lines) and were written
-before top-final-13 reached that folder, and their run is not recorded.
-The port registers' own figures (``ports`` lines) come with the next flat
-timing run, and ``make handoff`` takes those and fails without them.
+func_a and from its ``clk_b`` pin in func_b to each lane's port registers
+(its 257 sample and 33 Farrow registers), with each register's arrival
+taken midway between its early and late arrival, and the difference of the
+means (func_b less func_a). The figures are flat timing's (run
+checks-flat-17), and ``make handoff`` writes them to
+``lane_insertion.txt``.
 
-.. list-table:: Lane insertion, ps
+.. list-table:: Lane insertion to the port registers, ps
    :header-rows: 1
 
    * - corner
@@ -239,150 +236,150 @@ timing run, and ``make handoff`` takes those and fails without them.
      - difference
    * - SS
      - 0
-     - 334.1
-     - 357.6
+     - 338.3
+     - 367.6
      - 375.7
-     - 337.6
-     - 361.1
-     - 379.2
-     - +3.5
+     - 341.8
+     - 371.2
+     - 379.3
+     - +3.6
    * - SS
      - 1
-     - 334.1
-     - 357.6
+     - 338.3
+     - 367.6
      - 375.7
-     - 337.6
-     - 361.1
-     - 379.2
-     - +3.5
+     - 341.8
+     - 371.2
+     - 379.3
+     - +3.6
    * - SS
      - 2
-     - 336.5
-     - 360.0
+     - 340.7
+     - 370.0
      - 378.1
-     - 340.4
-     - 363.9
-     - 381.9
+     - 344.6
+     - 373.9
+     - 382.0
      - +3.9
    * - SS
      - 3
-     - 336.5
-     - 360.0
+     - 340.7
+     - 370.0
      - 378.1
-     - 340.4
-     - 363.9
-     - 381.9
+     - 344.6
+     - 373.9
+     - 382.0
      - +3.9
    * - SS
      - 4
-     - 336.9
-     - 360.4
+     - 341.0
+     - 370.4
      - 378.5
-     - 340.6
-     - 364.1
-     - 382.2
-     - +3.7
+     - 344.4
+     - 373.8
+     - 381.8
+     - +3.4
    * - SS
      - 5
-     - 336.9
-     - 360.4
+     - 341.0
+     - 370.4
      - 378.5
-     - 340.6
-     - 364.1
-     - 382.2
-     - +3.7
+     - 344.4
+     - 373.8
+     - 381.8
+     - +3.4
    * - SS
      - 6
-     - 333.5
-     - 357.0
-     - 375.0
-     - 337.0
-     - 360.5
-     - 378.6
-     - +3.5
+     - 338.0
+     - 367.4
+     - 375.4
+     - 341.2
+     - 370.6
+     - 378.7
+     - +3.2
    * - SS
      - 7
-     - 333.5
-     - 357.0
-     - 375.0
-     - 337.0
-     - 360.5
-     - 378.6
-     - +3.5
+     - 338.0
+     - 367.4
+     - 375.4
+     - 341.2
+     - 370.6
+     - 378.7
+     - +3.2
    * - FF
      - 0
-     - 206.7
-     - 225.9
+     - 209.6
+     - 235.3
      - 243.0
-     - 208.6
-     - 227.9
-     - 244.9
-     - +2.0
+     - 211.6
+     - 237.2
+     - 245.0
+     - +1.9
    * - FF
      - 1
-     - 206.7
-     - 225.9
+     - 209.6
+     - 235.3
      - 243.0
-     - 208.6
-     - 227.9
-     - 244.9
-     - +2.0
+     - 211.6
+     - 237.2
+     - 245.0
+     - +1.9
    * - FF
      - 2
-     - 208.8
-     - 228.1
+     - 211.8
+     - 237.4
      - 245.2
-     - 211.0
-     - 230.2
-     - 247.3
-     - +2.1
+     - 214.0
+     - 239.6
+     - 247.4
+     - +2.2
    * - FF
      - 3
-     - 208.8
-     - 228.1
+     - 211.8
+     - 237.4
      - 245.2
-     - 211.0
-     - 230.2
-     - 247.3
-     - +2.1
+     - 214.0
+     - 239.6
+     - 247.4
+     - +2.2
    * - FF
      - 4
-     - 209.0
-     - 228.3
+     - 212.0
+     - 237.6
      - 245.4
-     - 211.2
-     - 230.4
-     - 247.5
-     - +2.1
+     - 214.0
+     - 239.6
+     - 247.4
+     - +2.0
    * - FF
      - 5
-     - 209.0
-     - 228.3
+     - 212.0
+     - 237.6
      - 245.4
-     - 211.2
-     - 230.4
-     - 247.5
-     - +2.1
+     - 214.0
+     - 239.6
+     - 247.4
+     - +2.0
    * - FF
      - 6
-     - 206.0
-     - 225.3
-     - 242.4
-     - 208.2
-     - 227.4
+     - 209.1
+     - 234.8
+     - 242.5
+     - 211.2
+     - 236.8
      - 244.5
-     - +2.1
+     - +2.0
    * - FF
      - 7
-     - 206.0
-     - 225.3
-     - 242.4
-     - 208.2
-     - 227.4
+     - 209.1
+     - 234.8
+     - 242.5
+     - 211.2
+     - 236.8
      - 244.5
-     - +2.1
+     - +2.0
 
-The two modes differ by at most 3.9 ps at SS and 2.1 ps at FF, against the
+The two modes differ by at most 3.9 ps at SS and 2.2 ps at FF, against the
 specification's 40 ps.
 
 Port budgets at the pins
@@ -400,20 +397,26 @@ from 400 ps (600 ps in func_b) before the DSP's capturing edge. Packets
 count in the same way from the mean arrival of ``clk_core`` at the core's
 registers, 550 ps each way.
 
-Take lane 0's sample inputs in func_a at SS, where the table's mean
-insertion is 357.6 ps. The func_a SS view puts the latest setup at
-``lane0_smp_data[101]``, -15.2 ps against ``clk_a`` at the macro's pin, and
-the largest hold at ``lane0_smp_valid``, 191.1 ps. With the setup
-uncertainty of 27 ps a sample must reach the pin 889 - 27 + 15.2 =
-877.2 ps after the edge at the ``clk_a`` pin, and with the hold uncertainty
-of 10 ps it must stay until 201.1 ps after it. The DSP's demux register is
-clocked 357.6 ps after that edge, so within the budget the sample arrives
-by 357.6 + 444 = 801.6 ps, which leaves 75.6 ps of setup at the pins, and
-changes no earlier than 357.6 ps, which leaves 156.5 ps of hold. On the
-output side the view gives at most 552.3 ps from the ``clk_a`` pin to
-``lane0_frw_word[9]`` with the 5 fF load. The DSP captures 357.6 + 889 =
-1,246.6 ps after the edge and needs the word 400 ps before that, at
-846.6 ps, which leaves 294.3 ps. These margins are the view's, with the
+As timed, the budgets count from the mean arrival over every lane register
+on the lane clock, 358.5 ps at SS in func_a over the eight lanes (the
+reference register of flat timing, run checks-flat-17). The port registers
+come 9 to 12 ps after that mean (table above), so a DSP that balances to
+the port registers' mean gains that much hold and gives up as much setup
+against the figures below.
+
+Take lane 0's sample inputs in func_a at SS. The func_a SS view puts the
+latest setup at ``lane0_smp_data[101]``, -15.2 ps against ``clk_a`` at the
+macro's pin, and the largest hold at ``lane0_smp_valid``, 191.1 ps. With
+the setup uncertainty of 27 ps a sample must reach the pin 889 - 27 + 15.2
+= 877.2 ps after the edge at the ``clk_a`` pin, and with the hold
+uncertainty of 10 ps it must stay until 201.1 ps after it. The DSP's demux
+register is clocked 358.5 ps after that edge, so within the budget the
+sample arrives by 358.5 + 444 = 802.5 ps, which leaves 74.7 ps of setup at
+the pins, and changes no earlier than 358.5 ps, which leaves 157.4 ps of
+hold. On the output side the view gives at most 552.3 ps from the ``clk_a``
+pin to ``lane0_frw_word[9]`` with the 5 fF load. The DSP captures 358.5 +
+889 = 1,247.5 ps after the edge and needs the word 400 ps before that, at
+847.5 ps, which leaves 295.2 ps. These margins are the view's, with the
 5% OCV derates of sign-off, and they assume the DSP clocks its registers
 at exactly the mean insertion. Flat timing gives the margins inside the
 macro on every path.
@@ -421,19 +424,22 @@ macro on every path.
 Two tools read these budgets differently, and the difference explains the
 rows marked ``tool:`` in ``signoff/pending``:
 
-- The sign-off command times the top with each lane as its Liberty view,
-  where the lanes' registers are not registers, so the mean arrival over
-  the top's registers leaves them out and the budgets of the lanes' sample
-  and scan inputs and of ``scan_out[31:0]`` count from the ideal edge at
-  the port. It reads up to -223.1 ps of hold on the 2,088 sample and lane
-  scan inputs and -193.4 ps of output setup on ``scan_out`` (run
-  top-signoff-17). The read-back of the views with ideal clocks at the
-  wrapper's ports gives the same picture (setup -197.3 ps, hold -225.9 ps
-  in func_a at SS, run handoff-9).
+- The sign-off command times the top with each lane as its Liberty view.
+  Its measure of the mean arrival leaves out the instances of hardened
+  blocks, and ``clk_a`` and ``clk_b`` reach no other register, so the
+  budgets of the lanes' sample and scan inputs, their Farrow outputs and
+  ``scan_out[31:0]`` count from the ideal edge at the port. It reads up to
+  -223.1 ps of hold on the 2,088 sample and lane scan inputs, and -119.6 ps
+  of output setup on the Farrow outputs and -193.4 ps on ``scan_out`` in
+  func_a at SS (run top-signoff-17). The read-back of the views with ideal
+  clocks at the wrapper's ports gives the same picture (setup -197.3 ps,
+  hold -225.9 ps in func_a at SS, run handoff-9).
 - Flat timing reads the top with every lane as its routed netlist and
-  parasitics, so it measures the budgets from the lanes' registers as the
-  specification states. Its worst figures are +11.2 ps setup and +39.8 ps
-  hold at SS, and +10.4 ps hold at FF, in func_a (run checks-flat-15).
+  parasitics, so it measures these budgets from the lanes' registers. It
+  times each of those ports in every mode and corner. The worst figures on
+  them are +21.9 ps of hold (a sample input in shift at FF) and +33.4 ps
+  of setup (a sample input in func_a at SS), and over the whole macro
+  +11.2 ps of setup and +10.4 ps of hold (run checks-flat-17).
 
 Packet and core scan budgets count from registers that both tools see, so
 both read them alike.
