@@ -27,7 +27,7 @@ The top's SDC counts every port budget from ``at_mean_arrival``, which
 returns the register nearest the mean clock arrival over the registers of
 that clock. Its measure leaves out every instance of a block master, so the
 registers inside the hardened lanes never count. ``clk_a`` and ``clk_b``
-reach no other register, and for the lanes' ports the helper returns the
+reach no other register, and for the lanes' ports the procedure returns the
 bare clock. The sign-off constraint log shows it (``timing/func_a/FF``):
 
 .. code-block:: text
