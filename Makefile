@@ -52,6 +52,8 @@ HANDOFF_SPEF ?= $(TOP_BUILD)/6_final.spef
 HANDOFF_FLAT ?= $(CHECK_BUILD)/flat
 HANDOFF_FLAT_RUN ?=
 HANDOFF_INSERTION_FLAGS ?=
+HANDOFF_INSERTION = python3 scripts/handoff_insertion.py --flat $(HANDOFF_FLAT) --run "$(HANDOFF_FLAT_RUN)" \
+  $(HANDOFF_INSERTION_FLAGS)
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 HANDOFF_LANE_ENV = TOP_LANE_ODB=$(LANE_BUILD)/6_final.odb TOP_LANE_SPEF=$(LANE_BUILD)/6_final.spef \
   TOP_LANE_SDC=constraints/tfe_lane.sdc TOP_HANDOFF_LANE_DIR=$(HANDOFF)/tfe_lane
@@ -119,8 +121,7 @@ handoff: $(TOP_BUILD)/6_final.gds $(TOP_VIEWS)/tfe_lane.lef
 	rm -f $(HANDOFF)/work/*.v
 	$(HANDOFF_PYTHON) scripts/handoff_gds.py $(HANDOFF)/courser_tfe/courser_tfe.gds --abstract fakeram_256x64 \
 	  --out $(HANDOFF)/courser_tfe/gds_content.txt
-	python3 scripts/handoff_insertion.py --flat $(HANDOFF_FLAT) --run "$(HANDOFF_FLAT_RUN)" $(HANDOFF_INSERTION_FLAGS) \
-	  --out $(HANDOFF)/courser_tfe/lane_insertion.txt
+	$(HANDOFF_INSERTION) --out $(HANDOFF)/courser_tfe/lane_insertion.txt
 	# read-back: the damaged copy must fail on its two faults, then the hand-off must pass
 	python3 tests/cases/handoff_damage.py $(HANDOFF)/courser_tfe $(HANDOFF)/self_test/courser_tfe
 	python3 scripts/handoff_readback.py --macro $(HANDOFF)/self_test/courser_tfe --work $(HANDOFF)/self_test/work \
@@ -130,4 +131,8 @@ handoff: $(TOP_BUILD)/6_final.gds $(TOP_VIEWS)/tfe_lane.lef
 	@echo "self-test: the read-back rejects a clk_b arc in func_a and a LEF without the M7 openings"
 	python3 scripts/handoff_readback.py --macro $(HANDOFF)/courser_tfe --work $(HANDOFF)/work/readback \
 	  --out $(HANDOFF)/readback.txt
+	# the shipped lane insertion against release 1.0's
+	$(INSERTION_CHECK) $(HANDOFF)/courser_tfe/lane_insertion.txt > $(HANDOFF)/insertion_check.txt \
+	  || { cat $(HANDOFF)/insertion_check.txt; exit 1; }
+	tail -2 $(HANDOFF)/insertion_check.txt
 	ls -l $(HANDOFF)/courser_tfe $(HANDOFF)/tfe_lane

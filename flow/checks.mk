@@ -14,7 +14,8 @@ TOP_CHECK_LANE_ODB ?= build/tfe_lane/6_final.odb
 SCAN_SHIFT_TOP = python3 scripts/scan_shift.py --odb $(TOP_CHECK_ODB) --top courser_tfe --stem courser_tfe \
   --macro tfe_lane=$(TOP_CHECK_LANE_ODB) --model tb/models/fakeram_256x64.sv --work $(CHECK_BUILD)/scan_shift_top
 
-.PHONY: xcheck crossing-hold scan-shift scan-shift-top mux-check flat-timing clock-check layout-check gate-v1-report
+.PHONY: xcheck crossing-hold scan-shift scan-shift-top mux-check flat-timing clock-check layout-check gate-v1-report \
+  insertion-self-test insertion-check
 
 # Every target first runs its script on a bad input, which must fail.
 xcheck:
@@ -148,3 +149,34 @@ size-report:
 	mkdir -p $(SIZE_BUILD)
 	python3 scripts/size_report.py --top-netlist $(SIZE_TOP_NETLIST) --lane-netlist $(SIZE_LANE_NETLIST) \
 	  --top-odb $(SIZE_TOP_ODB) --lane-odb $(SIZE_LANE_ODB) --work $(SIZE_BUILD) --out $(SIZE_BUILD)/size.txt
+
+# Lane insertion against release 1.0's table, which the DSP balances its demux and resampler clocks to.
+# The table is written from flat timing as the hand-off writes it, so this runs before the hand-off.
+INSERTION_REFERENCE = tests/cases/release_1.0_lane_insertion.txt
+INSERTION_BUILD = $(CHECK_BUILD)/insertion
+INSERTION_CHECK = python3 scripts/insertion_check.py --reference $(INSERTION_REFERENCE)
+INSERTION_SELF_TEST = $(INSERTION_BUILD)/self_test
+
+# The damaged tables come from the reference alone, so the self-test runs in CI without a build.
+insertion-self-test:
+	rm -rf $(INSERTION_SELF_TEST)
+	python3 tests/cases/insertion_damage.py $(INSERTION_REFERENCE) $(INSERTION_SELF_TEST)
+	for fault in moved missing registers; do \
+	  $(INSERTION_CHECK) $(INSERTION_SELF_TEST)/$$fault.txt > $(INSERTION_SELF_TEST)/$$fault.out; \
+	  test $$? -eq 1 || { echo "self-test: the $$fault table did not fail"; exit 1; }; \
+	done
+	$(INSERTION_CHECK) $(INSERTION_SELF_TEST)/unparsed.txt > $(INSERTION_SELF_TEST)/unparsed.out; test $$? -eq 2
+	grep -q '^FAIL SS lane 3 func_a: mean 375.1 ps, at 1.0 370.0 ps, moved +5.1 ps' $(INSERTION_SELF_TEST)/moved.out
+	grep -q '^FF *6 func_b *236.8 *231.8 *-5.0$$' $(INSERTION_SELF_TEST)/moved.out
+	test $$(grep -c '^FAIL' $(INSERTION_SELF_TEST)/moved.out) -eq 1
+	grep -q '^FAIL FF lane 7 func_b: missing' $(INSERTION_SELF_TEST)/missing.out
+	grep -q '^FAIL register set' $(INSERTION_SELF_TEST)/registers.out
+	grep -q '^FAIL SS lane 0 func_a: 289 registers' $(INSERTION_SELF_TEST)/registers.out
+	grep -q '^ERROR .*unparsed line: SS 2 ' $(INSERTION_SELF_TEST)/unparsed.out
+	@echo "self-test: a lane moved 5.1 ps, a missing lane, another register set and an unparsed row fail; 5.0 ps passes"
+	@grep -h '^FAIL\|^ERROR' $(INSERTION_SELF_TEST)/*.out
+
+insertion-check: insertion-self-test
+	mkdir -p $(INSERTION_BUILD)
+	$(HANDOFF_INSERTION) --out $(INSERTION_BUILD)/lane_insertion.txt > $(INSERTION_BUILD)/table.log
+	$(INSERTION_CHECK) $(INSERTION_BUILD)/lane_insertion.txt

@@ -72,6 +72,7 @@ own_checks() {
   step model python3 model/test_model.py
   step xcheck make xcheck
   step crossing-hold make crossing-hold
+  step insertion-self-test make insertion-self-test
 }
 
 lane_checks() {

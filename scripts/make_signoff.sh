@@ -68,6 +68,7 @@ step scan-shift make scan-shift CHECK_LANE_ODB=build/tfe_lane/6_final.odb
 step scan-shift-top make scan-shift-top TOP_CHECK_ODB=build/courser_tfe/6_final.odb
 step mux-check make mux-check CHECK_LANE_ODB=build/tfe_lane/6_final.odb
 step flat-timing make flat-timing
+step insertion-check make insertion-check
 step clock-check make clock-check
 step layout-check make layout-check
 step gate-v1-report make gate-v1-report
