@@ -15,7 +15,7 @@ SCAN_SHIFT_TOP = python3 scripts/scan_shift.py --odb $(TOP_CHECK_ODB) --top cour
   --macro tfe_lane=$(TOP_CHECK_LANE_ODB) --model tb/models/fakeram_256x64.sv --work $(CHECK_BUILD)/scan_shift_top
 
 .PHONY: xcheck crossing-hold scan-shift scan-shift-top mux-check flat-timing clock-check layout-check gate-v1-report \
-  insertion-self-test insertion-check
+  insertion-self-test insertion-check abstract-check
 
 # Every target first runs its script on a bad input, which must fail.
 xcheck:
@@ -180,3 +180,34 @@ insertion-check: insertion-self-test
 	mkdir -p $(INSERTION_BUILD)
 	$(HANDOFF_INSERTION) --out $(INSERTION_BUILD)/lane_insertion.txt > $(INSERTION_BUILD)/table.log
 	$(INSERTION_CHECK) $(INSERTION_BUILD)/lane_insertion.txt
+
+# Outline, pins and M7 openings of both abstracts against release 1.0's, on the LEFs that the hand-off ships
+ABSTRACT_REFERENCE = tests/cases/release_1.0_abstracts.txt
+ABSTRACT_LANE_LEF ?= $(HANDOFF)/tfe_lane/tfe_lane.lef
+ABSTRACT_TOP_LEF ?= $(HANDOFF)/courser_tfe/courser_tfe.lef
+ABSTRACT_BUILD = $(CHECK_BUILD)/abstract
+ABSTRACT_CHECK = python3 scripts/abstract_check.py compare --reference $(ABSTRACT_REFERENCE)
+
+abstract-check:
+	@cmp -s $(TOP_VIEWS)/tfe_lane.lef $(ABSTRACT_LANE_LEF) \
+	  || { echo "ERROR $(ABSTRACT_LANE_LEF) is not the lane abstract that the top reads ($(TOP_VIEWS)/tfe_lane.lef)"; exit 2; }
+	rm -rf $(ABSTRACT_BUILD)
+	mkdir -p $(ABSTRACT_BUILD)/self_test
+	python3 tests/cases/abstract_damage.py --lane $(ABSTRACT_LANE_LEF) --top $(ABSTRACT_TOP_LEF) \
+	  --out $(ABSTRACT_BUILD)/self_test
+	$(ABSTRACT_CHECK) --lane $(ABSTRACT_BUILD)/self_test/pin_moved.lef --top $(ABSTRACT_TOP_LEF) \
+	  > $(ABSTRACT_BUILD)/self_test/pin_moved.out; test $$? -eq 1
+	$(ABSTRACT_CHECK) --lane $(ABSTRACT_LANE_LEF) --top $(ABSTRACT_BUILD)/self_test/opening_narrowed.lef \
+	  > $(ABSTRACT_BUILD)/self_test/opening_narrowed.out; test $$? -eq 1
+	$(ABSTRACT_CHECK) --lane $(ABSTRACT_BUILD)/self_test/unparsed.lef --top $(ABSTRACT_TOP_LEF) \
+	  > $(ABSTRACT_BUILD)/self_test/unparsed.out; test $$? -eq 2
+	$(ABSTRACT_CHECK) --lane $(ABSTRACT_LANE_LEF) --top $(ABSTRACT_BUILD)/self_test/missing.lef \
+	  > $(ABSTRACT_BUILD)/self_test/missing.out; test $$? -eq 2
+	grep -q '^FAIL tfe_lane pin smp_data\[0\]' $(ABSTRACT_BUILD)/self_test/pin_moved.out
+	test $$(grep -c '^FAIL tfe_lane' $(ABSTRACT_BUILD)/self_test/pin_moved.out) -eq 1
+	grep -q '^FAIL courser_tfe M7 openings' $(ABSTRACT_BUILD)/self_test/opening_narrowed.out
+	grep -q '^ERROR .*unparsed statement: RECT' $(ABSTRACT_BUILD)/self_test/unparsed.out
+	grep -q '^ERROR .*missing.lef is missing' $(ABSTRACT_BUILD)/self_test/missing.out
+	@echo "self-test: a lane pin one track off, a narrower M7 opening, a cut RECT and a missing LEF fail"
+	@grep -h '^FAIL\|^ERROR' $(ABSTRACT_BUILD)/self_test/*.out
+	$(ABSTRACT_CHECK) --lane $(ABSTRACT_LANE_LEF) --top $(ABSTRACT_TOP_LEF) --out $(ABSTRACT_BUILD)/abstracts.txt

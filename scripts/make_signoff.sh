@@ -74,6 +74,7 @@ step layout-check make layout-check
 step gate-v1-report make gate-v1-report
 step size-report make size-report
 step handoff make handoff
+step abstract-check make abstract-check
 if wait "$top_pid"; then
   results+=("pass  top-signoff ($(cat build/top-signoff.seconds) s, beside the own checks)")
 else
