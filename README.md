@@ -194,7 +194,7 @@ signed off.
 
 | command | what it does |
 |---|---|
-| `make test` | the landing checks (`.ci/run` calls it): model self-checks, reset check, crossings' held buses, both levels' function groups with coverage and mutants, the lane to placement with its constraint and floorplan checks, the top's synthesis, views and floorplan check, early sign-off of both levels; independent groups run side by side at pinned thread counts, about 20 minutes |
+| `make test` | the landing checks (`.ci/run` calls it): model self-checks, reset check, crossings' held buses, the insertion check's self-test, both levels' function groups with coverage and mutants, the lane to placement with its constraint and floorplan checks, the top's synthesis, views and floorplan check, early sign-off of both levels; independent groups run side by side at pinned thread counts, about 20 minutes |
 | `make lane-place`, `make lane-final lane-views` | the lane to detailed placement, or to GDS and its views |
 | `make top-place`, `make top-grt`, `make top-final` | the top to detailed placement, global route, or GDS |
 | `make bench` | the bench's twelve runs, locally |
@@ -202,7 +202,9 @@ signed off.
 | `make flat-timing clock-check layout-check` | flat timing in every mode at SS, TT and FF with every lane as its routed netlist, each port that sign-off counts from the ideal edge timed on its own; clock insertion and skew; SLVT share, utilization, channels and M7 use |
 | `make gate-v1-report` | the router's V1 cuts at the clock gates of the routed top: none inside a DC gate, none under 23 nm corner to corner from a gate's own cut |
 | `make size-report` | cells of both levels by unit (synthesized) and by kind (routed) |
-| `make handoff` | the hand-off views in `build/handoff/` (after `make mux-check` and `make flat-timing`), read back as the DSP top would |
+| `make insertion-check` | each lane's mean clock arrival at its port registers, from flat timing, against release 1.0's lane insertion table: fails on a move of more than 5 ps in a mode and corner, a missing entry or a line that does not parse; `make insertion-self-test` runs its self-test alone |
+| `make handoff` | the hand-off views in `build/handoff/` (after `make mux-check` and `make flat-timing`), read back as the DSP top would, with the insertion check on the table it ships |
+| `make abstract-check` | after `make handoff`, the shipped lane and top LEFs against release 1.0's: outline, every pin and port shape, obstructions and the 28 M7 openings; fails on any difference, a missing file or an unparsed statement |
 | `make signoff` | rebuilds both levels to GDS, runs `signoff` at both levels (the top's beside the own checks), every own check and the hand-off; passes only on SIGNOFF PASS at both levels; `RECORD=1` writes both runs to `runs/signoff.csv`; 4 h 14 min (make-signoff-2) |
 
 The SDCs set no `set_max_transition -clock_path`, so no clock-pin slew check
