@@ -152,12 +152,9 @@ size-report:
 # Power at TT in func_a, func_b and shift, by level and group, and the static drop per rail in func_a
 # and shift. func_a and func_b are sign-off's power check, one run folder each, and the top's func_b run
 # counts each lane at the lane's func_b run through a wrapper configuration. shift is our own simulation of
-# the routed netlists. POWER_FUNC_A_FROM=build/signoff takes func_a from the sign-off runs there instead
-# of running it again. The top's func_a run counts each lane at the run in build/signoff/tfe_lane.
+# the routed netlists. The top's func_a run counts each lane at the lane's sign-off run in
+# build/signoff/tfe_lane, which must exist. About 40 minutes.
 POWER_BUILD = build/power
-POWER_FUNC_A_FROM ?=
-POWER_LANE_FUNC_A = $(or $(POWER_FUNC_A_FROM),$(POWER_BUILD))/$(if $(POWER_FUNC_A_FROM),tfe_lane,lane_func_a)
-POWER_TOP_FUNC_A = $(or $(POWER_FUNC_A_FROM),$(POWER_BUILD))/$(if $(POWER_FUNC_A_FROM),courser_tfe,top_func_a)
 power_run = signoff run $(1) --only power,ir -j $(3) --out $(POWER_BUILD)/$(2) > $(POWER_BUILD)/logs/$(2).log 2>&1 \
   || { tail -5 $(POWER_BUILD)/logs/$(2).log; exit 1; }
 
@@ -169,14 +166,11 @@ power-modes:
 	( $(call power_run,signoff/tfe_lane_func_b.toml,lane_func_b,1) && \
 	  python3 scripts/power_modes.py --top-config $(POWER_BUILD)/lane_func_b $(POWER_BUILD)/courser_tfe_func_b.toml && \
 	  $(call power_run,$(POWER_BUILD)/courser_tfe_func_b.toml,top_func_b,2) ) & func_b=$$!; \
-	pids=""; \
-	if [ -z "$(POWER_FUNC_A_FROM)" ]; then \
-	  ( $(call power_run,signoff/tfe_lane.toml,lane_func_a,1) ) & pids="$$pids $$!"; \
-	  ( $(call power_run,signoff/courser_tfe.toml,top_func_a,1) ) & pids="$$pids $$!"; \
-	fi; \
+	( $(call power_run,signoff/tfe_lane.toml,lane_func_a,1) ) & lane_func_a=$$!; \
+	( $(call power_run,signoff/courser_tfe.toml,top_func_a,1) ) & top_func_a=$$!; \
 	python3 scripts/power_shift.py --model tb/models/fakeram_256x64.sv --work $(POWER_BUILD)/shift \
 	  > $(POWER_BUILD)/logs/shift.log 2>&1 || { tail -5 $(POWER_BUILD)/logs/shift.log; exit 1; }; \
-	for pid in $$pids $$func_b; do wait $$pid || exit 1; done
-	python3 scripts/power_modes.py --lane-run func_a=$(POWER_LANE_FUNC_A) --top-run func_a=$(POWER_TOP_FUNC_A) \
+	for pid in $$lane_func_a $$top_func_a $$func_b; do wait $$pid || exit 1; done
+	python3 scripts/power_modes.py --lane-run func_a=$(POWER_BUILD)/lane_func_a --top-run func_a=$(POWER_BUILD)/top_func_a \
 	  --lane-run func_b=$(POWER_BUILD)/lane_func_b --top-run func_b=$(POWER_BUILD)/top_func_b \
 	  --shift $(POWER_BUILD)/shift --ir-work $(POWER_BUILD)/ir --out $(POWER_BUILD)/power_modes.txt

@@ -13,7 +13,7 @@ import sys
 import tomllib
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-SUPPLY = 0.70
+SCAN_PERIOD_NS = 5.0
 LANES = 8
 
 
@@ -198,12 +198,27 @@ def own_shift(work, sram_mw):
     if not window or toggles <= 0.0:
         raise FigureError(f"no activity in {activity}")
     masters = {}
+    outputs = {}
     for netlist in ("courser_tfe.v", "tfe_lane.v"):
         path = os.path.join(work, netlist)
         if not os.path.isfile(path):
             raise FigureError(f"missing {path}")
-        for cell, name in re.findall(r"^\s*(\w+)\s+\\?(\S+)\s*\(", open(path).read(), re.M):
+        text = open(path).read()
+        for cell, name in re.findall(r"^\s*(\w+)\s+\\?(\S+)\s*\(", text, re.M):
             masters[name] = cell
+        outputs[netlist] = re.findall(r"^\s*SDFH\w+\s+\S+\s*\([^;]*?\.QN\(\\?([^\s)]+)", text, re.M)
+    # Steady shift: every scan flop of the top and of each lane must toggle in the window.
+    flop_nets = outputs["courser_tfe.v"] + [f"u_lane{k}/{net}" for k in range(LANES) for net in outputs["tfe_lane.v"]]
+    densities = {}
+    for line in open(activity):
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) == 3:
+            densities[fields[0]] = float(fields[1])
+    still = [net for net in flop_nets if densities.get(net, 0.0) <= 0.0]
+    if not flop_nets or still:
+        raise FigureError(f"{len(still)} of {len(flop_nets)} scan flop outputs never toggle in the window, such as "
+                          f"{still[:1]}")
+    flop_rate = sum(densities[net] for net in flop_nets) / len(flop_nets) * SCAN_PERIOD_NS
     rows = read_instances_report(os.path.join(work, "instances.txt"), masters)
     clock_path = os.path.join(work, "clock_cells.txt")
     if not os.path.isfile(clock_path):
@@ -251,7 +266,7 @@ def own_shift(work, sram_mw):
         raise FigureError(f"{work}: instances add to {total(top) - srams * sram_mw:.3f} mW, report_power gives {reported:.3f}")
     if min(group["dynamic"] for group in top.values()) <= 0.0:
         raise FigureError(f"{work}: a group has no switching power in shift")
-    return top, per_lane, top_rows, window, srams
+    return top, per_lane, top_rows, window, srams, (len(flop_nets), flop_rate)
 
 
 def write_power_table(path, rows, lanes=None):
@@ -307,7 +322,7 @@ def collect(args):
             if figures["mode"] != mode or figures["corner"] != "TT":
                 raise FigureError(f"a run meant for {mode} at TT measured {figures['mode']} at {figures['corner']}")
         modes[mode] = (lane_groups, top_groups, "sign-off power check", lane_figures, top_figures, lane_rows, top_rows)
-    top_shift, per_lane, shift_rows, window, _ = own_shift(args.shift, sram_mw)
+    top_shift, per_lane, shift_rows, window, _, (flop_count, flop_rate) = own_shift(args.shift, sram_mw)
     lane_totals = {lane: total(groups) for lane, (groups, _) in per_lane.items()}
     worst_lane = max(lane_totals, key=lane_totals.get)
     mean_lane = {group: {key: sum(per_lane[lane][0][group][key] for lane in per_lane) / LANES
@@ -335,7 +350,8 @@ def collect(args):
                      f"{lane_figures['clock_power_mw']:.3f} mW, top clock network {top_figures['clock_power_mw']:.3f} mW "
                      f"in the command's figures")
     lines.append(f"activity shift: random data through all 40 chains at scan_clk 5 ns, scan_en and test_mode high, "
-                 f"other clocks held, {window:.3f} ns of steady shift; lanes {min(lane_totals.values()):.3f} to "
+                 f"other clocks held, {window:.3f} ns of steady shift, all {flop_count} scan flops toggling "
+                 f"{flop_rate:.3f} times a cycle on average; lanes {min(lane_totals.values()):.3f} to "
                  f"{max(lane_totals.values()):.3f} mW each, the worst {worst_lane}")
     lines.append(f"SRAMs include {sram_mw:.1f} mW each from power.macro_mw, as the command counts them")
 

@@ -1,8 +1,8 @@
 # courser_tfe in func_b, for power alone: the bench's workload_b over its sustained window on clk_b
-# Each lane must count at the power of the lane's own func_b run. The command takes a lane's run for a
-# hardened block only when it is a whole run on this GDS, which a power run is not, so make power-modes
-# runs this file through a wrapper in build/power that sets power.macro_mw.tfe_lane from that run.
-# Run alone, it counts the lanes at their func_a sign-off run.
+# Each lane must count at the power of the lane's own func_b run. The command did not take the lane's
+# power-only run as the block's run, so make power-modes runs this file through a wrapper in
+# build/power that sets power.macro_mw.tfe_lane from that run. Run alone, it counts the lanes at
+# their func_a sign-off run.
 include = "signoff/courser_tfe.toml"
 name = "courser_tfe-func_b"
 
