@@ -160,8 +160,8 @@ exactly those points, so the DSP's bumps or straps must land on them.
      - about 277 mA
      - from the power above
    * - power in func_b and in shift
-     - not measured
-     -
+     - 157.5 mW and 79.8 mW (Power by mode, below)
+     - top-power-7, top-power-8
    * - static IR drop, top's share (limit 2.5%)
      - 1.75% VDD (12.2 mV), 1.79% VSS (12.6 mV), both at ``u_lane7``
      - top-signoff-17b
@@ -169,12 +169,88 @@ exactly those points, so the DSP's bumps or straps must land on them.
      - 0.37% VDD, 0.36% VSS
      - lane-signoff-7
 
-The sign-off command takes the power from the testbench's sustained run
+The sign-off command takes the power from the testbench's run
 ``workload_a`` in func_a and counts each lane at the power of the lane's own
-run. No sustained run on ``clk_b`` has been taken through power analysis,
-so the func_b figure is missing, and shift has no workload. The SRAM figure
-rests on the kit's abstract SRAM model with 5 mW per SRAM set in the
-sign-off limits, so it and the IR drop are estimates.
+run. The SRAM figure rests on the kit's abstract SRAM model with 5 mW per
+SRAM set in the sign-off limits, so it and the IR drop are estimates.
+
+Power by mode
+-------------
+
+The three modes draw quite different power, and each figure rests on its
+own activity. All are at TT with the extracted parasitics of both levels,
+and leave out glitch power, since the activity comes from simulation
+without cell delays. ``make power-modes`` repeats them from the routed
+databases (run power-modes-1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - top
+     - one lane
+     - top's own cells, clock network apart
+     - SRAMs
+     - leakage, top and lanes
+     - activity
+     - made by
+   * - func_a
+     - 193.6 mW
+     - 14.56 mW
+     - 4.9 mW and 9.7 mW
+     - 62.6 mW
+     - 1.73 mW
+     - bench run ``workload_a`` over the whole run (6.36 us), every lane
+       valid every cycle once traffic starts
+     - sign-off's power check (top-power-6, lane-power-3)
+   * - func_b
+     - 157.5 mW
+     - 10.19 mW
+     - 3.8 mW and 9.6 mW
+     - 62.6 mW
+     - 1.73 mW
+     - bench run ``workload_b`` from 2,445.133 to 6,540.109 ns, 12 blocks
+       of sustained traffic on ``clk_b`` between the two clock switches
+     - sign-off's power check (top-power-7, lane-power-4)
+   * - shift
+     - 79.8 mW
+     - 2.90 mW (2.86 to 2.99)
+     - 8.0 mW and 3.2 mW
+     - 45.4 mW
+     - 1.70 mW
+     - random data on all 40 chains at ``scan_clk`` (5 ns) with
+       ``test_mode`` and ``scan_en`` high and the other clocks held, 500 ns
+       after the chains are full
+     - our own simulation of the routed netlists, power by OpenSTA
+       (top-power-8)
+
+At the top each lane counts at its own level's figure for the mode. The
+SRAMs carry the 5 mW each of the sign-off limits in every mode, 40 mW of
+their total. In shift every one of the 18,952 scan flops toggles about
+every other cycle, which lifts the top's logic above its func_a figure,
+but at 200 MHz the block draws less than half of its func_a power.
+
+Static drop per rail, from our own analysis at the bump sites with each
+mode's instance power (runs top-ir-3, top-ir-4, lane-ir-2, lane-ir-3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - func_a, VDD / VSS
+     - shift, VDD / VSS
+     - share
+   * - top
+     - 1.72% / 1.78% (sign-off: 1.75% / 1.79%)
+     - 0.77% / 0.83%
+     - 2.5%
+   * - lane
+     - 0.37% / 0.37% (sign-off: 0.37% / 0.36%)
+     - 0.06% / 0.06%
+     - 0.5%
+
+Shift therefore stays well inside both shares. In func_b sign-off reads
+1.71% and 1.37% at the top and 0.25% and 0.24% in the lane.
 
 Clocks
 ------

@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 
 # The platform gives M8 and M9 no resistance, which stops the analysis (PSM-0021). They take
 # 0.01 kOhm/um at their width, the figure sign-off uses. No Liberty is read here: with it loaded,
-# the solver read 12% in the lane where it reads 0.4% without, at the same total power.
+# the solver read 12 to 17% in the lane where it reads 0.4% without, at the same total power.
 set tech [ord::get_db_tech]
 set micron [$block getDbUnitsPerMicron]
 foreach name {M8 M9} {
@@ -25,9 +25,7 @@ foreach supply_net [$block getNets] {
   }
 }
 
-# Loads
-# Every instance gets its figure from the table, and those not in it (fill, taps) get none, so
-# that the timer never falls back to its default activity.
+# Loads: every instance at its figure in the table, fill and taps at none
 set table [dict create]
 set file [open $::env(IR_POWER)]
 while {[gets $file line] >= 0} {
@@ -52,9 +50,7 @@ if {$loaded < 0.99 * [dict size $table]} {
 }
 puts [format "loads %d instances, %.3f mW" $loaded [expr {1000.0 * $total}]]
 
-# Sources: the given bump sites, else points along the net's own pin shapes
-# The solver feeds a net without source points at one spot of its pins, which reads as a drop of
-# many percent in a lane, so we put a point every 2 um along each pin shape.
+# Sources: the given bump sites, else a point every 2 um along each of the net's pin shapes
 set loc $out.loc
 set points [open $loc w]
 set count 0
