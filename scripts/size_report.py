@@ -455,14 +455,14 @@ KINDS = [
      r"(clk_a|clk_b|scan_clk)_trunk_\d+_\d+_buffer|scan_clk_branch_(head|foot)|.*_clkbuf|"
      r"u_clock_mux\.(a|b|scan)_input\d*)$"),
     ("clock gates", "master", r"ICG"),
-    ("scan_en trunk buffers", "name", r"scan_en_trunk_\d+_\d+_buffer$"),
+    ("scan_en tree buffers", "name", r"scan_en_tree_\d+_\d+_buffer$"),
     ("port buffers", "name", r"(input|output)\d+$"),
     ("repair buffers", "name", r"(place|load_slew|wire|rebuffer|clone|split|max_cap|max_length|fanout)\d+$"),
     ("scan flops", "master", r"SDF"),
     ("other flops", "master", r"DFF"),
 ]
 FLOW_KINDS = ["tie cells", "hold buffers", "balance pads", "clock tree dummy loads", "clock tree buffers",
-              "scan_en trunk buffers", "port buffers", "repair buffers"]
+              "scan_en tree buffers", "port buffers", "repair buffers"]
 PLACED_KINDS = ["logic", "scan flops", "other flops", "clock gates"] + FLOW_KINDS
 
 

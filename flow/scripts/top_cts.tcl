@@ -1,4 +1,4 @@
-# Top clock trees: the lane trunks, the core tree, then setup and hold repair at both corners
+# Top clock trees and the scan enable tree, then setup and hold repair at both corners
 source [file dirname [info script]]/top_corners.tcl
 
 set row_height 0.27
@@ -254,6 +254,121 @@ puts "clock gate clones: $clones"
 global_connect
 detailed_placement
 
+# Scan enable tree
+# Placement's repair strung scan_en to its 9,455 loads (the core's scan flops and clock-gate test enables,
+# the lanes' pins) on a chain of 345 BUFx16f, up to 38 deep, which took 2,236 ps at SS of the 2,500 ps
+# that shift allows. The chain comes out here and the loads get a balanced tree: they are split by
+# location into groups of equal count, with a buffer at each group's centre, four levels below the port
+# buffer. It waits for the gate clones, which take their test enables from their gates' nets.
+set scan_port_loads {}
+foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
+  if { [$iterm isInputSignal] } {
+    lappend scan_port_loads $iterm
+  }
+}
+if { [llength $scan_port_loads] != 1 || ![string match BUF* [[[[lindex $scan_port_loads 0] getInst] getMaster] getName]] } {
+  error "scan_en: expected one port buffer"
+}
+set scan_port_buffer [[lindex $scan_port_loads 0] getInst]
+set scan_root_net [[$scan_port_buffer findITerm Y] getNet]
+
+set scan_loads {}
+set scan_chain {}
+set pending [list $scan_root_net]
+while { [llength $pending] } {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [string match BUF* [[$inst getMaster] getName]] } {
+      lappend scan_chain $inst
+      lappend pending [[$inst findITerm Y] getNet]
+      continue
+    }
+    if { [string match INV* [[$inst getMaster] getName]] } {
+      error "scan_en: inverter [$inst getName] on the chain"
+    }
+    set box [$iterm getBBox]
+    lappend scan_loads [list [expr {0.5 * ([$box xMin] + [$box xMax])}] [expr {0.5 * ([$box yMin] + [$box yMax])}] $iterm]
+  }
+}
+foreach entry $scan_loads {
+  [lindex $entry 2] disconnect
+}
+foreach inst $scan_chain {
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+puts "scan_en: [llength $scan_chain] chain buffers removed, [llength $scan_loads] loads"
+
+# Splits loads into parts of equal count, cutting the longer side each time
+proc split_even {loads parts} {
+  if { $parts == 1 } {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $loads]
+  set first [expr {$parts / 2}]
+  set cut [expr {round([llength $sorted] * $first / double($parts))}]
+  return [concat [split_even [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+    [split_even [lrange $sorted $cut end] [expr {$parts - $first}]]]
+}
+
+# Tree, top down
+# A leaf drives 74 SE pins of about 1 fF. From a BUFx4f they read up to 354 ps of slew at SS in the
+# placement estimate (trial top-cts-31), and extraction has read scan-enable nets 1.6 times slower than
+# that, so the leaves are BUFx12f (151 ps).
+set scan_fanouts {4 4 8}
+set scan_masters {BUFx16f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set scan_tree_nets [list [$scan_root_net getName]]
+set scan_tree_cells [list [$scan_port_buffer getName]]
+proc build_scan_tree {loads level index input_net} {
+  set name scan_en_tree_${level}_$index
+  set master [[ord::get_db] findMaster [lindex $::scan_masters [expr {$level - 1}]]]
+  set inst [odb::dbInst_create $::block $master ${name}_buffer]
+  set x [tcl::mathop::+ {*}[lmap load $loads {lindex $load 0}]]
+  set y [tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]]
+  $inst setLocation [expr {round($x / [llength $loads] - 0.5 * [$master getWidth])}] \
+    [expr {round($y / [llength $loads] - 0.5 * [$master getHeight])}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set net [odb::dbNet_create $::block $name]
+  [$inst findITerm Y] connect $net
+  lappend ::scan_tree_nets $name
+  lappend ::scan_tree_cells ${name}_buffer
+  if { $level > [llength $::scan_fanouts] } {
+    foreach load $loads {
+      [lindex $load 2] connect $net
+    }
+    return
+  }
+  set parts [split_even $loads [lindex $::scan_fanouts [expr {$level - 1}]]]
+  for {set k 0} {$k < [llength $parts]} {incr k} {
+    build_scan_tree [lindex $parts $k] [expr {$level + 1}] [expr {$index * [llength $parts] + $k}] $net
+  }
+}
+# The port buffer, a BUFx2 from placement, drives the root at the band's centre, about 180 um away
+$scan_port_buffer swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
+build_scan_tree $scan_loads 1 0 $scan_root_net
+puts "scan_en tree: [expr {[llength $scan_tree_cells] - 1}] buffers below the port buffer, fanouts $scan_fanouts, [format %.1f [expr {[llength $scan_loads] / double([tcl::mathop::* {*}$scan_fanouts])}]] loads a leaf"
+global_connect
+detailed_placement
+
+# Repair and the later stages keep off the tree
+foreach name $scan_tree_nets {
+  set_dont_touch [get_nets $name]
+}
+foreach name $scan_tree_cells {
+  set_dont_touch [get_cells $name]
+}
+
 # Only clk_core is a clock while its tree is built, so the builder leaves the trunks above alone and
 # balances the gated branches of the core against the free ones.
 create_clock -name clk_core -period 1000 [get_ports clk_core]
@@ -293,6 +408,30 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -repair_clock_nets
 delete_clock [get_clocks clk_core]
+
+# Dummy loads
+# The builder hangs dummy loads (clkload*, inverters and a few buffers with open outputs) on light
+# leaves and branches, 64 of them here, so that its own latency balance sees even loads. Built without
+# them (-dont_use_dummy_load), that balance added a third delay buffer and the latest leaf came 13.6 ps
+# later (282.0 against 268.4 ps after the core mux, trial top-cts-30). So they come off once the tree
+# stands: the balance below pads each early leaf from measured arrivals, and the latest leaf stays put.
+set dummies 0
+foreach inst [$block getInsts] {
+  if { ![regexp {^(INV|CKINV|BUF)} [[$inst getMaster] getName]] } {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  if { $input eq "NULL" || [$input getSigType] ne "CLOCK" || ($output ne "NULL" && [llength [$output getITerms]] > 1) } {
+    continue
+  }
+  if { $output ne "NULL" } {
+    odb::dbNet_destroy $output
+  }
+  odb::dbInst_destroy $inst
+  incr dummies
+}
+puts "clock tree dummy loads removed: $dummies"
 detailed_placement
 
 # Leaf outliers

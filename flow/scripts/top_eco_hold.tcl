@@ -119,68 +119,6 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 puts "verified hold swaps: $swaps of $tried tried"
 
-# scan_en setup swaps
-# Repair leaves scan_en as a chain of some 45 buffers across the die, 2.2 ns at SS against its 2.5 ns
-# budget on scan_clk, and flat timing read -2.6 ps of setup in shift at SS on it (checks-flat-16). The
-# cells of its worst path are tried one flavour faster, and each stays only where the port's setup
-# improves and the cell's outputs keep the hold target.
-proc faster {name} {
-  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
-    if { [string match *$from $name] } {
-      set twin [string range $name 0 end-[string length $from]]$to
-      if { [$::db findMaster $twin] ne "NULL" } {
-        return $twin
-      }
-      return ""
-    }
-  }
-  return ""
-}
-set scan_target 30.0
-set scan_loads [get_pins -of_objects [get_nets scan_en] -filter "direction == input"]
-if { [llength $scan_loads] != 1 } {
-  error "scan_en: expected one port buffer, found [llength $scan_loads] loads"
-}
-set scan_pin [lindex $scan_loads 0]
-puts [format "scan_en setup before the swaps: %.1f ps" [get_property $scan_pin slack_max]]
-set scan_swaps 0
-for {set round 1} {$round <= 5} {incr round} {
-  set end [lindex [find_timing_paths -from [get_ports scan_en] -path_delay max -group_path_count 1 -sort_by_slack] 0]
-  set cells {}
-  foreach pin [lrange [[$end path] pins] 1 end-1] {
-    set name [get_full_name [get_cells -of_objects $pin]]
-    if { [lsearch -exact $cells $name] < 0 } {
-      lappend cells $name
-    }
-  }
-  unset end
-  set round_swaps 0
-  foreach name $cells {
-    set before [get_property $scan_pin slack_max]
-    if { $before >= $scan_target } {
-      break
-    }
-    set cell [get_cells [escaped $name]]
-    set master [get_property $cell ref_name]
-    set twin [faster $master]
-    if { ![regexp {^(BUF|INV|HB)} $master] || $twin eq "" } {
-      continue
-    }
-    replace_cell $cell $twin
-    set after [get_property $scan_pin slack_max]
-    if { $after > $before + 0.1 && [worst_pin_slack $cell output slack_min] >= $hold_target } {
-      puts [format "%s: %s -> %s, scan_en setup %.1f -> %.1f ps" $name $master $twin $before $after]
-      incr round_swaps
-    } else {
-      replace_cell $cell $master
-    }
-  }
-  incr scan_swaps $round_swaps
-  if { $round_swaps == 0 || [get_property $scan_pin slack_max] >= $scan_target } {
-    break
-  }
-}
-puts [format "scan_en setup after %d swaps: %.1f ps" $scan_swaps [get_property $scan_pin slack_max]]
 puts "after the hold swaps:"
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
