@@ -12,9 +12,13 @@ lassign [$lane getLocation] x y
 $lane setLocation [expr {[[[$block findInst u_lane4] getBBox] xMax] + round(10.5 * $dbu)}] $y
 
 # half the top's LVT and RVT cells swapped to SLVT
+# The database refuses a new master for a dont_touch cell (the scan enable tree), so those stay.
 set count 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
+  if {[$inst isDoNotTouch]} {
+    continue
+  }
   if {[regexp {^(.*_ASAP7_75t_)[LR]$} $name -> stem] && ![regexp {^(TAPCELL|FILLER|DECAP)} $name] && [incr count] % 2} {
     set master [[ord::get_db] findMaster ${stem}SL]
     if {$master ne "NULL"} {
