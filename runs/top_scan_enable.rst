@@ -179,6 +179,41 @@ global route added 260 (310). On the final database the size report
 counts 6,224 hold buffers against 6,294, none of them on scan_en (4 at
 1.0).
 
+Sign-off timing
+---------------
+
+``signoff run signoff/courser_tfe.toml --only timing -j 2`` ran on the
+trial's database in a folder of its own (top-signoff-23). Its slack check
+is open on the eight ``tool:`` rows of ``signoff/pending`` alone, each with
+the miss that its row describes, and nothing else misses:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 1482 s
+   PASS  electrical   19 of 19 items passed, 1484 s
+   PASS  corners      14 of 14 items passed, 1486 s
+   OPEN  slack        55 of 63 items passed, 1487 s
+           fail output_setup/func_a/SS: -0.18984 ns (at least 0), u_lane2/scan_out[0] to scan_out[8]; 296 of 338 endpoints miss, by 28.19 ns in all [open: tool: ...
+           fail hold/func_b/SS: -0.22112 ns (at least 0), scan_in[23] to u_lane5/scan_in[3]; 2088 of 20458 endpoints miss, by 346.1 ns in all [open: tool: ...
+
+(excerpt). The misses are those of 1.0 to a few picoseconds: hold -221.1
+ps on the lanes' inputs (-223.1 at 1.0), output setup -189.8 ps at SS and
+-39.5 ps at TT (-193.4 and -43.7). Shift meets setup and hold at every
+corner (+26.5 ps of setup at SS, +10.8 ps of hold at FF), and the
+electrical check, which holds the slew limit at every pin, passes.
+The run's other checks (clocks, sdc, constrained, exceptions) wait on one
+audit session a mode, which took 33 minutes for func_a on the loaded
+machine. With func_b's and shift's still to come, the run could not end in
+the time left, so we stopped it (after 60 minutes, func_b's audit just
+begun), and those four checks were not judged on the trial.
+
+Since the clocks check was not reached, we read the clock-pin slew at TT in
+a session of our own, in the flow's mode with the extracted parasitics
+(top-final-22). The worst is 59.3 ps at ``u_regfile.g_matrix[3].entry[12]``
+behind its ICGx8DC, against 56.6 ps at the same pin on 1.0's database and
+the limit of 60 ps. The ECO's clock-gate session flagged the same gate at
+59.3 ps and has no faster flavour for it.
+
 Before and after
 ----------------
 
@@ -242,18 +277,22 @@ Before and after
 Not run or open
 ---------------
 
-- Sign-off was run with ``--only timing`` alone (top-signoff-23); the other
-  groups, DRC among them, were not run on the trial. The trial's route
-  reported 0 violations and the layout check passed.
+- Sign-off was run with ``--only timing`` alone (top-signoff-23), and four
+  of its checks (clocks, sdc, constrained, exceptions) did not finish in
+  time. The other groups, DRC among them, were not run on the trial. The
+  trial's route reported 0 violations and the layout check passed.
 - The tree's worst SE slew is 274.5 ps at SS in the flow's reading of the
   extracted database (limit 320 ps), 1.8 times its placement estimate. The
   tree was sized from that estimate with the 1.6 times seen before; larger
   leaves or one more leaf level would give more room if a later change
   loads the leaves.
-- The ECO's clock-gate session found one clock gate with sinks over 58 ps
-  of clock slew at TT after its swaps (none at 1.0), and the hold session's
-  closing setup report is stale once the scan_en step is gone (top-eco-21).
-  Both sit in the ECO's scripts, which the hold-repair work is changing.
+- Clock-pin slew at TT is 0.7 ps under its limit at one gate
+  (``u_regfile.g_matrix[3].u_gate.u_icg``, 59.3 ps), 2.7 ps worse than at
+  1.0. We did not find out what moved it; the wiring around it changed with
+  the new placement of the clock tree's stage.
+- The hold session's closing setup report in ``top_eco_hold.tcl`` is stale
+  once the scan_en step is gone (top-eco-21). That script is being changed
+  by the hold-repair work, so we left the report as it is.
 - The specification's size table and its notes on recoverable cells
   (``scan_en trunk 7``, 64 dummy loads, the hold buffers on scan enable) and
   the README still give 1.0's figures; they belong to the release.
