@@ -19,16 +19,17 @@ sdc = ["constraints/tfe_lane.sdc"]
 name = "shift"
 sdc = ["constraints/tfe_lane.sdc"]
 
-# Port budgets: the top's, plus 40 ps for the top's port buffer and south channel (see the lane's SDC)
+# Port budgets: the top's, plus 40 ps for the top's port buffer and south channel (see the lane's SDC).
+# A sample's earliest change counts from 11 ps, the least delay of that buffer and wire at FF on the routed top.
 [[timing.port]]
 name = ["smp_*"]
 modes = ["func_a"]
-input_ns = [0.0, 0.484]
+input_ns = [0.011, 0.484]
 
 [[timing.port]]
 name = ["smp_*"]
 modes = ["func_b"]
-input_ns = [0.0, 0.707]
+input_ns = [0.011, 0.707]
 
 [[timing.port]]
 name = ["frw_*"]
@@ -62,9 +63,14 @@ modes = ["func_b"]
 output_ns = [0.0, 0.666]
 
 [[timing.port]]
-name = ["scan_in*", "scan_en", "smp_*"]
+name = ["scan_in*", "scan_en"]
 modes = ["shift"]
 input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["smp_*"]
+modes = ["shift"]
+input_ns = [0.011, 2.5]
 
 [[timing.port]]
 name = ["scan_out*", "frw_*"]

@@ -61,6 +61,18 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -repair_clock_nets
 
+# Dummy loads
+# The builder evens out its leaf buffers with dummy loads. We take them off again: without them the
+# latest register arrival moved by under a picosecond and no other by more than 2.2 ps.
+set dummy_loads 0
+foreach inst [$block getInsts] {
+  if {[string match clkload* [$inst getName]]} {
+    odb::dbInst_destroy $inst
+    incr dummy_loads
+  }
+}
+puts "dummy loads removed: $dummy_loads"
+
 # Result toggle, one buffer up the tree
 # The top reads res_toggle through this lane's view, whose arc from the clock pin holds the lane's clock tree,
 # against its 445 ps crossing bound: the arc was 450.2 ps at SS (top-signoff-5), of which the tree was about
@@ -190,10 +202,10 @@ report_worst_slack -min
 report_tns
 
 # repair
-# Hold gets 16 ps beyond the constraints' 10 ps. That covers the spread between this estimate and extracted
-# wiring, and the 4 to 6 ps that the lane loses in flat timing at the top.
+# Hold gets 10 ps beyond the constraints' 10 ps: 4 ps for the spread between the estimates and extracted
+# wiring near the margin, and 6 ps for what a block can lose in flat timing at the top.
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 16
+repair_timing -hold -hold_margin 10
 detailed_placement
 optimize_mirroring
 check_placement -verbose

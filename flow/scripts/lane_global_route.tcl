@@ -21,7 +21,7 @@ report_tns
 # repair
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 16
+repair_timing -hold -hold_margin 10
 # Hold buffers on the scan enable tree pushed a few of its slews past the flops' 320 ps, so the electrical
 # repair runs again with a margin.
 repair_design -slew_margin 10
