@@ -26,7 +26,7 @@ LANE_OPENROAD = $(LANE_ENV) SIGNOFF_MODE=flow openroad -exit -no_init -threads $
 # when they change, so a stage reruns on new content and never on a new date alone.
 lane_stamp = { echo '$(2)'; sha256sum $(1); } > $@.new && { cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@; }
 
-.PHONY: lane-synth lane-floorplan lane-place lane-timing lane-check lane-early lane-cts lane-grt lane-route lane-final lane-views lane-timing-final FORCE
+.PHONY: lane-synth lane-floorplan lane-place lane-timing lane-check lane-early lane-cts lane-grt lane-route lane-eco lane-final lane-views lane-timing-final FORCE
 FORCE:
 
 $(LANE_BUILD):
@@ -112,7 +112,7 @@ LANE_OPENROAD_CORNERS = LANE_CORNERS='slow fast' $(LANE_OPENROAD)
 
 # clock tree, setup and hold repair
 $(LANE_BUILD)/4_1_cts.stamp: $(LANE_BUILD)/3_3_place.odb FORCE
-	@$(call lane_stamp,$< $(LANE_SDC) flow/scripts/lane_setup.tcl flow/scripts/lane_cts.tcl,$(LANE_DONT_USE))
+	@$(call lane_stamp,$< $(LANE_SDC) flow/scripts/lane_setup.tcl flow/scripts/lane_hold.tcl flow/scripts/lane_cts.tcl,$(LANE_DONT_USE))
 
 $(LANE_BUILD)/4_1_cts.odb: $(LANE_BUILD)/4_1_cts.stamp
 	LANE_INPUT=$(LANE_BUILD)/3_3_place.odb $(LANE_OPENROAD_CORNERS) -log $(LANE_BUILD)/4_1_cts.log flow/scripts/lane_cts.tcl
@@ -121,7 +121,7 @@ lane-cts: $(LANE_BUILD)/4_1_cts.odb
 
 # global route and repair
 $(LANE_BUILD)/5_1_grt.stamp: $(LANE_BUILD)/4_1_cts.odb FORCE
-	@$(call lane_stamp,$< $(LANE_SDC) flow/scripts/lane_setup.tcl flow/scripts/lane_global_route.tcl,$(LANE_DONT_USE))
+	@$(call lane_stamp,$< $(LANE_SDC) flow/scripts/lane_setup.tcl flow/scripts/lane_hold.tcl flow/scripts/lane_global_route.tcl,$(LANE_DONT_USE))
 
 $(LANE_BUILD)/5_1_grt.odb: $(LANE_BUILD)/5_1_grt.stamp
 	LANE_INPUT=$(LANE_BUILD)/4_1_cts.odb $(LANE_OPENROAD_CORNERS) -log $(LANE_BUILD)/5_1_grt.log flow/scripts/lane_global_route.tcl
@@ -137,12 +137,24 @@ $(LANE_BUILD)/5_2_route.odb: $(LANE_BUILD)/5_2_route.stamp
 
 lane-route: $(LANE_BUILD)/5_2_route.odb
 
+# threshold-voltage ECO on the routed lane, with parasitics extracted in a session of their own
+$(LANE_BUILD)/5_3_eco.stamp: $(LANE_BUILD)/5_2_route.odb FORCE
+	@$(call lane_stamp,$< $(LANE_SDC) flow/scripts/lane_setup.tcl flow/scripts/lane_extract.tcl flow/scripts/lane_eco.tcl)
+
+$(LANE_BUILD)/5_3_eco.odb: $(LANE_BUILD)/5_3_eco.stamp
+	LANE_INPUT=$(LANE_BUILD)/5_2_route.odb LANE_SPEF_OUT=$(LANE_BUILD)/5_3_eco_input.spef $(LANE_OPENROAD) \
+	  -log $(LANE_BUILD)/5_3_extract.log flow/scripts/lane_extract.tcl
+	LANE_INPUT=$(LANE_BUILD)/5_2_route.odb LANE_SPEF=$(LANE_BUILD)/5_3_eco_input.spef LANE_OUTPUT=$@ \
+	  LANE_CORNERS='slow typical fast' $(LANE_OPENROAD) -log $(LANE_BUILD)/5_3_eco.log flow/scripts/lane_eco.tcl
+
+lane-eco: $(LANE_BUILD)/5_3_eco.odb
+
 # fill, final database and parasitics
-$(LANE_BUILD)/6_final.stamp: $(LANE_BUILD)/5_2_route.odb FORCE
+$(LANE_BUILD)/6_final.stamp: $(LANE_BUILD)/5_3_eco.odb FORCE
 	@$(call lane_stamp,$< flow/scripts/lane_setup.tcl flow/scripts/lane_final.tcl)
 
 $(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/6_final.stamp
-	LANE_INPUT=$(LANE_BUILD)/5_2_route.odb $(LANE_OPENROAD) -log $(LANE_BUILD)/6_final.log flow/scripts/lane_final.tcl
+	LANE_INPUT=$(LANE_BUILD)/5_3_eco.odb $(LANE_OPENROAD) -log $(LANE_BUILD)/6_final.log flow/scripts/lane_final.tcl
 
 # GDS, streamed by the ORFS merge step from the final DEF in its own results folder, where the KLayout
 # technology finds the LEFs

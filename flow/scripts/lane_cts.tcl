@@ -1,5 +1,6 @@
 # Lane clock tree from the mux's OR3, then setup and hold repair at both corners
 source [file dirname [info script]]/lane_setup.tcl
+source [file dirname [info script]]/lane_hold.tcl
 
 set_routing_layers -signal M2-M6 -clock M4-M6
 
@@ -204,8 +205,10 @@ report_tns
 # repair
 # Hold gets 10 ps beyond the constraints' 10 ps: 4 ps for the spread between the estimates and extracted
 # wiring near the margin, and 6 ps for what a block can lose in flat timing at the top.
+set hold_margin 10
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
+trim_hold_buffers $hold_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,6 +1,7 @@
 # Lane global route, with timing repair on the routed estimate
 set ::clock_tree_built 1
 source [file dirname [info script]]/lane_setup.tcl
+source [file dirname [info script]]/lane_hold.tcl
 
 set_routing_layers -signal M2-M6 -clock M4-M6
 # A fifth of each layer is held back for detailed routing. At 25% the lane sized at 54% overflowed by one
@@ -21,7 +22,9 @@ report_tns
 # repair
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
+set hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
+trim_hold_buffers $hold_margin
 # Hold buffers on the scan enable tree pushed a few of its slews past the flops' 320 ps, so the electrical
 # repair runs again with a margin.
 repair_design -slew_margin 10
