@@ -208,6 +208,10 @@ report_tns
 set hold_margin 10
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+
+# Hold buffers past the margin, judged on legal positions
+estimate_parasitics -placement
 trim_hold_buffers $hold_margin
 detailed_placement
 optimize_mirroring

@@ -24,13 +24,19 @@ repair_design
 repair_timing -setup -repair_tns 100
 set hold_margin 10
 repair_timing -hold -hold_margin $hold_margin
-trim_hold_buffers $hold_margin
 # Hold buffers on the scan enable tree pushed a few of its slews past the flops' 320 ps, so the electrical
 # repair runs again with a margin.
 repair_design -slew_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair.rpt
+
+# Hold buffers past the margin, judged on legal positions and routed nets
+estimate_parasitics -global_routing
+global_route -start_incremental
+trim_hold_buffers $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/5_1_congestion_trim.rpt
 
 estimate_parasitics -global_routing
 report_worst_slack -max
