@@ -76,6 +76,48 @@ proc report_state {label} {
 }
 report_state "before the ECO"
 
+# Setup swaps
+# Each path under the setup floor at SS gets its data cells one flavour faster (RVT to LVT, LVT to SLVT),
+# in rounds on fresh timing, where the fast corner's hold at the cell's outputs keeps 5 ps over its target.
+# The lane of lane-route-11 read -2.4 ps of setup in flat timing at SS on a product path that no swap had
+# touched, so routing alone can take a path under the floor.
+set setup_floor 10.0
+set hold_target 8.0
+set setup_swaps 0
+for {set round 1} {$round <= 6} {incr round} {
+  # Names first: a swap rebuilds the timing graph under the paths.
+  set names {}
+  foreach end [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 \
+      -slack_max $setup_floor] {
+    foreach pin [[$end path] pins] {
+      set name [get_full_name [get_cells -of_objects $pin]]
+      if {[lsearch -exact $names $name] < 0} {
+        lappend names $name
+      }
+    }
+  }
+  set round_swaps 0
+  foreach name $names {
+    set cell [get_cells [escaped $name]]
+    set db_inst [sta::sta_to_db_inst $cell]
+    set master [[$db_inst getMaster] getName]
+    if {[regexp {^(DFF|SDF)} $master] || ![swappable $db_inst]} continue
+    set twin [flavour $master R L]
+    if {$twin eq ""} {
+      set twin [flavour $master L SL]
+    }
+    if {$twin eq "" || [worst_pin_slack $cell output slack_min] < $hold_target + 5.0} continue
+    replace_cell $cell $twin
+    incr round_swaps
+  }
+  incr setup_swaps $round_swaps
+  puts [format "setup round %d: %d cells on paths under %.1f ps, %d swapped" $round [llength $names] \
+    $setup_floor $round_swaps]
+  if {$round_swaps == 0} break
+}
+puts "setup swaps: $setup_swaps"
+report_state "after the setup swaps"
+
 # Leakage swaps
 # An SLVT data cell goes to LVT where every path through it keeps the setup target. The swaps go in rounds,
 # the cells with the most slack first. After each round the timing is updated once, and every cell of the
@@ -142,11 +184,9 @@ report_state "after the leakage swaps"
 
 # Hold swaps
 # On each path under the hold target at FF, the cells from the launch on go one flavour slower, and a swap
-# stays only where the path's hold improves and the cell keeps 3 ps of setup at its outputs. The samples
+# stays only where the path's hold improves and the cell keeps the setup floor at its outputs. The samples
 # get 12 ps, since flat timing asks +10 ps of hold on each of them.
-set hold_target 8.0
 set sample_target 12.0
-set setup_floor 3.0
 set sample_ends {}
 foreach end [find_timing_paths -from [get_ports {smp_data[*] smp_valid}] -path_delay min -group_path_count 100000 \
     -endpoint_path_count 1 -unique_paths_to_endpoint] {
