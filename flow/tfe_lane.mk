@@ -121,7 +121,7 @@ lane-cts: $(LANE_BUILD)/4_1_cts.odb
 
 # global route and repair
 $(LANE_BUILD)/5_1_grt.stamp: $(LANE_BUILD)/4_1_cts.odb FORCE
-	@$(call lane_stamp,$< $(LANE_SDC) flow/scripts/lane_setup.tcl flow/scripts/lane_hold.tcl flow/scripts/lane_global_route.tcl,$(LANE_DONT_USE))
+	@$(call lane_stamp,$< $(LANE_SDC) flow/scripts/lane_setup.tcl flow/scripts/lane_global_route.tcl,$(LANE_DONT_USE))
 
 $(LANE_BUILD)/5_1_grt.odb: $(LANE_BUILD)/5_1_grt.stamp
 	LANE_INPUT=$(LANE_BUILD)/4_1_cts.odb $(LANE_OPENROAD_CORNERS) -log $(LANE_BUILD)/5_1_grt.log flow/scripts/lane_global_route.tcl

@@ -1,7 +1,6 @@
 # Lane global route, with timing repair on the routed estimate
 set ::clock_tree_built 1
 source [file dirname [info script]]/lane_setup.tcl
-source [file dirname [info script]]/lane_hold.tcl
 
 set_routing_layers -signal M2-M6 -clock M4-M6
 # A fifth of each layer is held back for detailed routing. At 25% the lane sized at 54% overflowed by one
@@ -30,13 +29,6 @@ repair_design -slew_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair.rpt
-
-# Hold buffers past the margin, judged on legal positions and routed nets
-estimate_parasitics -global_routing
-global_route -start_incremental
-trim_hold_buffers $hold_margin
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/5_1_congestion_trim.rpt
 
 estimate_parasitics -global_routing
 report_worst_slack -max
