@@ -211,9 +211,12 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 
 # Hold buffers past the margin, judged on legal positions
-estimate_parasitics -placement
-trim_hold_buffers $hold_margin
-detailed_placement
+for {set pass 1} {$pass <= 4} {incr pass} {
+  estimate_parasitics -placement
+  set removed [trim_hold_buffers $hold_margin]
+  detailed_placement
+  if {$removed < 20} break
+}
 optimize_mirroring
 check_placement -verbose
 

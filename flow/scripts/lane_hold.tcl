@@ -2,10 +2,11 @@
 # repair_timing -hold buffers every driver of a failing path in one pass, so a sample path, through the port
 # and the lane's input buffer, gains two buffers at a time. The samples of lane-build-12 kept a median of
 # 20 ps and up to 56 ps beyond the margin. Each hold buffer whose paths keep the margin without it is taken
-# out, those with the most slack first, and one whose loads then fall short is put back. Call it on legal
-# positions: before legalization not one of the 1,659 buffers of lane-cts-6 could go. It runs at the tree
-# stage alone, because at global route the removals are judged on routes that they leave stale: there
-# lane-route-12 took out 390 and then read -10.1 ps of hold on the samples.
+# out, those with the most slack first, and one whose loads then fall short is put back.
+# Call it on legal positions, and again after the legalization that follows. Before legalization not one
+# of the 1,659 buffers of lane-cts-6 could go, while a first pass on legal positions took out 357 and a
+# second 195. It runs at the tree stage alone, because at global route the removals are judged on routes
+# that they leave stale: there lane-route-12 took out 390 and then read -10.1 ps of hold on the samples.
 # remove_buffers strips every buffer of the design, the clock tree too, when its argument is empty or
 # matches nothing, so each call names one cell that was found.
 proc trim_hold_buffers {margin} {
@@ -52,4 +53,5 @@ proc trim_hold_buffers {margin} {
     incr restored
   }
   puts "hold buffers past the margin: $removed removed, $restored put back"
+  return $removed
 }
