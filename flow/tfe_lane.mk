@@ -112,19 +112,26 @@ LANE_OPENROAD_CORNERS = LANE_CORNERS='slow fast' $(LANE_OPENROAD)
 
 # clock tree, setup and hold repair
 $(LANE_BUILD)/4_1_cts.stamp: $(LANE_BUILD)/3_3_place.odb FORCE
-	@$(call lane_stamp,$< $(LANE_SDC) flow/scripts/lane_setup.tcl flow/scripts/lane_hold.tcl flow/scripts/lane_cts.tcl,$(LANE_DONT_USE))
+	@$(call lane_stamp,$< $(LANE_SDC) flow/scripts/lane_setup.tcl flow/scripts/lane_cts.tcl,$(LANE_DONT_USE))
 
 $(LANE_BUILD)/4_1_cts.odb: $(LANE_BUILD)/4_1_cts.stamp
 	LANE_INPUT=$(LANE_BUILD)/3_3_place.odb $(LANE_OPENROAD_CORNERS) -log $(LANE_BUILD)/4_1_cts.log flow/scripts/lane_cts.tcl
 
-lane-cts: $(LANE_BUILD)/4_1_cts.odb
+# hold buffers past the margin
+$(LANE_BUILD)/4_2_hold.stamp: $(LANE_BUILD)/4_1_cts.odb FORCE
+	@$(call lane_stamp,$< $(LANE_SDC) flow/scripts/lane_setup.tcl flow/scripts/lane_hold.tcl,$(LANE_DONT_USE))
+
+$(LANE_BUILD)/4_2_hold.odb: $(LANE_BUILD)/4_2_hold.stamp
+	LANE_INPUT=$(LANE_BUILD)/4_1_cts.odb $(LANE_OPENROAD_CORNERS) -log $(LANE_BUILD)/4_2_hold.log flow/scripts/lane_hold.tcl
+
+lane-cts: $(LANE_BUILD)/4_2_hold.odb
 
 # global route and repair
-$(LANE_BUILD)/5_1_grt.stamp: $(LANE_BUILD)/4_1_cts.odb FORCE
+$(LANE_BUILD)/5_1_grt.stamp: $(LANE_BUILD)/4_2_hold.odb FORCE
 	@$(call lane_stamp,$< $(LANE_SDC) flow/scripts/lane_setup.tcl flow/scripts/lane_global_route.tcl,$(LANE_DONT_USE))
 
 $(LANE_BUILD)/5_1_grt.odb: $(LANE_BUILD)/5_1_grt.stamp
-	LANE_INPUT=$(LANE_BUILD)/4_1_cts.odb $(LANE_OPENROAD_CORNERS) -log $(LANE_BUILD)/5_1_grt.log flow/scripts/lane_global_route.tcl
+	LANE_INPUT=$(LANE_BUILD)/4_2_hold.odb $(LANE_OPENROAD_CORNERS) -log $(LANE_BUILD)/5_1_grt.log flow/scripts/lane_global_route.tcl
 
 lane-grt: $(LANE_BUILD)/5_1_grt.odb
 

@@ -1,6 +1,5 @@
 # Lane clock tree from the mux's OR3, then setup and hold repair at both corners
 source [file dirname [info script]]/lane_setup.tcl
-source [file dirname [info script]]/lane_hold.tcl
 
 set_routing_layers -signal M2-M6 -clock M4-M6
 
@@ -205,18 +204,9 @@ report_tns
 # repair
 # Hold gets 10 ps beyond the constraints' 10 ps: 4 ps for the spread between the estimates and extracted
 # wiring near the margin, and 6 ps for what a block can lose in flat timing at the top.
-set hold_margin 10
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin 10
 detailed_placement
-
-# Hold buffers past the margin, judged on legal positions
-for {set pass 1} {$pass <= 4} {incr pass} {
-  estimate_parasitics -placement
-  set removed [trim_hold_buffers $hold_margin]
-  detailed_placement
-  if {$removed < 20} break
-}
 optimize_mirroring
 check_placement -verbose
 

@@ -21,8 +21,7 @@ report_tns
 # repair
 repair_design
 repair_timing -setup -repair_tns 100
-set hold_margin 10
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin 10
 # Hold buffers on the scan enable tree pushed a few of its slews past the flops' 320 ps, so the electrical
 # repair runs again with a margin.
 repair_design -slew_margin 10
