@@ -3,9 +3,9 @@ set ::clock_tree_built 1
 source [file dirname [info script]]/lane_setup.tcl
 set_routing_layers -signal M2-M6 -clock M4-M6
 
-# repair_timing -hold buffers every driver of a failing path in one pass, so a sample path, through the port
-# and the lane's input buffer, gains two buffers at a time. The samples of lane-build-12 kept a median of
-# 20 ps and up to 56 ps beyond the margin. Each hold buffer whose paths keep the tree stage's margin without
+# repair_timing -hold buffers every driver of a failing path in one pass, so a path through a buffer gains
+# two hold buffers at a time: the samples of lane-build-12 kept a median of 20 ps and up to 56 ps beyond
+# the margin. Each hold buffer whose paths keep the tree stage's margin without
 # it is taken out, those with the most slack first, and one whose loads then fall short is put back.
 # The buffers are judged on legal positions and in a fresh session. Before legalization not one of the
 # 1,659 buffers of lane-cts-6 could go. In the repair's own session a first pass took out 357 and a second
@@ -16,10 +16,31 @@ set hold_margin 10
 estimate_parasitics -placement
 report_worst_slack -min
 
+# Sample chains stay as repaired. Flat timing counts a sample from the register nearest the mean of all
+# eight lanes, whose early arrival lies in another lane, against the capture flop's late arrival, and so
+# read the worst samples about 11 ps below the lane's own slack counted from 0 (u_round.beat[14]: 12.3 ps
+# alone, 1.5 ps flat in lane-build-13), where it asks +10 ps.
+proc on_sample_path {inst} {
+  while {1} {
+    set net [[$inst findITerm A] getNet]
+    foreach bterm [$net getBTerms] {
+      return [string match smp_* [$bterm getName]]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(hold|input)[0-9]+$} [$inst getName]]} {
+      return 0
+    }
+  }
+}
+
 set buffers {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![regexp {^hold[0-9]+$} $name]} continue
+  if {![regexp {^hold[0-9]+$} $name] || [on_sample_path $inst]} continue
   set slack [get_property [get_pins $name/Y] slack_min]
   if {[string is double -strict $slack] && $slack >= $hold_margin} {
     lappend buffers [list $slack $name]
