@@ -184,9 +184,10 @@ report_state "after the leakage swaps"
 
 # Hold swaps
 # On each path under the hold target at FF, the cells from the launch on go one flavour slower, and a swap
-# stays only where the path's hold improves and the cell keeps the setup floor at its outputs. The samples
-# get 12 ps, since flat timing asks +10 ps of hold on each of them.
-set sample_target 12.0
+# stays only where the path's hold improves and the cell keeps the setup floor at its outputs. The samples,
+# counted from 0 here, get 22 ps: flat timing asks +10 ps on each of them and read the worst about 11 ps
+# below the lane alone (lane-build-13).
+set sample_target 22.0
 set sample_ends {}
 foreach end [find_timing_paths -from [get_ports {smp_data[*] smp_valid}] -path_delay min -group_path_count 100000 \
     -endpoint_path_count 1 -unique_paths_to_endpoint] {
