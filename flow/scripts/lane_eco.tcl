@@ -197,7 +197,7 @@ set hold_swaps 0
 for {set round 1} {$round <= 3} {incr round} {
   # Names first: reading a setup slack while path objects are held crashes the timer.
   set paths {}
-  foreach end [find_timing_paths -path_delay min -corner fast -group_path_count 500 -endpoint_path_count 1 \
+  foreach end [find_timing_paths -path_delay min -corner fast -group_path_count 3000 -endpoint_path_count 1 \
       -slack_max $sample_target] {
     set end_name [get_full_name [$end pin]]
     set target [expr {[dict exists $sample_ends $end_name] ? $sample_target : $hold_target}]
