@@ -949,9 +949,13 @@ Threshold voltages
 LVT is the first choice, and flops and clock cells are LVT. Paths with
 slack move to RVT to save leakage. SLVT is used only where LVT can't close
 a path and must stay at or under 35% of the cells of each level. The core
-clock tree is the one exception, in SLVT (see Core clock tree). As
-built, SLVT is 27.5% of the lane's cells, 9.4% of the top's own (4,732 of
-50,398) and 23.5% of the whole design (run checks-layout-14).
+clock tree is the one exception, in SLVT (see Core clock tree). The lane's
+repair leaves SLVT cells on paths that routing then relaxes, so an ECO on
+the routed lane moves every SLVT data cell back to LVT where its paths keep
+20 ps of setup at SS. That took the lane from 28.0% to 9.8% SLVT and its
+leakage at TT from 64.9 to 32.8 uW (run lane-build-14). As built, SLVT is
+9.8% of the lane's cells, 9.4% of the top's own (4,732 of 50,398) and 9.7%
+of the whole design (run checks-layout-16, with the top of release 1.0).
 
 Latency
 -------
@@ -1004,10 +1008,10 @@ Size
 Each unit's cells are given below as estimated before the first synthesis,
 as synthesized, which is now the plan, and as routed. The synthesized
 figures are those of the netlists from which the routed top of run
-top-final-13 and the lane of run lane-signoff-7 were built, and the routed
+top-final-13 and the lane of run lane-build-14 were built, and the routed
 figures come from those two final databases. All were counted by ``make
-size-report`` (run size-count-1). No figure includes the SRAMs, the lanes
-as macros, taps or fill.
+size-report`` (run size-count-1 for the top, size-count-3 for the lane). No
+figure includes the SRAMs, the lanes as macros, taps or fill.
 
 The synthesized netlist is flat, and only registers and clock gates keep
 their unit's name. We therefore count each unnamed logic cell with the
@@ -1043,14 +1047,14 @@ placement removes (2,621 at the top and 1,192 per lane).
      - 4,000 (with repair buffers)
      - 241
      - 233
-   * - lane: cells of the flow (hold 2,116, repair 837, port 407, clock tree 146)
+   * - lane: cells of the flow (hold 1,699, repair 845, port 407, clock tree 88)
      - in the row above
      - none
-     - 3,506
+     - 3,039
    * - lane total
      - 20,000
      - 19,602
-     - 21,916
+     - 21,449
    * - top: CORDIC
      - 4,500
      - 8,670
@@ -1110,7 +1114,7 @@ placement removes (2,621 at the top and 1,192 per lane).
    * - whole block, 8 lanes and the top
      - 176,000
      - 197,130
-     - 225,726
+     - 221,990
 
 The lane's total came out close to its estimate, but its parts did not.
 Each product array takes about 240 cells against the 140 planned. Every
@@ -1124,7 +1128,7 @@ its estimate. The input registers are the 450 flops planned (257 input
 bits and 193 rounded), but the rounding takes about one cell per bit. The
 return path, clock mux and resets are three 32-bit word registers and a
 few gates. The estimate's 4,000 cells there were meant mainly for repair
-buffers, which the flow adds after synthesis (3,506 routed cells per lane,
+buffers, which the flow adds after synthesis (3,039 routed cells per lane,
 more than half of them hold buffers).
 
 At the top every unit from the unwrap to the word carries 44-bit phases,
@@ -1162,10 +1166,13 @@ serve only the repair margins or a duplicated port, with their figures
 from run size-count-1.
 
 - Lane hold buffers: 2,116 BUFx2 per lane (154.3 um2), 16,928 in the
-  block. Of these, 819 sit on the sample inputs, whose minimum input delay
-  is 0 from the mean clock arrival although every path from the top's port
-  passes a port buffer, 631 on scan hops, 665 on paths between registers
-  and one on scan enable.
+  block. Traced back through the lane's input buffers, 1,464 of them sit on
+  the sample inputs, 631 on scan hops and scan paths, 20 between registers
+  and one on scan enable. Release 1.1 repairs hold with a 10 ps margin and
+  takes out the buffers that the repair left past it, except on the
+  samples, which flat timing needs as they are (Port budgets). That leaves
+  1,699 (123.9 um2): 1,403 on the samples, 286 on scan hops and scan paths
+  and 10 between registers (runs lane-build-14 and size-count-3).
 - Top hold buffers: 6,294 (631.9 um2), of which 5,856 sit on scan hops
   alone, between one flop's QN and the next flop's SI (592.0 um2), and
   another 174 on scan hops whose net also feeds logic. The clock tree stage
@@ -1177,7 +1184,8 @@ from run size-count-1.
   of the fit's port (1,228), if packet reads of the matrix went through the
   fit's port.
 - Clock tree dummy loads: 64 at the top (13.0 um2) and 58 per lane (7.5
-  um2), 528 in the block.
+  um2), 528 in the block. The lane flow removes its own after the tree in
+  release 1.1.
 
 The 35 tie cells at the top (one per tied pin, 1.5 um2) are placed that way
 on purpose, because one shared TIELO net read 416 ps of slew, and leave
@@ -1248,19 +1256,46 @@ lane pin straight above it. The lane's constraints allow 40 ps for that path
 from the mean arrival at the same port registers, so the trunk's insertion
 drops out. The lane's budgets are therefore the top's plus 40 ps.
 
+The same path also delays every sample by a least amount, which the lane
+takes as its minimum input delay. On the routed top of release 1.0 the
+shortest of the 2,056 paths from ``lane<k>_smp_*`` to the lane pin takes
+11.47 ps at FF in every mode (``lane2_smp_data[149]``, a ``BUFx2`` and its
+wire, with the early derate; run checks-flat-28), so a sample may change at
+the lane pin from 11 ps after the mean arrival on. The top keeps its own
+minimum of 0 at its ports.
+
 .. list-table::
    :header-rows: 1
 
    * - lane ports
      - func_a
      - func_b
-   * - ``smp_data``, ``smp_valid`` (input delay)
+     - shift
+   * - ``smp_data``, ``smp_valid`` (input delay, max)
      - 0.484 ns
      - 0.707 ns
+     - 2.5 ns
+   * - ``smp_data``, ``smp_valid`` (input delay, min)
+     - 0.011 ns
+     - 0.011 ns
+     - 0.011 ns
    * - ``frw_word``, ``frw_strobe`` (output delay)
      - 0.440 ns
      - 0.640 ns
+     - 2.5 ns
 
 In func_a that leaves the lane 378 ps from its sample pins to the L0 flops
 after the 27 ps uncertainty. The lane's north ports are crossings and are
 bounded as described under Crossings.
+
+Flat timing asks +10 ps of hold on every sample input, and there the credit
+is already spent. It counts a sample from the register nearest the mean
+arrival over all eight lanes, whose early arrival lies in another lane,
+against the capture flop's late arrival, so the derates of the whole clock
+path stand between the two. On the lane of run lane-build-13, whose sample
+buffers had been cut to the margin, flat timing read the worst sample 11 ps
+below the lane's own slack counted from 0 (``u_round.beat[14]`` of lane 2,
+1.5 against 12.3 ps at FF in func_a), although the top's path adds at least
+11.47 ps. The lane flow therefore repairs the samples from 0 with the common
+hold margin and keeps every buffer that the repair gives them, and the
+credit serves the lane's own sign-off.
