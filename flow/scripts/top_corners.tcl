@@ -59,3 +59,38 @@ proc read_flow_constraints {} {
   }
   set_false_path -to $gate_enables
 }
+
+# Scan hops: the SI pins that a flop drives, directly or through hold buffers. The flow and flat timing
+# time them alike, from the top's own registers, unlike the port paths.
+proc scan_hop_pins {} {
+  set hops [dict create]
+  foreach inst [$::block getInsts] {
+    set scan_input [$inst findITerm SI]
+    if { $scan_input eq "NULL" || [$scan_input getNet] eq "NULL" } {
+      continue
+    }
+    set net [$scan_input getNet]
+    while { [set driver [$net getFirstOutput]] ne "NULL" } {
+      set source [$driver getInst]
+      if { [regexp {^(DFF|SDF)} [[$source getMaster] getName]] } {
+        dict set hops [$inst getName] 1
+        break
+      }
+      set input [$source findITerm A]
+      if { ![regexp {^hold\d+$} [$source getName]] || $input eq "NULL" || [$input getNet] eq "NULL" } {
+        break
+      }
+      set net [$input getNet]
+    }
+  }
+  set pins {}
+  foreach pin [get_pins */SI] {
+    if { [dict exists $hops [[[sta::sta_to_db_pin $pin] getInst] getName]] } {
+      lappend pins $pin
+    }
+  }
+  if { [llength $pins] != [dict size $hops] } {
+    error "scan hops: [dict size $hops] in the database, [llength $pins] found by the timer"
+  }
+  return $pins
+}

@@ -442,16 +442,21 @@ proc report_trees {} {
 report_trees
 
 # repair
-# Hold gets 16 ps beyond the constraints' 10 ps, as in the lane, for the spread between this estimate and
-# extracted wiring.
-# Nearly all hold repair here is on scan hops (QN to SI), where the clock-to-output at FF falls short of
-# the 26 ps asked even between registers on one leaf: in LVT buffers it took 8,371 BUFx2 (trial
-# top-cts-17). The hold repair alone may use the kit's delay cells, which the platform's *xp* pattern bars:
-# 5,745 HB4xp67 and 48 BUFx2 then serve (top-cts-19), 2,600 fewer cells and pins for the router, at the
-# same area. The later stages keep them out.
+# Hold repair asks 16 ps beyond the constraints' 10 ps on most paths but 9 ps on the scan hops (QN to SI).
+# On 1.0's databases this estimate read a hop 2.1 ps better than extraction at the 95th percentile
+# (unbuffered hops, run top-cts-22), other paths 6.4 ps. Hops need 6 ps after routing, the ports and the
+# rest 10 ps, and the post-route ECO buffers the few hops that fall short. At 16 ps the hops took 5,856
+# buffers, since an SDFHx1's clock-to-output at FF falls short of the 26 ps asked even on one leaf.
+# The hold repair alone may use the kit's delay cells, which the platform's *xp* pattern bars: 5,745
+# HB4xp67 and 48 BUFx2 then served at 16 ps (top-cts-19), 2,600 fewer cells and pins for the router than
+# LVT buffers, at the same area. The later stages keep them out.
 repair_timing -setup -repair_tns 100
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+set hop_pins [scan_hop_pins]
+set_false_path -hold -to $hop_pins
 repair_timing -hold -hold_margin 16
+unset_path_exceptions -hold -to $hop_pins
+repair_timing -hold -hold_margin 9
 set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 detailed_placement
 check_placement -verbose

@@ -141,9 +141,15 @@ report_tns
 # slew and capacitance are repaired to 40% and 20% inside their limits and setup to 40 ps. A margin of 30%
 # left 15 pins over the limit at sign-off (run top-signoff-3), on scan-enable nets of 54 pins over 70 um,
 # whose extracted slew came out 1.6 times the placement estimate (330 ps against 206).
+# Hold margins as at the tree: this estimate read unbuffered hops 2.6 ps better than extraction at the
+# 95th percentile and other paths 5.7 ps (top-grt-16).
 repair_design -slew_margin 40 -cap_margin 20
 repair_timing -setup -setup_margin 40 -repair_tns 100
+set hop_pins [scan_hop_pins]
+set_false_path -hold -to $hop_pins
 repair_timing -hold -hold_margin 16
+unset_path_exceptions -hold -to $hop_pins
+repair_timing -hold -hold_margin 9
 repair_design -slew_margin 40 -cap_margin 20
 global_route -start_incremental
 detailed_placement
