@@ -41,7 +41,7 @@ TOP_BACK_COMMON = $(TOP_SDC) $(TOP_FLOW_LIBS) $(TOP_BACK_SCRIPTS)/top_corners.tc
 $(eval $(call top_back_stamp,4_cts,$(TOP_PLACED) $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_cts.tcl $(TOP_BACK_SCRIPTS)/top_cts_balance.tcl,threads $(TOP_CTS_THREADS)))
 $(eval $(call top_back_stamp,5_1_grt,$(TOP_BUILD)/4_cts.odb $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_global_route.tcl,))
 $(eval $(call top_back_stamp,5_2_route,$(TOP_BUILD)/5_1_grt.odb $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_detail_route.tcl $(TOP_BACK_SCRIPTS)/top_strap_ends.tcl,threads $(TOP_ROUTE_THREADS)))
-$(eval $(call top_back_stamp,5_3_eco,$(TOP_BUILD)/5_2_route.odb $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_extract.tcl $(TOP_BACK_SCRIPTS)/top_eco.tcl $(TOP_BACK_SCRIPTS)/top_eco_hold.tcl $(TOP_BACK_SCRIPTS)/top_eco_clock.tcl,eco $(TOP_ECO) threads $(TOP_ROUTE_THREADS)))
+$(eval $(call top_back_stamp,5_3_eco,$(TOP_BUILD)/5_2_route.odb $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_extract.tcl $(TOP_BACK_SCRIPTS)/top_eco.tcl $(TOP_BACK_SCRIPTS)/top_eco_hold.tcl $(TOP_BACK_SCRIPTS)/top_eco_clock.tcl $(TOP_BACK_SCRIPTS)/top_eco_leakage.tcl $(TOP_BACK_SCRIPTS)/top_eco_buffers.tcl,eco $(TOP_ECO) threads $(TOP_ROUTE_THREADS)))
 $(eval $(call top_back_stamp,6_final,$(TOP_BUILD)/5_3_eco.odb $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_final.tcl,))
 $(eval $(call top_back_stamp,6_gds,$(TOP_BUILD)/6_final.def $(TOP_LANE_LEF) $(TOP_LANE_GDS),))
 
@@ -79,14 +79,17 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_2_route.stamp
 	  openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit $(TOP_BACK_SCRIPTS)/top_detail_route.tcl \
 	  > $(TOP_BUILD)/5_2_route.log 2>&1 || { tail -30 $(TOP_BUILD)/5_2_route.log; exit 1; }
 
-# timing ECO on the routed database: threshold-voltage swaps on extracted parasitics, no new routing.
+# timing ECO on the routed database: threshold-voltage swaps on extracted parasitics, then hold buffers.
 # Its trial (run top-eco-2) took the flow mode's setup misses from 250 endpoints to 3 with 382 swaps; the
-# three left are lane res_toggle crossings, which no swap at the top reaches. An earlier form that
-# inserted hold buffers and routed the changed nets again took up every net of the top (run top-eco-1).
-# TOP_ECO=0 passes the routed database on unchanged. The ECO's rule-based swaps go to 5_3_eco_swaps.odb,
-# and a second session with fresh timing adds the verified hold swaps (flow/scripts/top_eco_hold.tcl), a
-# third, at the typical and the fast corner, the clock gates' swaps for clock-pin slew
-# (flow/scripts/top_eco_clock.tcl).
+# three left are lane res_toggle crossings, which no swap at the top reaches. TOP_ECO=0 passes the routed
+# database on unchanged. The rule-based swaps go to 5_3_eco_swaps.odb, and a second session with fresh
+# timing adds the verified hold swaps (flow/scripts/top_eco_hold.tcl), a third, at the typical and the
+# fast corner, the clock gates' swaps for clock-pin slew (flow/scripts/top_eco_clock.tcl), a fourth the
+# SLVT data cells with setup to spare in LVT (flow/scripts/top_eco_leakage.tcl). The last session puts a
+# delay cell in front of each pin still under its hold target and routes the changed nets again
+# (flow/scripts/top_eco_buffers.tcl). Parasitics are extracted in a session of their own, since extraction
+# rewrites every wire of the database it runs on: an earlier ECO that extracted, buffered and routed in one
+# session had its detailed route take up every net of the top (run top-eco-1).
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_3_eco.stamp
 ifeq ($(TOP_ECO),1)
 	TOP_INPUT=$(TOP_BUILD)/5_2_route.odb TOP_SPEF_OUT=$(TOP_BUILD)/5_3_eco_input.spef $(TOP_BACK_ENV) TOP_CORNERS=slow \
@@ -99,9 +102,16 @@ ifeq ($(TOP_ECO),1)
 	TOP_INPUT=$(TOP_BUILD)/5_3_eco_swaps.odb TOP_ECO_HOLD_OUTPUT=$(TOP_BUILD)/5_3_eco_hold.odb $(TOP_BACK_ENV) \
 	  TOP_THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit $(TOP_BACK_SCRIPTS)/top_eco_hold.tcl \
 	  > $(TOP_BUILD)/5_3_eco_hold.log 2>&1 || { tail -30 $(TOP_BUILD)/5_3_eco_hold.log; exit 1; }
-	TOP_INPUT=$(TOP_BUILD)/5_3_eco_hold.odb TOP_ECO_CLOCK_OUTPUT=$@ $(TOP_BACK_ENV) TOP_CORNERS='typical fast' \
+	TOP_INPUT=$(TOP_BUILD)/5_3_eco_hold.odb TOP_ECO_CLOCK_OUTPUT=$(TOP_BUILD)/5_3_eco_clock.odb $(TOP_BACK_ENV) TOP_CORNERS='typical fast' \
 	  TOP_THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit $(TOP_BACK_SCRIPTS)/top_eco_clock.tcl \
 	  > $(TOP_BUILD)/5_3_eco_clock.log 2>&1 || { tail -30 $(TOP_BUILD)/5_3_eco_clock.log; exit 1; }
+	TOP_INPUT=$(TOP_BUILD)/5_3_eco_clock.odb TOP_ECO_LEAKAGE_OUTPUT=$(TOP_BUILD)/5_3_eco_leakage.odb $(TOP_BACK_ENV) \
+	  TOP_THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit $(TOP_BACK_SCRIPTS)/top_eco_leakage.tcl \
+	  > $(TOP_BUILD)/5_3_eco_leakage.log 2>&1 || { tail -30 $(TOP_BUILD)/5_3_eco_leakage.log; exit 1; }
+	TOP_INPUT=$(TOP_BUILD)/5_3_eco_leakage.odb TOP_ECO_BUFFERS_OUTPUT=$@ TOP_ECO_LOG=$(TOP_BUILD)/5_3_eco_buffers.log \
+	  $(TOP_BACK_ENV) TOP_THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit \
+	  $(TOP_BACK_SCRIPTS)/top_eco_buffers.tcl > $(TOP_BUILD)/5_3_eco_buffers.log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/5_3_eco_buffers.log; exit 1; }
 else
 	cp $(TOP_BUILD)/5_2_route.odb $@
 endif

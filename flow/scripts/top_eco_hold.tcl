@@ -10,7 +10,8 @@
 # inputs.
 # The swap needs no new placement or routing, as in the ECO.
 # The target is 10 ps, not 5, to leave flat timing its 5 ps of hold margin on the port paths: it picks the
-# ports' reference register at each corner alone, and this session across both corners.
+# ports' reference register at each corner alone, and this session across both corners. Scan hops, which
+# flat timing reads as this session does, need 6 ps.
 source [file dirname [info script]]/top_corners.tcl
 read_flow_constraints
 foreach corner $corners {
@@ -18,6 +19,7 @@ foreach corner $corners {
 }
 
 set hold_target 10.0
+set hop_target 6.0
 set setup_floor 3.0
 set db [ord::get_db]
 
@@ -50,6 +52,11 @@ proc escaped {name} {
   return [string map {[ \\[ ] \\]} $name]
 }
 
+set hops [dict create]
+foreach pin [scan_hop_pins] {
+  dict set hops [get_full_name $pin] 1
+}
+
 puts "before the hold swaps:"
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
@@ -57,10 +64,14 @@ report_worst_slack -max -digits 1
 set swaps 0
 set tried 0
 for {set round 1} {$round <= 3} {incr round} {
-  set ends [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_target]
+  set ends [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $hold_target]
   # Names first: reading a setup slack while path objects are held crashes the timer.
   set paths {}
   foreach end $ends {
+    set end_name [get_full_name [$end pin]]
+    if { [dict exists $hops $end_name] && [$end slack] * 1e12 >= $hop_target } {
+      continue
+    }
     set cells {}
     foreach pin [lrange [[$end path] pins] 0 end-1] {
       set name [get_full_name [get_cells -of_objects $pin]]
@@ -68,16 +79,17 @@ for {set round 1} {$round <= 3} {incr round} {
         lappend cells $name
       }
     }
-    lappend paths [list [get_full_name [$end pin]] $cells]
+    lappend paths [list $end_name $cells]
   }
   unset ends
   set round_swaps 0
   foreach entry $paths {
     lassign $entry end_name cells
     set end_pin [get_pins [escaped $end_name]]
+    set target [expr {[dict exists $hops $end_name] ? $hop_target : $hold_target}]
     foreach name $cells {
       set before [get_property $end_pin slack_min]
-      if { $before >= $hold_target } {
+      if { $before >= $target } {
         break
       }
       set cell [get_cells [escaped $name]]
@@ -112,7 +124,7 @@ for {set round 1} {$round <= 3} {incr round} {
     }
   }
   incr swaps $round_swaps
-  puts [format "hold round %d: %d endpoints under %.1f ps, %d cells swapped" $round [llength $paths] $hold_target $round_swaps]
+  puts [format "hold round %d: %d endpoints under their target, %d cells swapped" $round [llength $paths] $round_swaps]
   if { $round_swaps == 0 } {
     break
   }
