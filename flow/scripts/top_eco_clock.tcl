@@ -80,11 +80,25 @@ foreach gate [get_cells -filter "ref_name =~ ICG*"] {
   }
 }
 puts "clock-gate swaps: $swaps of $tried tried"
+
+# Wide wires for the gates left over
+# A gate still over the target (an SLVT ICGx8DC has no faster twin) has its net's wires
+# doubled in width and spacing, and the hold-buffer session routes that net again. On the route of trial
+# top-route-15, u_regfile.g_matrix[3].u_gate.u_icg read 67.0 ps at its far registers against 56.6 ps on
+# 1.0's route, with the gate and its 16 registers in the same places.
 set left 0
 foreach gate [get_cells -filter "ref_name =~ ICG*"] {
-  if { [sink_slew $gate] > $slew_target } {
-    incr left
+  if { [sink_slew $gate] <= $slew_target } {
+    continue
   }
+  incr left
+  if { [$block findNonDefaultRule clock_wide] eq "NULL" } {
+    create_ndr -name clock_wide -width 0.036 -spacing 0.036
+  }
+  set net [sta::sta_to_db_net [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]]
+  assign_ndr -ndr clock_wide -net [$net getName]
+  puts [format "%s: %.1f ps at its sinks, net %s to be routed again at double width" [get_full_name $gate] \
+    [sink_slew $gate] [$net getName]]
 }
 puts "clock gates with sinks over $slew_target ps at TT after the swaps: $left"
 puts [format "after the clock-gate swaps: worst hold %.1f ps" [worst_hold]]
