@@ -277,7 +277,7 @@ obstructions differ.
 
 The figures of 1.0 come from lane-signoff-10, size-count-2, checks-flat-18,
 checks-clock-14 and, for leakage, the ECO's own report on 1.0's routed lane
-(lane-eco-1). Those of 1.1 come from lane-signoff-11, size-count-3,
+(lane-eco-1). Those of 1.1 come from lane-signoff-12, size-count-3,
 checks-layout-16, checks-flat-32 and checks-clock-22, and the hold groups
 from a trace of the routed database through the input buffers. The clock
 rows are lane 0's, and the other lanes are within 0.2 ps of it. Flat
@@ -300,8 +300,10 @@ recovery moved by more than 2%:
             setup_slack_ns=0.016105 hold_slack_ns=0.008754 ...
 
 The lane draws 13.81 mW against 14.56 in its own power check. We ran
-sign-off again with ``--record`` (lane-signoff-12), which writes the new
-figures to ``runs/signoff.csv``; its verdict is in the run table.
+sign-off again with ``--record`` (lane-signoff-12, ``-j 8``, 25 min), which
+wrote the new figures to ``runs/signoff.csv``: SIGNOFF PASS, 27 checks
+passed. The top's power and levels checks read the lane's recorded figures,
+so the top's own record moves with this one.
 
 Each lane's mean clock arrival at its 290 port registers, from flat timing,
 against 1.0's:

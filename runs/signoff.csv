@@ -16,16 +16,16 @@ courser_tfe,timed_endpoints,65050
 courser_tfe,wire_length_um,470980
 tfe_lane,bench_block_cycles,256
 tfe_lane,bench_update_latency_ns,114.681
-tfe_lane,cell_area_um2,2714.83
+tfe_lane,cell_area_um2,2676.01
 tfe_lane,core_area_um2,4624.72
 tfe_lane,die_area_um2,5010.1
 tfe_lane,excepted_endpoints,678
 tfe_lane,exceptions,23
-tfe_lane,hold_slack_ns,0.013872
+tfe_lane,hold_slack_ns,0.008754
 tfe_lane,max_delays_ns,0.444
 tfe_lane,period_ns,0.889
-tfe_lane,power_mw,14.5602
-tfe_lane,setup_slack_ns,0.008999
+tfe_lane,power_mw,13.8092
+tfe_lane,setup_slack_ns,0.016105
 tfe_lane,synth_cells,19602
 tfe_lane,timed_endpoints,7978
-tfe_lane,wire_length_um,107946
+tfe_lane,wire_length_um,103581
