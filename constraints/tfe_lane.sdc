@@ -107,9 +107,9 @@ switch $mode {
 set_input_delay {*}$outside -max $sample_delay $sample_ports
 
 # Every sample passes the top's port buffer and its wire before the lane pin, at least 11.47 ps in any mode
-# at FF on the routed top, so the lane counts its samples from 11 ps. The flow still repairs them from 0,
-# because flat timing asks +10 ps of hold on each sample and reads it only 0 to 4 ps above the lane's own
-# slack counted from 0.
+# at FF on the routed top, so the lane counts its samples from 11 ps. The flow still repairs them from 0:
+# flat timing asks +10 ps of hold on each sample and counts it from a register in another lane, which read
+# the worst samples about 11 ps below the lane's own slack counted from 0.
 set sample_hold [expr {$mode eq "flow" ? 0 : 11}]
 set_input_delay {*}$outside -min $sample_hold $sample_ports
 set_output_delay {*}$outside -max $farrow_delay $farrow_ports
