@@ -3,7 +3,8 @@ Design review
 
 Each row is a fault shown by working a concrete case through the plan, with
 the fix that the specification now carries and the run that covers it. R1 to
-R9 come from the first review and S1 to S5 from the second. Bench runs are
+R9 come from the first review, S1 to S5 from the second, and P1 to P5
+from the review of the area and power recovery after release 1.0. Bench runs are
 named by their ``+test`` name. Every bench run passes in CI (run ci-17) and in
 the top's sign-off on the RTL and on the final netlist (run top-signoff-17).
 The reference model's self-checks are the tests of ``model/test_model.py``,
@@ -156,6 +157,57 @@ their make target and the last run that passed them.
        fraction bits of M and w.
      - bench ``wrap`` (N = 1, centred weights), model
        ``wrap_n1_centred_weights``
+   * - P1
+     - At near-zero skew a top scan hop took 0.6 to 0.8 hold buffers
+       (5,856 on 8,808 hops at 1.0), because the 26 ps that the flow's
+       hold repair asked (10 ps of uncertainty and a 16 ps margin) exceeds
+       an SDFHx1's clock-to-output at FF. The chains already follow
+       placement, so the margin is the cause.
+     - high
+     - The hop margin comes from the measured spread between the
+       pre-route estimate and extraction on 1.0's hops, and a scripted
+       post-route hold repair takes the hops that then miss.
+     - @@P1
+   * - P2
+     - Sharing the fit's matrix read port with packet reads makes a READ of
+       the matrix, three cycles after its header, meet a recompute that
+       reads all 48 entries. The read must then wait or stall the fit, an
+       outcome that the specification does not give and the locked bench
+       cannot reach.
+     - high
+     - The second read port stays in 1.1. The change is listed as one that
+       needs a specified outcome and a bench test.
+     - README, Closed and open
+   * - P3
+     - A func_b power run at the top counts each lane at its own run's
+       power, which is the func_a workload (14.56 mW a lane, 116.5 of the
+       193.6 mW).
+     - medium
+     - The lane's func_b figure comes from a lane run of workload_b over
+       its sustained window on clk_b, and the top's func_b run counts each
+       lane at that figure.
+     - ``make power-modes``: lane 10.19 mW in func_b (lane-power-4), top
+       157.5 mW with the lanes at that figure (top-power-7)
+   * - P4
+     - The port budgets count from the mean clock arrival at the lanes'
+       port registers, which the DSP balances its demux and resampler
+       clocks to. Flat timing of a new build counts from the new mean, so a
+       lane tree 10 ps later passes every check while a user of 1.0 loses
+       hold at the sample inputs.
+     - high
+     - Each lane's mean at its port registers stays within 5 ps of 1.0's
+       insertion table in every mode and corner, checked on every build.
+     - ``make insertion-check`` (self-test in CI; checks-insertion-1 on
+       1.0, checks-insertion-2 on a lane moved 6 ps)
+   * - P5
+     - A leakage swap by slack alone reaches the SLVT core clock tree and
+       its gates, which carry no data slack to stop it. In LVT clk_core
+       arrived at 386.0 ps against 350 ps.
+     - high
+     - The post-route leakage swap takes data-path cells only. Clock gates,
+       latches, the clock mux and every cell that drives a clock net keep
+       their flavour, as in the other ECO steps.
+     - @@P5
 
 Coverage status
 ---------------

@@ -955,7 +955,7 @@ the routed lane moves every SLVT data cell back to LVT where its paths keep
 20 ps of setup at SS. That took the lane from 28.0% to 9.8% SLVT and its
 leakage at TT from 64.9 to 32.8 uW (run lane-build-14). As built, SLVT is
 9.8% of the lane's cells, 9.4% of the top's own (4,732 of 50,398) and 9.7%
-of the whole design (run checks-layout-16, with the top of release 1.0).
+of the whole design (run checks-layout-20, with the top of release 1.0).
 
 Latency
 -------
@@ -1010,7 +1010,7 @@ as synthesized, which is now the plan, and as routed. The synthesized
 figures are those of the netlists from which the routed top of run
 top-final-13 and the lane of run lane-build-14 were built, and the routed
 figures come from those two final databases. All were counted by ``make
-size-report`` (run size-count-1 for the top, size-count-3 for the lane). No
+size-report`` (run size-count-1 for the top, size-count-9 for the lane). No
 figure includes the SRAMs, the lanes as macros, taps or fill.
 
 The synthesized netlist is flat, and only registers and clock gates keep
@@ -1172,7 +1172,7 @@ from run size-count-1.
   takes out the buffers that the repair left past it, except on the
   samples, which flat timing needs as they are (Port budgets). That leaves
   1,699 (123.9 um2): 1,403 on the samples, 286 on scan hops and scan paths
-  and 10 between registers (runs lane-build-14 and size-count-3).
+  and 10 between registers (runs lane-build-14 and size-count-9).
 - Top hold buffers: 6,294 (631.9 um2), of which 5,856 sit on scan hops
   alone, between one flop's QN and the next flop's SI (592.0 um2), and
   another 174 on scan hops whose net also feeds logic. The clock tree stage

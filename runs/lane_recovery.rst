@@ -277,8 +277,8 @@ obstructions differ.
 
 The figures of 1.0 come from lane-signoff-10, size-count-2, checks-flat-18,
 checks-clock-14 and, for leakage, the ECO's own report on 1.0's routed lane
-(lane-eco-1). Those of 1.1 come from lane-signoff-12, size-count-3,
-checks-layout-16, checks-flat-32 and checks-clock-22, and the hold groups
+(lane-eco-1). Those of 1.1 come from lane-signoff-12, size-count-9,
+checks-layout-20, checks-flat-32 and checks-clock-22, and the hold groups
 from a trace of the routed database through the input buffers. The clock
 rows are lane 0's, and the other lanes are within 0.2 ps of it. Flat
 timing's worst setup is now the top's own path to
