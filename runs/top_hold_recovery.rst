@@ -266,11 +266,14 @@ What failed or went unchecked
 - clk_core reaches its latest register at 351.0 ps at SS (checks-clock-15),
   1.0 ps over the specification's 350 ps, where 1.0 read 345.9 ps. The tree
   stage ran again on a placement with fewer hold buffers and built a
-  different tree. This misses a target of the release and must be closed
-  before the margins are taken.
+  different tree, whose latest registers are register-file entries behind
+  their clock gates (``u_regfile.g_matrix[4].entry[12]$_DFF_P_`` and its
+  kin in the flow's session). This misses a target of the release and must
+  be closed before the margins are taken.
 - The clock-pin slew of 67.0 ps at TT at the far registers of
   ``u_regfile.g_matrix[3].u_gate.u_icg`` stands in top-final-16. Sign-off's
-  clocks check was still running when this record was written.
+  clocks, sdc, constrained and exceptions checks had not reported after 35
+  minutes when this record was written, so sign-off has not judged it.
 - The post-route hold repair has not completed on the trial. Its first
   session (top-eco-17) needed one delay cell, and every hop was mended by
   the threshold-voltage sessions. The incremental route of that one cell
