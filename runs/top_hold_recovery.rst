@@ -272,8 +272,8 @@ What failed or went unchecked
   be closed before the margins are taken.
 - The clock-pin slew of 67.0 ps at TT at the far registers of
   ``u_regfile.g_matrix[3].u_gate.u_icg`` stands in top-final-16. Sign-off's
-  clocks, sdc, constrained and exceptions checks had not reported after 35
-  minutes when this record was written, so sign-off has not judged it.
+  clocks, sdc, constrained and exceptions checks had not reported after 42
+  minutes, when we stopped the run, so sign-off has not judged it.
 - The post-route hold repair has not completed on the trial. Its first
   session (top-eco-17) needed one delay cell, and every hop was mended by
   the threshold-voltage sessions. The incremental route of that one cell
