@@ -167,7 +167,10 @@ their make target and the last run that passed them.
      - The hop margin comes from the measured spread between the
        pre-route estimate and extraction on 1.0's hops, and a scripted
        post-route hold repair takes the hops that then miss.
-     - @@P1
+     - spread measured on 1.0's databases (top-cts-22, top-grt-16); hop
+       margin 9 ps, 3,411 hops buffered at the tree against 5,663
+       (top-cts-23); the post-route session has not yet finished on a
+       routed trial (top-eco-18)
    * - P2
      - Sharing the fit's matrix read port with packet reads makes a READ of
        the matrix, three cycles after its header, meet a recompute that
@@ -207,7 +210,10 @@ their make target and the last run that passed them.
      - The post-route leakage swap takes data-path cells only. Clock gates,
        latches, the clock mux and every cell that drives a clock net keep
        their flavour, as in the other ECO steps.
-     - @@P5
+     - ``flow/scripts/top_eco_leakage.tcl`` and the lane's
+       ``lane_eco.tcl``: top SLVT 9.4% to 5.1% (checks-layout-16), lane
+       27.5% to 9.8% (checks-layout-20); clk_core still reached 351.0 ps
+       on the top's trial (checks-clock-15), open
 
 Coverage status
 ---------------

@@ -19,6 +19,75 @@ Red marks the clk_a and clk_b trunks in the south channel, green the scan_clk
 trunk and its branch, purple the core clock tree above its leaves. Beside it,
 the routed lane (34.236 x 146.340 um).
 
+## Toward release 1.1
+
+Release 1.1 is not built yet. Main carries the changes for it, each tried
+on its own on release 1.0's databases; no build has yet combined them to
+GDS, and the release's clean `make signoff` has not run. Release 1.0
+(`2cf9314`) stays the released state and builds from its commit. The
+figures below come from the trial runs named in each row (records
+`runs/power_modes.rst`, `runs/lane_recovery.rst`, `runs/top_scan_enable.rst`,
+`runs/top_hold_recovery.rst`, `runs/tenth_pass.rst`).
+
+Power of release 1.0 at TT by mode (`make power-modes`, power-modes-1).
+func_a and func_b are sign-off's power check on the bench's sustained
+workloads, the lanes counted at their own func_a or func_b lane run; shift
+is our own simulation of the routed netlists shifting random data through
+all 40 chains at 200 MHz, with power from the same libraries and
+parasitics:
+
+| mode | top total | 8 lanes | top logic | clock network | SRAMs | leakage (all groups) | static IR VDD / VSS | run |
+|---|---|---|---|---|---|---|---|---|
+| func_a | 193.6 mW | 116.5 mW | 4.86 mW | 9.70 mW | 62.56 mW | 1.73 mW | 1.746% / 1.794% (sign-off) | top-power-6, lane-power-3 |
+| func_b | 157.5 mW | 81.5 mW | 3.84 mW | 9.62 mW | 62.56 mW | 1.73 mW | 1.706% / 1.368% (sign-off) | top-power-7, lane-power-4 |
+| shift | 79.8 mW | 23.2 mW | 7.98 mW | 3.19 mW | 45.36 mW | 1.70 mW | 0.773% / 0.826% (own script) | top-power-8, top-ir-4 |
+
+The SRAM figures include the 5 mW a macro that the limits add, and all
+power figures rest on the kit's SRAM abstract and leave out glitches, so
+they are estimates. Our IR script reads func_a at 1.720% / 1.780% (top-ir-3)
+against sign-off's 1.746% / 1.794%.
+
+Recovery items, each at its cause, against release 1.0:
+
+| item | change on main | 1.0 | trial | run |
+|---|---|---|---|---|
+| lane hold buffers | hold margin 10 ps from the measured spread (was 16), buffers past the margin taken out after the tree | 2,116 a lane | 1,699 (1,403 on the samples, 286 on scan paths, 10 other) | lane-build-14, size-count-9 |
+| lane sample inputs | minimum input delay 11 ps, the least delay of the top's port path at FF (11.47 ps) | 0 ps | sign-off reads it; no buffer saved, since flat timing needs the samples as repaired | checks-flat-28, checks-flat-31 |
+| lane dummy loads | removed after the tree | 58 | 0 | lane-build-14 |
+| lane leakage | post-route ECO: SLVT data cells to LVT where 20 ps of setup stays | SLVT 27.5%, 65.8 uW | SLVT 9.8%, 32.8 uW | lane-build-14, checks-layout-20 |
+| lane sign-off | | PASS, setup +9.0, hold +13.9 ps | PASS, setup +16.1, hold +8.8 ps, 13.81 mW | lane-signoff-12 |
+| lane insertion at the port registers | | table of 1.0 | -1.0 to -1.6 ps from 1.0 in every mode and corner | checks-flat-32 |
+| top scan hops | hop margin 9 ps from the measured spread (other paths 16 ps), post-route delay-cell repair | 5,856 hold buffers on hops, 6,294 in all | 3,701 and 4,155; top cells 50,398 to 48,240 | top-cts-23, size-count-4 |
+| top leakage | post-route swap of SLVT data cells to LVT, clock cells excluded | SLVT 9.4%, 199.6 uW | SLVT 5.1%, 171.7 uW | top-eco-18, checks-layout-16 |
+| scan_en | balanced tree of 149 buffers in four levels in place of a 345-buffer chain | +31.4 ps flat shift setup at SS | +1,385.1 ps | top-final-20, checks-flat-25 |
+| top dummy loads | removed after the tree, before the balance step | 64 | 0; clk_core 309.6 to 345.1 ps, skew 35.5 ps | checks-clock-18 |
+| register file read port | kept | | | needs a bench change |
+
+What the trials left open for 1.1:
+- clk_core reached 351.0 ps at SS against 350 ps on the trial with the new
+  hop margins (checks-clock-15; 345.9 ps at 1.0, 345.1 ps on the scan_en
+  trial). It must be brought back under the limit before the release.
+- One clock gate (`u_regfile.g_matrix[3].u_gate.u_icg`) read 67.0 ps of
+  clock-pin slew at TT in the flow on that trial's route (limit 60 ps,
+  56.6 ps at 1.0, 59.3 ps on the scan_en trial). The ECO now gives such a
+  net double width and spacing, which has not completed a route.
+- The post-route delay-cell session has not finished on any database: its
+  incremental detailed route was stopped at 1,395 violations after its first
+  pass (top-eco-18). The trial's timing comes from its database before that
+  session (top-final-16), where flat timing meets every target (hold +6.1
+  ps at FF).
+- No build has combined the items: a combined run from 1.0's placement
+  reached global route with 0 overflow, +27.6 ps setup and 4,048 hold
+  buffers by the repair's own count (top-grt-30) and was stopped for memory before detailed route.
+- The lanes keep 1,403 hold buffers on their samples, because flat timing
+  counts a sample from a register nearest the mean over all eight lanes.
+- The register file's second matrix read port (about 1,200 cells) stays:
+  sharing the fit's port makes a packet read during a recompute wait or
+  stall the fit, which needs its own specified outcome and a bench test.
+- The two release checks that 1.1 adds, `make insertion-check` and `make
+  abstract-check`, pass on 1.0's build (checks-insertion-1,
+  checks-abstract-1) and have not run on a 1.1 build.
+
 ## Release 1.0
 
 Release 1.0 is commit `2cf9314`. Its figures come from one clean rebuild of
@@ -159,20 +228,24 @@ Open (the sign-off misses stand in `signoff/pending`):
   inside hardened blocks and clk_a and clk_b reach no other. It reads hold
   down to -223.1 ps and output setup down to -193.4 ps (top-signoff-18).
   Flat timing times each of those ports to its registers in every mode and
-  corner and passes (checks-flat-18). While these rows stand the top is not signed
-  off and `make signoff` fails.
+  corner and passes (checks-flat-18). Run again on the release build with
+  the same command (1.6d), slack gave the same eight rows and figures
+  (top-signoff-28). While these rows stand the top is not signed off and
+  `make signoff` fails.
 - DRC runs on the windows that sign-off samples; no other rule has been
   run on every window.
-- Power by mode: the sign-off command measures the sustained workload in
-  func_a at TT only; func_b and shift have no power figure.
-- Area to recover after the release (specification, Size): the top's 5,856
+- Power by mode: sign-off's power check measures func_a and, with the
+  lanes at their own func_b run, func_b; shift has only our own script's
+  figure (power-modes-1, see Toward release 1.1).
+- Area to recover in release 1.0 (specification, Size): the top's 5,856
   hold buffers on scan hops alone (592.0 um2), each lane's 2,116 hold
-  buffers (819 on the sample inputs, whose minimum input delay ignores the
-  top's port buffer), the register file's second matrix read port (about
-  1,200 cells) and 528 clock-tree dummy loads.
-- scan_en reaches the scan flops through a chain of some 45 buffers across
-  the die (2.2 ns at SS against its 2.5 ns budget in shift); the ECO's swaps
-  give it 38.6 ps in the flow, and a buffer tree would give it room.
+  buffers, the register file's second matrix read port (about 1,200 cells)
+  and 528 clock-tree dummy loads. Main recovers most of it in trials (see
+  Toward release 1.1); the read port stays until a bench test covers a
+  packet read during a recompute.
+- In release 1.0 scan_en reaches the scan flops through a chain of some 45
+  buffers across the die (2.2 ns at SS against its 2.5 ns budget in shift).
+  Main builds a balanced tree instead (top-final-20), not yet released.
 - Top mutants: the draw's mutant 7 (the core clock inverted at the clock
   pin of lane bank 5's weight gate) survives the bench. The weights then
   load half a cycle early with the value they would load on the next edge.
@@ -205,6 +278,7 @@ signed off.
 | `make insertion-check` | each lane's mean clock arrival at its port registers, from flat timing, against release 1.0's lane insertion table: fails on a move of more than 5 ps in a mode and corner, a missing entry or a line that does not parse; `make insertion-self-test` runs its self-test alone |
 | `make handoff` | the hand-off views in `build/handoff/` (after `make mux-check` and `make flat-timing`), read back as the DSP top would, with the insertion check on the table it ships |
 | `make abstract-check` | after `make handoff`, the shipped lane and top LEFs against release 1.0's: outline, every pin and port shape, obstructions and the 28 M7 openings; fails on any difference, a missing file or an unparsed statement |
+| `make power-modes` | power at TT in func_a, func_b (sign-off's power check, the lanes at their own run of each mode) and shift (own simulation of the routed netlists), by level and group, with static IR per rail in func_a and shift; about 40 minutes, needs the lane's sign-off run |
 | `make signoff` | rebuilds both levels to GDS, runs `signoff` at both levels (the top's beside the own checks), every own check and the hand-off; passes only on SIGNOFF PASS at both levels; `RECORD=1` writes both runs to `runs/signoff.csv`; 4 h 14 min (make-signoff-2) |
 
 The SDCs set no `set_max_transition -clock_path`, so no clock-pin slew check
