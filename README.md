@@ -22,8 +22,10 @@ the routed lane (34.236 x 146.340 um).
 ## Toward release 1.1
 
 Release 1.1 is not built yet. Main carries the changes for it, each tried
-on its own on release 1.0's databases; no build has yet combined them to
-GDS, and the release's clean `make signoff` has not run. Release 1.0
+on its own against release 1.0: the lane rebuilt and timed inside 1.0's
+routed top, the top's items rerun from 1.0's placement with 1.0's lane. No
+build has yet combined them to GDS, and the release's clean `make signoff`
+has not run. Release 1.0
 (`2cf9314`) stays the released state and builds from its commit. The
 figures below come from the trial runs named in each row (records
 `runs/power_modes.rst`, `runs/lane_recovery.rst`, `runs/top_scan_enable.rst`,
@@ -140,7 +142,9 @@ lanes' trees stay LVT.
 Figures from the release build (make-signoff-2, commit `2cf9314`) unless a
 run says otherwise. The run table is `runs/runs.csv`, the records
 `runs/*.rst` (this pass: `runs/ninth_pass.rst`), and the sign-off record
-`runs/signoff.csv`, written by the release's two runs.
+`runs/signoff.csv`, written by the release's two runs; its lane rows
+have since been rewritten by the 1.1 trial lane's sign-off (lane-signoff-12),
+and its top rows are still the release's.
 
 | target | specification | measured | run |
 |---|---|---|---|
