@@ -86,8 +86,9 @@ What the trials left open for 1.1:
 - The register file's second matrix read port (about 1,200 cells) stays:
   sharing the fit's port makes a packet read during a recompute wait or
   stall the fit, which needs its own specified outcome and a bench test.
-- CI on main with these changes (`5e0b7c2`) passed 13 steps in 1264 s on a
-  loaded machine (ci-22); the insertion self-test is the new step.
+- CI on main with these changes passed 13 steps in 1264 s on a loaded
+  machine (ci-22, `5e0b7c2`) and in 1215 s (ci-23, `6135501`); the
+  insertion self-test is the new step.
 - The two release checks that 1.1 adds, `make insertion-check` and `make
   abstract-check`, pass on 1.0's build (checks-insertion-1,
   checks-abstract-1) and have not run on a 1.1 build.
