@@ -181,7 +181,8 @@ insertion-check: insertion-self-test
 	$(HANDOFF_INSERTION) --out $(INSERTION_BUILD)/lane_insertion.txt > $(INSERTION_BUILD)/table.log
 	$(INSERTION_CHECK) $(INSERTION_BUILD)/lane_insertion.txt
 
-# Outline, pins and M7 openings of both abstracts against release 1.0's, on the LEFs that the hand-off ships
+# Outline, pins and M7 openings of both abstracts against release 1.0's, on the LEFs that the hand-off ships;
+# an obstruction below M7 may shrink (a top routed against 1.0's stays clear of it) but not grow
 ABSTRACT_REFERENCE = tests/cases/release_1.0_abstracts.txt
 ABSTRACT_LANE_LEF ?= $(HANDOFF)/tfe_lane/tfe_lane.lef
 ABSTRACT_TOP_LEF ?= $(HANDOFF)/courser_tfe/courser_tfe.lef
@@ -199,6 +200,8 @@ abstract-check:
 	  > $(ABSTRACT_BUILD)/self_test/pin_moved.out; test $$? -eq 1
 	$(ABSTRACT_CHECK) --lane $(ABSTRACT_LANE_LEF) --top $(ABSTRACT_BUILD)/self_test/opening_narrowed.lef \
 	  > $(ABSTRACT_BUILD)/self_test/opening_narrowed.out; test $$? -eq 1
+	$(ABSTRACT_CHECK) --lane $(ABSTRACT_BUILD)/self_test/obstruction_grown.lef --top $(ABSTRACT_TOP_LEF) \
+	  > $(ABSTRACT_BUILD)/self_test/obstruction_grown.out; test $$? -eq 1
 	$(ABSTRACT_CHECK) --lane $(ABSTRACT_BUILD)/self_test/unparsed.lef --top $(ABSTRACT_TOP_LEF) \
 	  > $(ABSTRACT_BUILD)/self_test/unparsed.out; test $$? -eq 2
 	$(ABSTRACT_CHECK) --lane $(ABSTRACT_LANE_LEF) --top $(ABSTRACT_BUILD)/self_test/missing.lef \
@@ -206,9 +209,11 @@ abstract-check:
 	grep -q '^FAIL tfe_lane pin smp_data\[0\]' $(ABSTRACT_BUILD)/self_test/pin_moved.out
 	test $$(grep -c '^FAIL tfe_lane' $(ABSTRACT_BUILD)/self_test/pin_moved.out) -eq 1
 	grep -q '^FAIL courser_tfe M7 openings' $(ABSTRACT_BUILD)/self_test/opening_narrowed.out
+	grep -q '^FAIL tfe_lane obstruction M4' $(ABSTRACT_BUILD)/self_test/obstruction_grown.out
+	test $$(grep -c '^FAIL' $(ABSTRACT_BUILD)/self_test/obstruction_grown.out) -eq 1
 	grep -q '^ERROR .*unparsed statement: RECT' $(ABSTRACT_BUILD)/self_test/unparsed.out
 	grep -q '^ERROR .*missing.lef is missing' $(ABSTRACT_BUILD)/self_test/missing.out
-	@echo "self-test: a lane pin one track off, a narrower M7 opening, a cut RECT and a missing LEF fail"
+	@echo "self-test: a lane pin one track off, a narrower M7 opening, a lane obstruction beyond 1.0's, a cut RECT and a missing LEF fail"
 	@grep -h '^FAIL\|^ERROR' $(ABSTRACT_BUILD)/self_test/*.out
 	$(ABSTRACT_CHECK) --lane $(ABSTRACT_LANE_LEF) --top $(ABSTRACT_TOP_LEF) --out $(ABSTRACT_BUILD)/abstracts.txt
 

@@ -240,6 +240,23 @@ def group(record):
     return macro, "outline" if kind == "macro" else "library"
 
 
+def within(name, before, after):
+    """An obstruction below M7 that only shrank: every shape lies inside one of 1.0's on its layer.
+
+    A top routed against 1.0's abstract then stays clear of the new one. M7 obstructions set the
+    openings and must stay exact, as must pins and the outline.
+    """
+    if not name.startswith("obstruction ") or name == "obstruction M7" or not before or not after:
+        return False
+
+    def box(line):
+        return [Decimal(value) for value in line.split()[3:7]]
+
+    old = [box(line) for line in before]
+    return all(any(o[0] <= n[0] and o[1] <= n[1] and n[2] <= o[2] and n[3] <= o[3] for o in old)
+               for n in map(box, after))
+
+
 def compare(reference, records):
     groups = {}
     for side, items in (("before", reference), ("after", records)):
@@ -249,6 +266,9 @@ def compare(reference, records):
     for (macro, name), sides in sorted(groups.items()):
         before, after = sorted(sides["before"]), sorted(sides["after"])
         if before == after:
+            continue
+        if within(name, before, after):
+            print(f"NOTE {macro} {name}: differs from 1.0, every shape inside one of 1.0's")
             continue
         failures += 1
         state = "missing" if not after else "not in 1.0" if not before else "differs from 1.0"
@@ -310,7 +330,8 @@ def main():
     if failures:
         print(f"ABSTRACT CHECK FAIL ({failures} {'difference' if failures == 1 else 'differences'} from 1.0)")
     else:
-        print("ABSTRACT CHECK PASS: both abstracts as at 1.0")
+        print("ABSTRACT CHECK PASS: outline, pins and M7 openings of both abstracts as at 1.0, "
+              "no obstruction beyond 1.0's")
     return 1 if failures else 0
 
 

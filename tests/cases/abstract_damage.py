@@ -65,10 +65,18 @@ x0, y0, x1, y1 = map(float, narrowed[index].split()[1:5])
 narrowed[index] = rect(narrowed[index], (x0 - pitch("M7"), y0, x1, y1))
 write("opening_narrowed.lef", narrowed)
 
+# Obstruction grown past 1.0's
+# The lane's first M4 obstruction reaches the west edge of the outline, beyond 1.0's (0.061 um in).
+grown = list(lane)
+index = first(grown, r"^\s*RECT ", first(grown, r"^\s*LAYER M4 ;$", first(grown, r"^\s*OBS$")))
+x0, y0, x1, y1 = map(float, grown[index].split()[1:5])
+grown[index] = rect(grown[index], (0.0, y0, x1, y1))
+write("obstruction_grown.lef", grown)
+
 # Statement cut short
 cut = list(lane)
 index = first(cut, r"^\s*RECT ")
 cut[index] = re.sub(r"^(\s*RECT\s+\S+\s+\S+).*$", r"\1 ;", cut[index])
 write("unparsed.lef", cut)
 
-print(f"damaged pin_moved.lef, opening_narrowed.lef and unparsed.lef in {args.out}")
+print(f"damaged pin_moved.lef, opening_narrowed.lef, obstruction_grown.lef and unparsed.lef in {args.out}")
