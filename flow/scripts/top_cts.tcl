@@ -191,8 +191,17 @@ foreach inst [$block getInsts] {
 # which the builder gave two levels of buffers below its gate, and the free tree was then delayed to match
 # them (clk_core 362.7 to 469.3 ps at SS, skew 106.6 ps, run checks-clock-4). With at most 16 registers,
 # every gated net is left to its gate below (small gated nets).
+# A gate of 16 registers set clk_core's insertion: its stage (an ICGx8DC into 16 clock pins up to 37 um
+# apart, about 30 ps at SS) made the leaves above such gates the latest, 263 to 268 ps after the core mux
+# as built (trial top-cts-35 on the placement of top-grt-30), which set the balance target and so the
+# insertion (351.0 ps at SS against 350 on the routed trial top-final-16, checks-clock-15); the far
+# registers of one such gate read 67.0 ps of clock slew at TT against 60 (top-eco-17). With groups of at
+# most 12 (so 13 to 16 registers become two groups of about 8), the 631 gates became 912 and the latest
+# leaf was an SRAM's clock buffer, 260.8 ps as built, with the register leaves at 252.2 ps and earlier
+# (top-cts-35). Splitting only the groups wider than 30 um (105 gates) left the leaves above the other
+# 16-register gates latest, at 269.8 ps (top-cts-36).
 set gate_span [expr {40.0 * $dbu}]
-set gate_group 16
+set gate_group 12
 proc split_sinks {sinks} {
   set xs [lmap sink $sinks {lindex [[$sink getInst] getLocation] 0}]
   set ys [lmap sink $sinks {lindex [[$sink getInst] getLocation] 1}]

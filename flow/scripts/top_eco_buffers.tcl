@@ -48,15 +48,7 @@ foreach end [find_timing_paths -path_delay min -group_path_count 20000 -endpoint
 }
 puts "endpoints under their target: [llength $misses]"
 
-# Nets that the clock-gate session gave wide wires, to be routed again
-set wide_nets {}
-foreach net [$block getNets] {
-  if { [$net getNonDefaultRule] ne "NULL" } {
-    lappend wide_nets [$net getName]
-  }
-}
-puts "nets with a non-default rule: [llength $wide_nets] $wide_nets"
-if { [llength $misses] == 0 && [llength $wide_nets] == 0 } {
+if { [llength $misses] == 0 } {
   write_db $::env(TOP_ECO_BUFFERS_OUTPUT)
   exit
 }
@@ -77,9 +69,6 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 set changed_nets [dict create]
-foreach name $wide_nets {
-  dict set changed_nets $name 1
-}
 set inserted 0
 set short {}
 foreach miss $misses {

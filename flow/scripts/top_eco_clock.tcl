@@ -81,24 +81,19 @@ foreach gate [get_cells -filter "ref_name =~ ICG*"] {
 }
 puts "clock-gate swaps: $swaps of $tried tried"
 
-# Wide wires for the gates left over
-# A gate still over the target (an SLVT ICGx8DC has no faster twin) has its net's wires
-# doubled in width and spacing, and the hold-buffer session routes that net again. On the route of trial
-# top-route-15, u_regfile.g_matrix[3].u_gate.u_icg read 67.0 ps at its far registers against 56.6 ps on
-# 1.0's route, with the gate and its 16 registers in the same places.
+# A gate still over the target is reported and left for sign-off's clock-slew check to judge: an SLVT
+# ICGx8DC has no faster twin. Its cause lies at the tree: u_regfile.g_matrix[3].u_gate.u_icg read 67.0 ps
+# at its far registers on trial top-route-15 (16 registers across 37 um), and groups of more than 12
+# registers are now split at the tree (top_cts.tcl, clock gate clones). Double-width wires on that net,
+# routed again in the hold-buffer session, left 1,395 violations after the incremental route's first pass
+# (top-eco-18).
 set left 0
 foreach gate [get_cells -filter "ref_name =~ ICG*"] {
   if { [sink_slew $gate] <= $slew_target } {
     continue
   }
   incr left
-  if { [$block findNonDefaultRule clock_wide] eq "NULL" } {
-    create_ndr -name clock_wide -width 0.036 -spacing 0.036
-  }
-  set net [sta::sta_to_db_net [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]]
-  assign_ndr -ndr clock_wide -net [$net getName]
-  puts [format "%s: %.1f ps at its sinks, net %s to be routed again at double width" [get_full_name $gate] \
-    [sink_slew $gate] [$net getName]]
+  puts [format "%s: %.1f ps at its sinks after the swaps" [get_full_name $gate] [sink_slew $gate]]
 }
 puts "clock gates with sinks over $slew_target ps at TT after the swaps: $left"
 puts [format "after the clock-gate swaps: worst hold %.1f ps" [worst_hold]]
