@@ -202,6 +202,56 @@ set balance_origin [balance_arrival $core_root Y]
 set pads 0
 set pad_delay 15.7
 set target ""
+
+# Gates on branch buffers
+# The builder can hang a clock gate on a buffer that also drives leaf buffers: in the release 1.1 build,
+# u_estimator.u_cordic.g_step[1].u_gate.u_icg_clone5 sat on clkbuf_5_3_0_core_clk beside six leaves, and
+# its nine registers came about 50 ps before the rest (210.3 ps after the core mux against a target of
+# 262.7, run top-cts-37). A pad in front of that buffer would delay its leaves as well, so none was kept.
+# Each such gate whose registers come a pad or more before the latest leaf gets a pad of its own in front
+# of its clock pin; the pad is then a leaf, which the rounds below pad further.
+proc balance_branch_gates {net} {
+  set gates {}
+  set children [balance_buffers_on $net]
+  if { [llength $children] } {
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] && [balance_is_gate [$iterm getInst]] && [[$iterm getMTerm] getName] eq "CLK" } {
+        lappend gates [$iterm getInst]
+      }
+    }
+  }
+  foreach child $children {
+    lappend gates {*}[balance_branch_gates [balance_net $child Y]]
+  }
+  return $gates
+}
+balance_map
+set latest -1e9
+dict for {leaf sinks} $leaf_sinks {
+  set latest [expr {max($latest, [lindex [balance_measure $leaf] 0])}]
+}
+set gate_pads 0
+foreach gate [balance_branch_gates $balance_root_net] {
+  set times [lmap sink [balance_sinks_on [balance_net $gate GCLK]] {
+    balance_arrival [$sink getInst] [[$sink getMTerm] getName]
+  }]
+  if { ![llength $times] } {
+    continue
+  }
+  set middle [expr {0.5 * ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times])}]
+  if { $middle + $pad_delay > $latest } {
+    continue
+  }
+  lassign [$gate getLocation] x y
+  insert_buffer -net [[balance_net $gate CLK] getName] -load_pins [get_pins "[$gate getName]/CLK"] \
+    -buffer_cell $balance_pad_master -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name clkpad -net_name clkpad_net
+  incr gate_pads
+  incr pads
+  puts [format "balance: pad in front of %s, registers %.1f ps after the core mux against the latest leaf's %.1f" \
+    [$gate getName] $middle $latest]
+}
+puts "balance: gates on branch buffers padded: $gate_pads"
 balance_map
 for {set round 0} {$round < $balance_rounds} {incr round} {
   set offsets {}
