@@ -363,9 +363,26 @@ proc build_scan_tree {loads level index input_net} {
     build_scan_tree [lindex $parts $k] [expr {$level + 1}] [expr {$index * [llength $parts] + $k}] $net
   }
 }
-# The port buffer, a BUFx2 from placement, drives the root at the band's centre, about 180 um away
+# The port buffer, a BUFx2 from placement, drives the root at the band's centre, about 180 um away.
+# That wire alone read 362.3 ps of slew at SS at the root's input after global route in the release 1.1
+# build (limit 320; run top-grt-31), so a relay at its middle takes half of it.
 $scan_port_buffer swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
-build_scan_tree $scan_loads 1 0 $scan_root_net
+set scan_root_x [expr {[tcl::mathop::+ {*}[lmap load $scan_loads {lindex $load 0}]] / double([llength $scan_loads])}]
+set scan_root_y [expr {[tcl::mathop::+ {*}[lmap load $scan_loads {lindex $load 1}]] / double([llength $scan_loads])}]
+lassign [$scan_port_buffer getLocation] port_x port_y
+set scan_relay_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
+set scan_relay [odb::dbInst_create $block $scan_relay_master scan_en_tree_0_0_buffer]
+$scan_relay setLocation [expr {round(0.5 * ($port_x + $scan_root_x) - 0.5 * [$scan_relay_master getWidth])}] \
+  [expr {round(0.5 * ($port_y + $scan_root_y) - 0.5 * [$scan_relay_master getHeight])}]
+$scan_relay setPlacementStatus PLACED
+[$scan_relay findITerm A] connect $scan_root_net
+set scan_relay_net [odb::dbNet_create $block scan_en_tree_0_0]
+[$scan_relay findITerm Y] connect $scan_relay_net
+lappend scan_tree_nets scan_en_tree_0_0
+lappend scan_tree_cells scan_en_tree_0_0_buffer
+puts [format "scan_en: relay at %.1f um from the port buffer" \
+  [expr {0.5 * (abs($scan_root_x - $port_x) + abs($scan_root_y - $port_y)) / $dbu}]]
+build_scan_tree $scan_loads 1 0 $scan_relay_net
 puts "scan_en tree: [expr {[llength $scan_tree_cells] - 1}] buffers below the port buffer, fanouts $scan_fanouts, [format %.1f [expr {[llength $scan_loads] / double([tcl::mathop::* {*}$scan_fanouts])}]] loads a leaf"
 global_connect
 detailed_placement

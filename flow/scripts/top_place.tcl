@@ -47,6 +47,12 @@ global_connect
 # least 0.69 for the padded cells; at 42% (see the floorplan) it takes 0.70, so that the clock tree's
 # hold buffers find room beside the scan flops. Pins and macros are fixed. Timing-driven mode keeps each
 # CORDIC step's adder together, whose operands otherwise crossed the band on wire buffers.
+# The placer stops at an overflow of 0.15. At its default of 0.1 the last iterations trade wire for
+# overlap: release 1.0's run diverged at iteration 410, went back to iteration 382 (overflow 0.163) and
+# legalized to 378,077 um of HPWL, while the release 1.1 build, whose lane views differ only slightly,
+# did not diverge and ran on to 0.097, its HPWL rising from 318 to 392 mm in the last 20 iterations
+# (443,512 um legalized, run top-place-11). Stopped at 0.15 on the same floorplan and views it legalized
+# to 377,985 um (top-place-12).
 set core [$block getCoreArea]
 set lane_bottom [$core yMax]
 foreach inst [$block getInsts] {
@@ -58,7 +64,7 @@ set south_channel [odb::dbBlockage_create $block [$core xMin] [$core yMin] [$cor
 $south_channel setSoft
 puts [format "soft blockage over the south channel, y %.3f to %.3f um" \
   [expr {double([$core yMin]) / $dbu}] [expr {double($lane_bottom) / $dbu}]]
-global_placement -density 0.70 -pad_left 1 -pad_right 1 -timing_driven
+global_placement -density 0.70 -pad_left 1 -pad_right 1 -timing_driven -overflow 0.15
 
 # Scan chains
 # The core's flops are split by x into eight strips of equal count, one chain a strip. Each chain runs
