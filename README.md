@@ -21,15 +21,18 @@ the routed lane (34.236 x 146.340 um).
 
 ## Toward release 1.1
 
-Release 1.1 is not built yet. Main carries the changes for it, each tried
-on its own against release 1.0: the lane rebuilt and timed inside 1.0's
-routed top, the top's items rerun from 1.0's placement with 1.0's lane. No
-build has yet combined them to GDS, and the release's clean `make signoff`
-has not run. Release 1.0
-(`2cf9314`) stays the released state and builds from its commit. The
-figures below come from the trial runs named in each row (records
-`runs/power_modes.rst`, `runs/lane_recovery.rst`, `runs/top_scan_enable.rst`,
-`runs/top_hold_recovery.rst`, `runs/tenth_pass.rst`).
+Release 1.1 is not built. Release 1.0 (`2cf9314`) stays the released state
+and builds from its commit. The release build of 1.1, `RECORD=1 make
+signoff` on a clean clone of `3deb439` (make-signoff-3), signed the rebuilt
+lane off (**SIGNOFF PASS**, setup +16.1 ps, hold +8.8 ps, 13.81 mW, as
+lane-signoff-12) and was stopped in the top's detailed route: its
+placement ran past the point where 1.0's had stopped and legalized 17% more
+wire (top-place-11), and the route still read 1,630 violations after six
+passes (top-route-21), too late for sign-off inside the session. Main now
+carries the fixes that this build showed, each tried on the build's own
+floorplan and views, and a trial top of main (below) is the candidate for
+the next release build. Records: `runs/release_1_1.rst` for this pass,
+`runs/tenth_pass.rst` and the item records it names for the trials before.
 
 Power of release 1.0 at TT by mode (`make power-modes`, power-modes-1).
 func_a and func_b are sign-off's power check on the bench's sustained
@@ -47,7 +50,10 @@ parasitics:
 The SRAM figures include the 5 mW a macro that the limits add, and all
 power figures rest on the kit's SRAM abstract and leave out glitches, so
 they are estimates. Our IR script reads func_a at 1.720% / 1.780% (top-ir-3)
-against sign-off's 1.746% / 1.794%.
+against sign-off's 1.746% / 1.794%. The rebuilt lane draws 13.81 mW in
+func_a and 9.65 mW in func_b (lane-power-5 and lane-power-6, on
+make-signoff-3's lane; 14.56 and 10.19 mW at 1.0), with 33.5 uW of leakage
+(65.8 uW); the top's figures for 1.1 wait for a routed top.
 
 Recovery items, each at its cause, against release 1.0:
 
@@ -57,41 +63,36 @@ Recovery items, each at its cause, against release 1.0:
 | lane sample inputs | minimum input delay 11 ps, the least delay of the top's port path at FF (11.47 ps) | 0 ps | sign-off reads it; no buffer saved, since flat timing needs the samples as repaired | checks-flat-28, checks-flat-31 |
 | lane dummy loads | removed after the tree | 58 | 0 | lane-build-14 |
 | lane leakage | post-route ECO: SLVT data cells to LVT where 20 ps of setup stays | SLVT 27.5%, 65.8 uW | SLVT 9.8%, 32.8 uW | lane-build-14, checks-layout-20 |
-| lane sign-off | | PASS, setup +9.0, hold +13.9 ps | PASS, setup +16.1, hold +8.8 ps, 13.81 mW | lane-signoff-12 |
+| lane sign-off | | PASS, setup +9.0, hold +13.9 ps | PASS, setup +16.1, hold +8.8 ps, 13.81 mW, in the release build too | lane-signoff-12, make-signoff-3 |
 | lane insertion at the port registers | | table of 1.0 | -1.0 to -1.6 ps from 1.0 in every mode and corner | checks-flat-32 |
 | top scan hops | hop margin 9 ps from the measured spread (other paths 16 ps), post-route delay-cell repair | 5,856 hold buffers on hops, 6,294 in all | 3,701 and 4,155; top cells 50,398 to 48,240 | top-cts-23, size-count-4 |
+| post-route delay cells | incremental route of the changed nets alone | none | one cell, routed clean in four passes | top-eco-22 |
 | top leakage | post-route swap of SLVT data cells to LVT, clock cells excluded | SLVT 9.4%, 199.6 uW | SLVT 5.1%, 171.7 uW | top-eco-18, checks-layout-16 |
-| scan_en | balanced tree of 149 buffers in four levels in place of a 345-buffer chain | +31.4 ps flat shift setup at SS | +1,385.1 ps | top-final-20, checks-flat-25 |
+| scan_en | balanced tree of 149 buffers in four levels in place of a 345-buffer chain, with a relay from the port buffer | +31.4 ps flat shift setup at SS | +1,385.1 ps; the relay took the root's input from 362.3 ps of slew to under the limit | top-final-20, checks-flat-25, top-grt-32 |
 | top dummy loads | removed after the tree, before the balance step | 64 | 0; clk_core 309.6 to 345.1 ps, skew 35.5 ps | checks-clock-18 |
+| clk_core insertion | clock-gate groups of at most 12 registers (16 at 1.0); a gate on a branch buffer gets its own pad | latest leaf 268.4 ps after the core mux as built | 255.9 ps, registers 238.8 to 258.9 ps after the balance (250.9 to 272.5 at 1.0); 281 more gates, about 197 um2 | top-cts-35, top-cts-38, top-cts-40 |
+| top placement | global placement stops at an overflow of 0.15 | 378,077 um HPWL | 377,985 um on the release build's views (443,512 um without the stop) | top-place-11, top-place-12 |
 | register file read port | kept | | | needs a bench change |
 
-What the trials left open for 1.1:
-- clk_core reached 351.0 ps at SS against 350 ps on the trial with the new
-  hop margins (checks-clock-15; 345.9 ps at 1.0, 345.1 ps on the scan_en
-  trial). It must be brought back under the limit before the release.
-- One clock gate (`u_regfile.g_matrix[3].u_gate.u_icg`) read 67.0 ps of
-  clock-pin slew at TT in the flow on that trial's route (limit 60 ps,
-  56.6 ps at 1.0, 59.3 ps on the scan_en trial). The ECO now gives such a
-  net double width and spacing, which has not completed a route.
-- The post-route delay-cell session has not finished on any database: its
-  incremental detailed route was stopped at 1,395 violations after its first
-  pass (top-eco-18). The trial's timing comes from its database before that
-  session (top-final-16), where flat timing meets every target (hold +6.1
-  ps at FF).
-- No build has combined the items: a combined run from 1.0's placement
-  reached global route with 0 overflow, +27.6 ps setup and 4,048 hold
-  buffers by the repair's own count (top-grt-30) and was stopped for memory before detailed route.
+What stands open for 1.1:
+- No top of main has been routed and signed off. The trial of main's top
+  from the 0.15-overflow placement (global route top-grt-33: overflow 0,
+  549,018 um, +17.3 ps setup and +3.8 ps hold in the flow's estimate) was
+  still running when this was written.
+- Power in every mode at 1.1, the release build's clean `make signoff`, the
+  size report's and the specification's new counts, and the before and
+  after table wait for that build.
+- The clock-gate split costs about 197 um2 of ICGx8DC; smaller gates for
+  the 8-register groups were not tried.
 - The lanes keep 1,403 hold buffers on their samples, because flat timing
   counts a sample from a register nearest the mean over all eight lanes.
 - The register file's second matrix read port (about 1,200 cells) stays:
   sharing the fit's port makes a packet read during a recompute wait or
   stall the fit, which needs its own specified outcome and a bench test.
-- CI on main with these changes passed 13 steps in 1264 s on a loaded
-  machine (ci-22, `5e0b7c2`) and in 1215 s (ci-23, `6135501`); the
-  insertion self-test is the new step.
-- The two release checks that 1.1 adds, `make insertion-check` and `make
-  abstract-check`, pass on 1.0's build (checks-insertion-1,
-  checks-abstract-1) and have not run on a 1.1 build.
+- `make abstract-check` now holds outline, pins and M7 obstructions
+  exact and lets an obstruction below M7 shrink (the rebuilt lane's
+  bloated boxes sit 0.12 um further in), checks-abstract-3.
+- CI on main passed 13 steps in 1371 s (ci-24, `642b25c`).
 
 ## Release 1.0
 
