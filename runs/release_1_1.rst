@@ -105,3 +105,79 @@ outline, the pins and the M7 obstructions (and so the openings) exact, and
 accepts an obstruction below M7 only where each of its shapes lies inside
 one of 1.0's on that layer. Its self-test gained a lane M4 obstruction
 grown to the outline's west edge, which fails (checks-abstract-3).
+
+The release build, stopped
+--------------------------
+
+``RECORD=1 make signoff`` ran on a clean clone of ``3deb439`` with an empty
+``build/`` and HOME from 02:27 UTC (make-signoff-3). The lane built in 46
+minutes and its sign-off gave SIGNOFF PASS with the figures of
+lane-signoff-12 (setup +16.1 ps, hold +8.8 ps, 13.809 mW). The top then
+went wrong at its placement, and the build was stopped at 06:23 UTC in the
+top's detailed route, since it could no longer reach sign-off inside the
+session. Nothing of it is released.
+
+Placement
+~~~~~~~~~
+
+The top's global placement is timing-driven and ran to the default
+overflow of 0.1. Release 1.0's run diverged at iteration 410 and went back
+to its snapshot of iteration 382 (overflow 0.163), which legalized to
+378,077 um of HPWL. With the rebuilt lane's views the run followed the same
+path to iteration 400 (318 mm either way) and did not diverge, so it went
+on to 0.097 at iteration 421 while the HPWL rose to 392 mm (top-place-11):
+
+.. code-block:: text
+
+   1.0:          410 |   0.1887 |  3.661876e+05 |  +14.68% |
+                 [WARNING GPL-0999] Revert to iter:  382 overflow: 0.163 HPWL: 316154368
+   release 1.1:  410 |   0.1193 |  3.454943e+05 |   +8.57% |
+                 420 |   0.1307 |  3.865444e+05 |  +11.88% |
+                 421 |   0.0965 |  3.922611e+05 |          |
+                 legalized HPWL         443511.7 u
+
+The rest followed from the longer wires: 924 setup endpoints for the
+placement's repair (493 at 1.0), 619,658 um after global route (563,283 at
+1.0), +4.5 ps of setup after its repair (+27.6 ps in the combined trial
+top-grt-30), and a detailed route that read 28,670, 8,193, 7,156, 2,483,
+1,954 and 1,630 violations after its first six passes, where 1.0's read
+342 after its fourth (top-route-21). The placement now stops at an
+overflow of 0.15 (``top_place.tcl``); on the release build's floorplan and
+views it legalized to 377,985 um (top-place-12).
+
+Clock tree
+~~~~~~~~~~
+
+The tree of the release build (top-cts-37) had its target at an SRAM's
+clock buffer, 262.7 ps after the core mux, as the trial of 12-register
+groups predicted, but the balance left registers from 210.3 ps: the nine
+behind ``u_estimator.u_cordic.g_step[1].u_gate.u_icg_clone5``, a gate that
+the builder hung on a fifth-level buffer beside six leaf buffers. A pad in
+front of that buffer would delay its leaves too, so none was kept. The
+balance step now pads such a gate on its own clock pin when its registers
+come a pad or more before the latest leaf; on the same placement that gate
+took one pad and the registers came 243.4 to 269.3 ps after the mux, a
+spread of 25.8 ps against 58.9 (top-cts-38).
+
+scan_en
+~~~~~~~
+
+After global route, the input of the scan_en tree's root read 362.3 ps of
+slew at SS against 320 (top-grt-31). That is the 184 um wire from the port
+buffer at the north edge to the root at the loads' centre, the same
+distance as in the scan_en trial, where global route put it on faster
+layers. The tree is dont_touch, so repair leaves it. A BUFx16f relay now
+stands halfway (92 um from the port buffer), and on the release build's
+placement no pin was over its limit after global route (top-grt-32).
+
+The trial of main's top
+-----------------------
+
+Main's top (``474716f``) then ran from the release build's floorplan and
+lane views with the flow's thread counts: placement top-place-12, tree
+top-cts-40, global route top-grt-33, and the detailed route, ECO and final
+stages by the commands of ``flow/courser_tfe_back.mk`` in a scratch
+worktree. At the tree the latest leaf came 255.9 ps after the core mux as
+built, and the balance left the registers and SRAMs at 238.8 to 258.9 ps
+(1.0: 250.9 to 272.5). Global route had no overflow and 549,018 um of wire,
+with +17.3 ps of setup and +3.8 ps of hold in the flow's estimate.
