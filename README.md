@@ -92,7 +92,8 @@ What stands open for 1.1:
 - `make abstract-check` now holds outline, pins and M7 obstructions
   exact and lets an obstruction below M7 shrink (the rebuilt lane's
   bloated boxes sit 0.12 um further in), checks-abstract-3.
-- CI on main passed 13 steps in 1371 s (ci-24, `642b25c`).
+- CI on main passed 13 steps in 1371 s (ci-24, `642b25c`) and in 2247 s
+  beside a 12-thread route (ci-25, `9dfd586`).
 
 ## Release 1.0
 
