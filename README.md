@@ -75,10 +75,12 @@ Recovery items, each at its cause, against release 1.0:
 | register file read port | kept | | | needs a bench change |
 
 What stands open for 1.1:
-- No top of main has been routed and signed off. The trial of main's top
-  from the 0.15-overflow placement (global route top-grt-33: overflow 0,
-  549,018 um, +17.3 ps setup and +3.8 ps hold in the flow's estimate) was
-  still running when this was written.
+- No top of main has been signed off. The trial of main's top from the
+  0.15-overflow placement had no overflow at global route (top-grt-33:
+  549,018 um, +17.3 ps setup and +3.8 ps hold in the flow's estimate) and
+  routed to 0 violations after 13 passes in 84 minutes (top-route-22,
+  459,152 um); its ECO, final stage and checks are recorded in
+  `runs/release_1_1.rst` as far as they ran.
 - Power in every mode at 1.1, the release build's clean `make signoff`, the
   size report's and the specification's new counts, and the before and
   after table wait for that build.
