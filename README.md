@@ -75,15 +75,35 @@ Recovery items, each at its cause, against release 1.0:
 | register file read port | kept | | | needs a bench change |
 
 What stands open for 1.1:
-- No top of main has been signed off. The trial of main's top from the
-  0.15-overflow placement had no overflow at global route (top-grt-33:
-  549,018 um, +17.3 ps setup and +3.8 ps hold in the flow's estimate) and
-  routed to 0 violations after 13 passes in 84 minutes (top-route-22,
-  459,152 um); its ECO, final stage and checks are recorded in
-  `runs/release_1_1.rst` as far as they ran.
-- Power in every mode at 1.1, the release build's clean `make signoff`, the
-  size report's and the specification's new counts, and the before and
-  after table wait for that build.
+- No top of main has been signed off, and no 1.1 GDS exists. The trial of
+  main's top (`474716f`) with make-signoff-3's lane ran from the
+  0.15-overflow placement through the flow's stages to the ECO; its
+  post-route delay-cell session (one cell, as in top-eco-22) was still
+  routing at the end of the session, so the figures below come from the
+  final stage run by hand on the database before that session
+  (top-final-23), without a GDS and without sign-off's own run:
+
+  | figure | release 1.0 (make-signoff-2) | trial of main (run) |
+  |---|---|---|
+  | top cells, standard-cell area | 50,398, 8,098.8 um2 | 48,332, 8,016.2 um2 (size-count-10) |
+  | top hold buffers (on scan hops) | 6,294, 631.9 um2 (5,856) | 4,005, 393.2 um2 (3,614) |
+  | top clock gates | 633, 442.2 um2 | 913, 638.1 um2 |
+  | top dummy loads, scan_en buffers | 64, 7 (chain of 345 before the trunk) | 0, 150 (tree and relay) |
+  | lane cells, hold buffers | 21,916, 2,116 | 21,449, 1,699 |
+  | whole block, routed cells | 225,726 | 219,924 |
+  | SLVT share lane / top / whole | 27.5 / 9.4 / 23.5% | 9.8 / 5.6 / 8.9% (checks-layout-21) |
+  | flat setup, worst | +11.2 ps (func_a SS) | +10.1 ps (func_a SS, checks-flat-33) |
+  | flat hold, worst | +10.4 ps (FF) | +6.0 ps (func_a FF) |
+  | clk_core at SS, skew | 312.5 to 345.9 ps, 33.4 ps | 303.3 to 335.5 ps, 32.2 ps (checks-clock-23) |
+  | lane insertion against 1.0's table | | largest move -1.8 ps, limit 5 (checks-insertion-3) |
+  | lane power func_a / func_b | 14.56 / 10.19 mW | 13.81 / 9.65 mW (lane-power-5, -6) |
+
+  Global route had no overflow (top-grt-33, 549,018 um) and detailed route
+  ended with 0 violations after 13 passes (top-route-22, 459,152 um).
+  The layout check meets every target on it.
+- The top's power in every mode at 1.1, sign-off's run on the top, the
+  release build's clean `make signoff` with the hand-off, and the
+  specification's new size table wait for a release build of main.
 - The clock-gate split costs about 197 um2 of ICGx8DC; smaller gates for
   the 8-register groups were not tried.
 - The lanes keep 1,403 hold buffers on their samples, because flat timing
