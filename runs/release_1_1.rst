@@ -181,3 +181,64 @@ worktree. At the tree the latest leaf came 255.9 ps after the core mux as
 built, and the balance left the registers and SRAMs at 238.8 to 258.9 ps
 (1.0: 250.9 to 272.5). Global route had no overflow and 549,018 um of wire,
 with +17.3 ps of setup and +3.8 ps of hold in the flow's estimate.
+
+After the tree, the stages ran by the flow's own commands at its thread
+counts: global route (top-grt-33) had no overflow and 549,018 um of wire
+(563,283 at 1.0), with +17.3 ps of setup and +3.8 ps of hold in the flow's
+estimate; detailed route (top-route-22) read 24,900 violations after its
+first pass and 0 after the thirteenth, in 84 minutes beside a CI run, with
+459,152 um of wire. The ECO (top-eco-23) made 51 setup, one slew and nine
+hold swaps, five verified hold swaps, no clock-gate swap (no gate's
+registers over 58 ps of clock slew at TT), and moved 2,051 of 3,260 SLVT
+data cells to LVT. Its hold-buffer session found no hop under 6 ps and one
+port path at -1.6 ps, put one delay cell there and was still in its
+incremental route when the session ended, so the final stage ran by hand on
+the database before it (top-final-23, no GDS), and the checks ran on that:
+
+.. code-block:: text
+
+   margin: worst setup 10.1 ps (func_a SS), goal 5 ps met
+   margin: worst hold 6.0 ps (func_a FF), goal 5 ps met
+   flat timing: all targets met
+
+   clk_core at SS, from the port to the top's registers and SRAMs, in ps
+   mode      sinks     min    mean     max   skew
+   func_a     8882   303.3   318.6   335.5   32.2
+   flat clock: all targets met
+
+   32 entries against 1.0, largest move -1.8 ps (lane 6 func_a SS), limit 5.0 ps
+   INSERTION CHECK PASS
+
+   ok   slvt: lane 2104 of 21449 cells, 9.8 %, limit 35 %
+   ok   slvt: top 2710 of 48332 cells, 5.6 %, limit 35 %
+   ok   slvt: whole design 19542 of 219924 cells, 8.9 %, limit 35 %
+   layout check: all targets met
+
+   courser_tfe routed, by kind
+     clock gates                       913     638.1  ICGx8DC 911, ICGx2 2
+     hold buffers                    4,005     393.2  HB4xp67 3472, BUFx2 533
+     balance pads                      233      27.2  BUFx4f 233
+     clock tree dummy loads              0       0.0
+     scan_en tree buffers              150      37.7  BUFx12f 128, BUFx8 20, BUFx16f 2
+     standard cells, placed         48,332
+
+The flat figures come from the make rule's nine sessions (checks-flat-33),
+the clock figures from the clock check on them (checks-clock-23, its
+self-test not run), the insertion from ``make insertion-check`` on the same
+results (checks-insertion-3), the layout and size figures from ``make
+layout-check`` and ``make size-report`` (checks-layout-21, size-count-10).
+``runs/courser_tfe_trial_1_1.png`` is the placed and routed trial top.
+
+What this pass did not do
+-------------------------
+
+- No release 1.1: the release build was stopped, and main's top has not
+  been through sign-off's own run, the GDS, the hand-off or the abstract
+  check on its own LEF.
+- The top's power in func_a, func_b and shift at 1.1 was not measured; the
+  lane's was (lane-power-5 and lane-power-6).
+- The delay-cell session's incremental route on the trial had not finished.
+- The clock-gate split adds 280 ICGx8DC (913 gates, 638.1 um2, against
+  633 and 442.2 um2 at 1.0), which takes back most of the area that the hop
+  margins recovered (hold buffers 631.9 to 393.2 um2). Smaller gates for
+  the 8-register groups were not tried.
