@@ -191,8 +191,8 @@ first pass and 0 after the thirteenth, in 84 minutes beside a CI run, with
 hold swaps, five verified hold swaps, no clock-gate swap (no gate's
 registers over 58 ps of clock slew at TT), and moved 2,051 of 3,260 SLVT
 data cells to LVT. Its hold-buffer session found no hop under 6 ps and one
-port path at -1.6 ps, put one delay cell there and was still in its
-incremental route when the session ended, so the final stage ran by hand on
+port path at -1.6 ps, put one delay cell there and was stopped in the
+first pass of its incremental route for lack of time, so the final stage ran by hand on
 the database before it (top-final-23, no GDS), and the checks ran on that:
 
 .. code-block:: text
@@ -237,7 +237,9 @@ What this pass did not do
   check on its own LEF.
 - The top's power in func_a, func_b and shift at 1.1 was not measured; the
   lane's was (lane-power-5 and lane-power-6).
-- The delay-cell session's incremental route on the trial had not finished.
+- The delay-cell session's incremental route on the trial was stopped in
+  its first pass; on the hop trial's route the same session finished clean
+  (top-eco-22).
 - The clock-gate split adds 280 ICGx8DC (913 gates, 638.1 um2, against
   633 and 442.2 um2 at 1.0), which takes back most of the area that the hop
   margins recovered (hold buffers 631.9 to 393.2 um2). Smaller gates for

@@ -78,8 +78,8 @@ What stands open for 1.1:
 - No top of main has been signed off, and no 1.1 GDS exists. The trial of
   main's top (`474716f`) with make-signoff-3's lane ran from the
   0.15-overflow placement through the flow's stages to the ECO; its
-  post-route delay-cell session (one cell, as in top-eco-22) was still
-  routing at the end of the session, so the figures below come from the
+  post-route delay-cell session (one cell, as in top-eco-22) was stopped
+  in its first routing pass for lack of time, so the figures below come from the
   final stage run by hand on the database before that session
   (top-final-23), without a GDS and without sign-off's own run:
 
