@@ -115,7 +115,7 @@ What stands open for 1.1:
   exact and lets an obstruction below M7 shrink (the rebuilt lane's
   bloated boxes sit 0.12 um further in), checks-abstract-3.
 - CI on main passed 13 steps in 1371 s (ci-24, `642b25c`) and in 2247 s
-  beside a 12-thread route (ci-25, `9dfd586`).
+  beside a 12-thread route (ci-25, `9dfd586`), and in 1263 s on `e5b5ab5` (ci-26).
 
 ## Release 1.0
 
