@@ -41,7 +41,7 @@ TOP_BACK_COMMON = $(TOP_SDC) $(TOP_FLOW_LIBS) $(TOP_BACK_SCRIPTS)/top_corners.tc
 $(eval $(call top_back_stamp,4_cts,$(TOP_PLACED) $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_cts.tcl $(TOP_BACK_SCRIPTS)/top_cts_balance.tcl,threads $(TOP_CTS_THREADS)))
 $(eval $(call top_back_stamp,5_1_grt,$(TOP_BUILD)/4_cts.odb $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_global_route.tcl,))
 $(eval $(call top_back_stamp,5_2_route,$(TOP_BUILD)/5_1_grt.odb $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_detail_route.tcl $(TOP_BACK_SCRIPTS)/top_strap_ends.tcl,threads $(TOP_ROUTE_THREADS)))
-$(eval $(call top_back_stamp,5_3_eco,$(TOP_BUILD)/5_2_route.odb $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_extract.tcl $(TOP_BACK_SCRIPTS)/top_eco.tcl $(TOP_BACK_SCRIPTS)/top_eco_hold.tcl $(TOP_BACK_SCRIPTS)/top_eco_clock.tcl $(TOP_BACK_SCRIPTS)/top_eco_leakage.tcl $(TOP_BACK_SCRIPTS)/top_eco_buffers.tcl,eco $(TOP_ECO) threads $(TOP_ROUTE_THREADS)))
+$(eval $(call top_back_stamp,5_3_eco,$(TOP_BUILD)/5_2_route.odb $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_extract.tcl $(TOP_BACK_SCRIPTS)/top_eco.tcl $(TOP_BACK_SCRIPTS)/top_eco_hold.tcl $(TOP_BACK_SCRIPTS)/top_eco_clock.tcl $(TOP_BACK_SCRIPTS)/top_eco_leakage.tcl $(TOP_BACK_SCRIPTS)/top_eco_buffers.tcl $(TOP_BACK_SCRIPTS)/top_eco_reroute.tcl,eco $(TOP_ECO) threads $(TOP_ROUTE_THREADS)))
 $(eval $(call top_back_stamp,6_final,$(TOP_BUILD)/5_3_eco.odb $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_final.tcl,))
 $(eval $(call top_back_stamp,6_gds,$(TOP_BUILD)/6_final.def $(TOP_LANE_LEF) $(TOP_LANE_GDS),))
 
@@ -87,7 +87,9 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_2_route.stamp
 # fast corner, the clock gates' swaps for clock-pin slew (flow/scripts/top_eco_clock.tcl), a fourth the
 # SLVT data cells with setup to spare in LVT (flow/scripts/top_eco_leakage.tcl). The last session puts a
 # delay cell in front of each pin still under its hold target and routes the changed nets again
-# (flow/scripts/top_eco_buffers.tcl). Parasitics are extracted in a session of their own, since extraction
+# (flow/scripts/top_eco_buffers.tcl). Where that route leaves violations, a sixth session takes up the wires
+# of the nets they name and routes them again, and fails if any is left (flow/scripts/top_eco_reroute.tcl).
+# Parasitics are extracted in a session of their own, since extraction
 # rewrites every wire of the database it runs on: an earlier ECO that extracted, buffered and routed in one
 # session had its detailed route take up every net of the top (run top-eco-1).
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_3_eco.stamp
@@ -108,10 +110,20 @@ ifeq ($(TOP_ECO),1)
 	TOP_INPUT=$(TOP_BUILD)/5_3_eco_clock.odb TOP_ECO_LEAKAGE_OUTPUT=$(TOP_BUILD)/5_3_eco_leakage.odb $(TOP_BACK_ENV) \
 	  TOP_THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit $(TOP_BACK_SCRIPTS)/top_eco_leakage.tcl \
 	  > $(TOP_BUILD)/5_3_eco_leakage.log 2>&1 || { tail -30 $(TOP_BUILD)/5_3_eco_leakage.log; exit 1; }
-	TOP_INPUT=$(TOP_BUILD)/5_3_eco_leakage.odb TOP_ECO_BUFFERS_OUTPUT=$@ TOP_ECO_LOG=$(TOP_BUILD)/5_3_eco_buffers.log \
+	rm -f $(TOP_BUILD)/5_3_eco_buffers_drc.rpt $(TOP_BUILD)/5_3_eco_reroute_drc_*.rpt
+	TOP_INPUT=$(TOP_BUILD)/5_3_eco_leakage.odb TOP_ECO_BUFFERS_OUTPUT=$(TOP_BUILD)/5_3_eco_buffers.odb \
+	  TOP_ECO_LOG=$(TOP_BUILD)/5_3_eco_buffers.log \
 	  $(TOP_BACK_ENV) TOP_THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit \
 	  $(TOP_BACK_SCRIPTS)/top_eco_buffers.tcl > $(TOP_BUILD)/5_3_eco_buffers.log 2>&1 \
 	  || { tail -30 $(TOP_BUILD)/5_3_eco_buffers.log; exit 1; }
+	if [ -s $(TOP_BUILD)/5_3_eco_buffers_drc.rpt ]; then \
+	  TOP_INPUT=$(TOP_BUILD)/5_3_eco_buffers.odb TOP_ECO_DRC=$(TOP_BUILD)/5_3_eco_buffers_drc.rpt TOP_ECO_REROUTE_OUTPUT=$@ \
+	    $(TOP_BACK_ENV) TOP_THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit \
+	    $(TOP_BACK_SCRIPTS)/top_eco_reroute.tcl > $(TOP_BUILD)/5_3_eco_reroute.log 2>&1 \
+	    || { tail -30 $(TOP_BUILD)/5_3_eco_reroute.log; exit 1; }; \
+	else \
+	  cp $(TOP_BUILD)/5_3_eco_buffers.odb $@; \
+	fi
 else
 	cp $(TOP_BUILD)/5_2_route.odb $@
 endif
