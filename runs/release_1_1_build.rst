@@ -62,3 +62,55 @@ Its trial on make-signoff-4's own database, at the stage's 12 threads
 Its first route pass read 78 violations, the second 10 and the third 0, and
 the session wrote the repaired database after 35 minutes, 25 of them in
 the router.
+
+The build's own checks
+----------------------
+
+Every own check of make-signoff-4 ran on the top with the 20 violations and
+passed, each self-test failing on its bad input first:
+
+- flat timing (checks-flat-34): all targets met; setup +10.1 ps (func_a
+  and func_b at SS), +323.7 ps in shift; hold +19.3 ps at SS, +11.6 ps at
+  TT, +6.0 ps at FF (func_a). Every port that sign-off counts from the
+  ideal edge is timed in every mode and corner; the samples' worst hold is
+  +15.2 ps (shift FF)::
+
+      mode     corner    setup WNS    setup TNS     hold WNS     hold TNS
+      func_a   SS          10.1 ps       0.0 ps      19.3 ps       0.0 ps
+      func_b   SS          10.1 ps       0.0 ps      19.3 ps       0.0 ps
+      shift    SS         323.7 ps       0.0 ps      19.3 ps       0.0 ps
+      func_a   FF         182.0 ps       0.0 ps       6.0 ps       0.0 ps
+      margin: worst setup 10.1 ps (func_a SS), goal 5 ps met
+      margin: worst hold 6.0 ps (func_a FF), goal 5 ps met
+      flat timing: all targets met
+
+- lane insertion against 1.0's table (checks-insertion-4): 32 entries,
+  largest move -1.8 ps (lane 6, func_a, SS), limit 5 ps, PASS.
+- clocks (checks-clock-24): clk_core 303.3 to 335.5 ps from the port at
+  SS, skew 32.2 ps; lanes 235.8 to 280.5 ps from the pin, skew 42.2 ps,
+  the modes within 3.7 ps.
+- layout (checks-layout-22): SLVT 9.8% lane, 5.6% top, 8.9% whole; lane
+  utilization 57.9%; channels 5.508 um; M7 10.5% used, the 28 reserve
+  stripes clear.
+- gate V1 report (checks-gate-v1-7), scan shift of all 40 chains
+  (top-scan-shift-15), the lane's chains and clock mux (lane-checks-10),
+  the four-state reset check and the crossings' held buses
+  (crossing-hold-4): PASS.
+- size report (size-count-11): top 48,333 routed cells (50,398 at 1.0),
+  4,006 hold buffers of which 3,614 on scan hops (6,294 and 5,856), 913
+  clock gates (633), no dummy loads (64), 150 scan_en tree buffers; lane
+  21,449 (21,916) with 1,699 hold buffers (2,116); whole block 219,925
+  (225,726).
+
+Sign-off on the trial top
+-------------------------
+
+While the release build ran, sign-off ran in full (``-j 4``, without
+``--record``) on the trial top of the eleventh pass, that is the final
+stage by hand on the ECO's database before the hold-buffer session, with
+a GDS streamed by the flow's commands (top-signoff-29). Slack was OPEN on
+the eight ``tool:`` rows alone, and record failed, since hold and wire
+length moved more than 2% from 1.0's record and the run did not rewrite
+it; every other check passed: power 190.11 mW, IR 1.703%, DRC on the 152
+sampled windows, LVS, clocks, mutants 29 of 30 and 20 of 20, levels and
+goals. The run took 3 h 25 min beside the release build.
