@@ -169,8 +169,10 @@ their make target and the last run that passed them.
        post-route hold repair takes the hops that then miss.
      - spread measured on 1.0's databases (top-cts-22, top-grt-16); hop
        margin 9 ps, 3,411 hops buffered at the tree against 5,663
-       (top-cts-23); the post-route session has not yet finished on a
-       routed trial (top-eco-18)
+       (top-cts-23); in the 1.1 build 3,614 hold buffers on hops against
+       5,856 (size-count-11), and the post-route session put in one delay
+       cell (top-eco-24); its route left 20 violations, which the
+       route-repair session after it clears (top-eco-25)
    * - P2
      - Sharing the fit's matrix read port with packet reads makes a READ of
        the matrix, three cycles after its header, meet a recompute that
@@ -190,7 +192,8 @@ their make target and the last run that passed them.
        its sustained window on clk_b, and the top's func_b run counts each
        lane at that figure.
      - ``make power-modes``: lane 10.19 mW in func_b (lane-power-4), top
-       157.5 mW with the lanes at that figure (top-power-7)
+       157.5 mW with the lanes at that figure (top-power-7); on the 1.1
+       build 9.65 mW and 155.8 mW (lane-power-8, top-power-10)
    * - P4
      - The port budgets count from the mean clock arrival at the lanes'
        port registers, which the DSP balances its demux and resampler
@@ -201,7 +204,8 @@ their make target and the last run that passed them.
      - Each lane's mean at its port registers stays within 5 ps of 1.0's
        insertion table in every mode and corner, checked on every build.
      - ``make insertion-check`` (self-test in CI; checks-insertion-1 on
-       1.0, checks-insertion-2 on a lane moved 6 ps)
+       1.0, checks-insertion-2 on a lane moved 6 ps; checks-insertion-4 on
+       the 1.1 build, largest move -1.8 ps)
    * - P5
      - A leakage swap by slack alone reaches the SLVT core clock tree and
        its gates, which carry no data slack to stop it. In LVT clk_core
@@ -212,8 +216,11 @@ their make target and the last run that passed them.
        their flavour, as in the other ECO steps.
      - ``flow/scripts/top_eco_leakage.tcl`` and the lane's
        ``lane_eco.tcl``: top SLVT 9.4% to 5.1% (checks-layout-16), lane
-       27.5% to 9.8% (checks-layout-20); clk_core still reached 351.0 ps
-       on the top's trial (checks-clock-15), open
+       27.5% to 9.8% (checks-layout-20); clk_core reached 351.0 ps on a
+       trial (checks-clock-15) until the clock-gate groups were cut to 12
+       registers; on the 1.1 build 303.3 to 335.5 ps at SS
+       (checks-clock-24), SLVT 5.6% at the top and 9.8% in the lane
+       (checks-layout-22)
 
 Coverage status
 ---------------

@@ -230,6 +230,50 @@ their total. In shift every one of the 18,952 scan flops toggles about
 every other cycle, which lifts the top's logic above its func_a figure,
 but at 200 MHz the block draws less than half of its func_a power.
 
+The 1.1 build (make-signoff-4, not released; run power-modes-2) draws less
+in every mode, with the same activity for each mode as above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - top
+     - one lane
+     - top's own cells, clock network apart
+     - SRAMs
+     - leakage, top and lanes
+     - made by
+   * - func_a
+     - 190.1 mW
+     - 13.81 mW
+     - 4.7 mW and 12.3 mW
+     - 62.6 mW
+     - 1.46 mW
+     - sign-off's power check (top-power-9, lane-power-7)
+   * - func_b
+     - 155.8 mW
+     - 9.65 mW
+     - 3.7 mW and 12.2 mW
+     - 62.6 mW
+     - 1.46 mW
+     - sign-off's power check (top-power-10, lane-power-8)
+   * - shift
+     - 79.0 mW
+     - 2.73 mW (2.69 to 2.82)
+     - 7.8 mW and 3.9 mW
+     - 45.4 mW
+     - 1.44 mW
+     - our own simulation of the routed netlists (top-power-11)
+
+The lanes' part falls most (116.5 to 110.5 mW in func_a, each lane from
+14.56 to 13.81 mW, a lane with 417 fewer hold buffers and a third of its
+SLVT cells). The top's clock network rises
+from 9.7 to 12.3 mW in func_a. The 1.1 top has 280 more clock gates (groups
+of at most 12 registers), 86 more clock tree buffers and 17 more balance
+pads (size-count-11); how the rise splits among them was not measured.
+Leakage falls from 1.73 to 1.46 mW, most of it in
+the SRAMs' 1.03 mW, which no swap reaches.
+
 Static drop per rail, from our own analysis at the bump sites with each
 mode's instance power (runs top-ir-3, top-ir-4, lane-ir-2, lane-ir-3):
 
@@ -251,6 +295,11 @@ mode's instance power (runs top-ir-3, top-ir-4, lane-ir-2, lane-ir-3):
 
 Shift therefore stays well inside both shares. In func_b sign-off reads
 1.71% and 1.37% at the top and 0.25% and 0.24% in the lane.
+
+On the 1.1 build the same script reads the top at 1.63% / 1.69% in func_a
+and 0.78% / 0.83% in shift, the lane at 0.39% / 0.36% and 0.06% / 0.06%;
+sign-off reads the top at 1.66% / 1.70% in func_a and 1.30% / 1.49% in
+func_b (power-modes-2, top-ir-5).
 
 Clocks
 ------

@@ -1007,11 +1007,13 @@ Size
 
 Each unit's cells are given below as estimated before the first synthesis,
 as synthesized, which is now the plan, and as routed. The synthesized
-figures are those of the netlists from which the routed top of run
-top-final-13 and the lane of run lane-build-14 were built, and the routed
-figures come from those two final databases. All were counted by ``make
-size-report`` (run size-count-1 for the top, size-count-9 for the lane). No
-figure includes the SRAMs, the lanes as macros, taps or fill.
+figures are those of the netlists of the 1.1 build (make-signoff-4), and
+the routed figures come from its two final databases; the top's still
+carries the 20 routing violations of its hold-buffer route, which change no
+cell. All were counted by ``make size-report`` in that build (run
+size-count-11). No figure includes the SRAMs, the lanes as macros, taps or
+fill. Release 1.0's routed counts were 21,916 per lane and 50,398 at the
+top, of which 12,214 were the flow's cells (size-count-2).
 
 The synthesized netlist is flat, and only registers and clock gates keep
 their unit's name. We therefore count each unnamed logic cell with the
@@ -1058,15 +1060,15 @@ placement removes (2,621 at the top and 1,192 per lane).
    * - top: CORDIC
      - 4,500
      - 8,670
-     - 8,442
+     - 8,454
    * - top: unwrap
      - not estimated
      - 3,897
-     - 3,664
+     - 3,673
    * - top: window sums and fit engine
      - 6,000
      - 10,387 (4,936 and 5,451)
-     - 9,716
+     - 9,726
    * - top: word builder
      - not estimated
      - 316
@@ -1074,23 +1076,23 @@ placement removes (2,621 at the top and 1,192 per lane).
    * - top: event intake of the estimator
      - not estimated
      - 486
-     - 434
+     - 436
    * - top: receivers, mailboxes, registers, packets, SRAM control
      - 5,500
      - 16,558
-     - 15,612
+     - 15,859
    * - of which the register file
      -
      - 9,919
-     - 9,218
+     - 9,362
    * - of which history control (the SRAM wrappers and their control)
      -
      - 3,349
-     - 3,185
+     - 3,224
    * - of which the mailboxes
      -
      - 1,543
-     - 1,492
+     - 1,524
    * - of which the packet engine
      -
      - 687
@@ -1098,23 +1100,23 @@ placement removes (2,621 at the top and 1,192 per lane).
    * - of which the receivers
      -
      - 655
-     - 669
+     - 701
    * - of which the clear timer, arbiter, core clock mux, resets and tie cells
      -
      - 405
      - 420
-   * - top: cells of the flow (hold 6,294, repair 2,863, port 2,478, clock tree 356, balance pads 216, scan_en trunk 7)
+   * - top: cells of the flow (hold 4,006, repair 2,624, port 2,478, clock tree 378, balance pads 233, scan_en tree 150)
      - not estimated
      - none
-     - 12,214
+     - 9,869
    * - top's own total
      - 16,000
      - 40,314
-     - 50,398
+     - 48,333
    * - whole block, 8 lanes and the top
      - 176,000
      - 197,130
-     - 221,990
+     - 219,925
 
 The lane's total came out close to its estimate, but its parts did not.
 Each product array takes about 240 cells against the 140 planned. Every

@@ -114,3 +114,41 @@ length moved more than 2% from 1.0's record and the run did not rewrite
 it; every other check passed: power 190.11 mW, IR 1.703%, DRC on the 152
 sampled windows, LVS, clocks, mutants 29 of 30 and 20 of 20, levels and
 goals. The run took 3 h 25 min beside the release build.
+
+Power in every mode (power-modes-2)
+-----------------------------------
+
+The commands of ``make power-modes`` ran in the release clone by hand: the
+two lane runs beside the top's build (lane-power-7, lane-power-8), and the
+top's runs and the shift simulation beside the own checks (top-power-9 to
+top-power-11, top-ir-5). ``power_modes.py`` then wrote the summary and
+passed::
+
+    level  group              dynamic   leakage     total  source
+    mode func_a
+    top    lanes              110.206     0.268   110.474  sign-off power check
+    top    top logic            4.687     0.050     4.737  sign-off power check
+    top    clock network       12.231     0.111    12.342  sign-off power check
+    top    SRAMs               61.529     1.031    62.561  sign-off power check
+    top    total              188.653     1.461   190.114  sign-off power check
+    mode func_b
+    top    total              154.318     1.462   155.780  sign-off power check
+    mode shift
+    top    total               77.550     1.442    78.992  own script (scripts/power_shift.py)
+    level  mode        VDD     VSS   load mW  sign-off ir (func_a)
+    top    func_a    1.633   1.690   190.114  1.658 / 1.703
+    top    shift     0.777   0.826    78.992  -
+
+Against release 1.0 (power-modes-1): func_a 193.6 to 190.1 mW, func_b
+157.5 to 155.8 mW, shift 79.8 to 79.0 mW; leakage 1.73 to 1.46 mW. The
+top's clock network rose from 9.70 to 12.34 mW in func_a with 280 more
+clock gates, 86 more tree buffers and 17 more balance pads; the split of
+that rise was not measured.
+
+The hand-off and the abstracts
+------------------------------
+
+``make handoff`` wrote every view from the build and read it back
+(handoff-11), on the top with the 20 routing violations. ``make
+abstract-check`` found the outline, pins and M7 openings of both abstracts
+as at 1.0 and no obstruction beyond 1.0's (checks-abstract-4).
