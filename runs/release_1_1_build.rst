@@ -152,3 +152,36 @@ The hand-off and the abstracts
 (handoff-11), on the top with the 20 routing violations. ``make
 abstract-check`` found the outline, pins and M7 openings of both abstracts
 as at 1.0 and no obstruction beyond 1.0's (checks-abstract-4).
+
+The build's verdict
+-------------------
+
+The top's sign-off ran with ``--record`` beside the own checks
+(top-signoff-30, 92 min): **SIGNOFF OPEN**, 28 checks passed, open on
+slack alone and there on the eight ``tool:`` rows of ``signoff/pending``
+only, which read hold down to -251.5 ps on the lanes' 2,088 inputs and
+output setup down to -197.3 ps (-223.1 and -193.4 ps at 1.0). The routing
+check passed (5 of 5) on this top, whose router report lists the 20
+violations above. ``make signoff`` ended as::
+
+    pass  lane-build (3096 s)
+    pass  top-build (15014 s)
+    pass  lane-signoff (2940 s, beside the top's build)
+    pass  xcheck (32 s)
+    pass  crossing-hold (70 s)
+    pass  scan-shift (43 s)
+    pass  scan-shift-top (707 s)
+    pass  mux-check (50 s)
+    pass  flat-timing (1795 s)
+    pass  insertion-check (4 s)
+    pass  clock-check (330 s)
+    pass  layout-check (40 s)
+    pass  gate-v1-report (29 s)
+    pass  size-report (25 s)
+    pass  handoff (832 s)
+    pass  abstract-check (4 s)
+    FAIL  top-signoff (5501 s, beside the own checks)
+    MAKE SIGNOFF FAIL
+
+``runs/signoff.csv`` now holds this build's figures, as both runs wrote
+them. The build is not released, because of the routing violations.

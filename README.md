@@ -21,18 +21,68 @@ the routed lane (34.236 x 146.340 um).
 
 ## Toward release 1.1
 
-Release 1.1 is not built. Release 1.0 (`2cf9314`) stays the released state
-and builds from its commit. The release build of 1.1, `RECORD=1 make
-signoff` on a clean clone of `3deb439` (make-signoff-3), signed the rebuilt
-lane off (**SIGNOFF PASS**, setup +16.1 ps, hold +8.8 ps, 13.81 mW, as
-lane-signoff-12) and was stopped in the top's detailed route: its
-placement ran past the point where 1.0's had stopped and legalized 17% more
-wire (top-place-11), and the route still read 1,630 violations after six
-passes (top-route-21), too late for sign-off inside the session. Main now
-carries the fixes that this build showed, each tried on the build's own
-floorplan and views, and a trial top of main (below) is the candidate for
-the next release build. Records: `runs/release_1_1.rst` for this pass,
-`runs/tenth_pass.rst` and the item records it names for the trials before.
+Release 1.1 is not released. Release 1.0 (`2cf9314`) stays the released
+state and builds from its commit.
+
+The release build of 1.1, `RECORD=1 make signoff` on a clean clone of
+`670c747` with an empty `build/` and an empty `HOME` (make-signoff-4),
+rebuilt both levels and ran every step. The lane signs off (**SIGNOFF
+PASS**, lane-signoff-13), its netlist and DEF equal byte for byte to the
+earlier release build's lane. The top's stages up to the ECO's leakage swaps
+equal the trial of main byte for byte, and its detailed route ended with 0
+violations (top-route-23). The ECO's last session then put in its one delay
+cell, and its detailed route stopped after 64 passes with 20 violations, 15
+of them shorts, on nets that the cell had not changed; the session wrote
+that database regardless (top-eco-24), and every later step ran on it.
+Sign-off's routing check passed on that top (top-signoff-30), so only the
+router's own report shows them; a top with shorts is not released. The
+build took 6 h 33 min and ended in MAKE SIGNOFF FAIL on the top's sign-off
+alone, which was OPEN on the eight `tool:` rows as at 1.0, every other step
+passing.
+
+Main (`9b21d6e`) adds a route-repair session after the hold buffers
+(`flow/scripts/top_eco_reroute.tcl`): it takes up the wires of every net
+that the router's remaining violations name, routes them again, and fails
+the stage if any violation is left after three rounds. On make-signoff-4's
+own database it cleared all 20 in one round of three router passes (78, 10,
+0), in 35 minutes (top-eco-25). The next release build runs from main with
+it. Records: `runs/release_1_1_build.rst` for this pass,
+`runs/release_1_1.rst` and `runs/tenth_pass.rst` for the trials before.
+
+Release 1.0 against the 1.1 build (make-signoff-4, `670c747`; its top still
+has the 20 routing violations above, which no figure below depends on
+beyond the wires of eight nets):
+
+| figure | release 1.0 (make-signoff-2) | 1.1 build (make-signoff-4) | run |
+|---|---|---|---|
+| lane sign-off | PASS, setup +9.0 ps, hold +13.9 ps | PASS, setup +16.1 ps, hold +8.8 ps | lane-signoff-13 |
+| top sign-off | OPEN on the eight `tool:` rows (hold -223.1 ps, output setup -193.4 ps) | OPEN on the same eight rows alone (hold -251.5 ps, output setup -197.3 ps), 28 checks pass; MAKE SIGNOFF FAIL for that alone | top-signoff-30, make-signoff-4 |
+| lane cells routed, standard-cell area | 21,916, 2,714.8 um2 | 21,449, 2,676.0 um2 | size-count-11, lane-signoff-13 |
+| lane hold buffers, dummy loads | 2,116, 58 | 1,699 (773 from input ports, 636 from logic, 276 on scan hops, 14 other), 0 | size-count-11 |
+| top cells routed, standard-cell area | 50,398, 8,098.8 um2 | 48,333, 8,016.4 um2 | size-count-11, top-signoff-30 |
+| top hold buffers (on scan hops) | 6,294, 631.9 um2 (5,856) | 4,006, 393.3 um2 (3,614) | size-count-11 |
+| top clock gates, tree buffers, balance pads | 633 (442.2 um2), 292, 216 | 913 (638.1 um2), 378, 233 | size-count-11 |
+| top dummy loads, scan_en buffers | 64, 7 (a chain of 345 before the trunk) | 0, 150 (a balanced tree and its relay) | size-count-11 |
+| top repair buffers | 2,863 | 2,624 | size-count-11 |
+| whole block, routed cells | 225,726 | 219,925 | size-count-11 |
+| SLVT share lane / top / whole | 27.5 / 9.4 / 23.5% | 9.8 / 5.6 / 8.9% | checks-layout-22 |
+| power func_a at TT | 193.6 mW, lane 14.56 mW | 190.1 mW, lane 13.81 mW | top-power-9, lane-power-7 |
+| power func_b at TT | 157.5 mW, lane 10.19 mW | 155.8 mW, lane 9.65 mW | top-power-10, lane-power-8 |
+| power shift at TT (own script) | 79.8 mW, lane 2.90 mW | 79.0 mW, lane 2.73 mW | top-power-11 |
+| leakage at TT, all groups (func_a) | 1.73 mW (lane 67 uW) | 1.46 mW (lane 33.5 uW; SRAMs 1.03 mW) | power-modes-2 |
+| static IR, func_a (sign-off), VDD / VSS | 1.746% / 1.794% | 1.658% / 1.703% | top-power-9 |
+| flat setup, worst | +11.2 ps (func_a SS); shift +31.4 ps | +10.1 ps (func_a and func_b SS); shift +323.7 ps | checks-flat-34 |
+| flat hold, worst | +10.4 ps (FF) | +6.0 ps (func_a FF); samples +15.2 ps at worst (shift FF) | checks-flat-34 |
+| clk_core at SS, skew | 312.5 to 345.9 ps, 33.4 ps | 303.3 to 335.5 ps, 32.2 ps | checks-clock-24 |
+| lane insertion from the pin at SS, skew, modes apart | 236.9 to 281.2 ps, 41.6 ps, 3.9 ps | 235.8 to 280.5 ps, 42.2 ps, 3.7 ps | checks-clock-24 |
+| lane insertion against 1.0's table | | largest move -1.8 ps, limit 5 ps | checks-insertion-4 |
+| abstracts against 1.0's | | outline, pins and M7 openings equal | checks-abstract-4 |
+
+![1.1 build, route repaired](runs/courser_tfe_build_1_1.png)
+
+The 1.1 build's top after the route repair (top-final-25), over its cell
+density, drawn by `make runs/courser_tfe_build_1_1.png` with `PICTURE_ODB`
+set to that database.
 
 Power of release 1.0 at TT by mode (`make power-modes`, power-modes-1).
 func_a and func_b are sign-off's power check on the bench's sustained
@@ -50,14 +100,13 @@ parasitics:
 The SRAM figures include the 5 mW a macro that the limits add, and all
 power figures rest on the kit's SRAM abstract and leave out glitches, so
 they are estimates. Our IR script reads func_a at 1.720% / 1.780% (top-ir-3)
-against sign-off's 1.746% / 1.794%. The rebuilt lane draws 13.81 mW in
-func_a and 9.65 mW in func_b (lane-power-5 and lane-power-6, on
-make-signoff-3's lane; 14.56 and 10.19 mW at 1.0), with 33.5 uW of leakage
-(65.8 uW); the top's figures for 1.1 wait for a routed top.
+against sign-off's 1.746% / 1.794%. The 1.1 build's figures by
+mode and group, from the same rule's commands (power-modes-2), are in the
+integration notes (Power by mode) and in the table above.
 
 Recovery items, each at its cause, against release 1.0:
 
-| item | change on main | 1.0 | trial | run |
+| item | change on main | 1.0 | trial or 1.1 build | run |
 |---|---|---|---|---|
 | lane hold buffers | hold margin 10 ps from the measured spread (was 16), buffers past the margin taken out after the tree | 2,116 a lane | 1,699 (1,403 on the samples, 286 on scan paths, 10 other) | lane-build-14, size-count-9 |
 | lane sample inputs | minimum input delay 11 ps, the least delay of the top's port path at FF (11.47 ps) | 0 ps | sign-off reads it; no buffer saved, since flat timing needs the samples as repaired | checks-flat-28, checks-flat-31 |
@@ -75,47 +124,25 @@ Recovery items, each at its cause, against release 1.0:
 | register file read port | kept | | | needs a bench change |
 
 What stands open for 1.1:
-- No top of main has been signed off, and no 1.1 GDS exists. The trial of
-  main's top (`474716f`) with make-signoff-3's lane ran from the
-  0.15-overflow placement through the flow's stages to the ECO; its
-  post-route delay-cell session (one cell, as in top-eco-22) was stopped
-  in its first routing pass for lack of time, so the figures below come from the
-  final stage run by hand on the database before that session
-  (top-final-23), without a GDS and without sign-off's own run:
-
-  | figure | release 1.0 (make-signoff-2) | trial of main (run) |
-  |---|---|---|
-  | top cells, standard-cell area | 50,398, 8,098.8 um2 | 48,332, 8,016.2 um2 (size-count-10) |
-  | top hold buffers (on scan hops) | 6,294, 631.9 um2 (5,856) | 4,005, 393.2 um2 (3,614) |
-  | top clock gates | 633, 442.2 um2 | 913, 638.1 um2 |
-  | top dummy loads, scan_en buffers | 64, 7 (chain of 345 before the trunk) | 0, 150 (tree and relay) |
-  | lane cells, hold buffers | 21,916, 2,116 | 21,449, 1,699 |
-  | whole block, routed cells | 225,726 | 219,924 |
-  | SLVT share lane / top / whole | 27.5 / 9.4 / 23.5% | 9.8 / 5.6 / 8.9% (checks-layout-21) |
-  | flat setup, worst | +11.2 ps (func_a SS) | +10.1 ps (func_a SS, checks-flat-33) |
-  | flat hold, worst | +10.4 ps (FF) | +6.0 ps (func_a FF) |
-  | clk_core at SS, skew | 312.5 to 345.9 ps, 33.4 ps | 303.3 to 335.5 ps, 32.2 ps (checks-clock-23) |
-  | lane insertion against 1.0's table | | largest move -1.8 ps, limit 5 (checks-insertion-3) |
-  | lane power func_a / func_b | 14.56 / 10.19 mW | 13.81 / 9.65 mW (lane-power-5, -6) |
-
-  Global route had no overflow (top-grt-33, 549,018 um) and detailed route
-  ended with 0 violations after 13 passes (top-route-22, 459,152 um).
-  The layout check meets every target on it.
-- The top's power in every mode at 1.1, sign-off's run on the top, the
-  release build's clean `make signoff` with the hand-off, and the
-  specification's new size table wait for a release build of main.
+- No top of 1.1 is released: make-signoff-4's top carries 20 routing
+  violations from the hold-buffer session's route. The route repair that
+  clears them is on main and was tried on that database (top-eco-25), but
+  no release build has run with it, and no sign-off has run on a whole
+  repaired top: the partial run on the repaired top (top-signoff-31) is
+  listed in the run record with what it covered.
+- The `tool:` rows stand as at 1.0 (see Closed and open); flat timing
+  times every one of those ports in every mode and corner (checks-flat-34).
 - The clock-gate split costs about 197 um2 of ICGx8DC; smaller gates for
   the 8-register groups were not tried.
-- The lanes keep 1,403 hold buffers on their samples, because flat timing
-  counts a sample from a register nearest the mean over all eight lanes.
+- The lanes keep 1,403 of their 1,699 hold buffers on the sample inputs
+  (traced back through the input buffers, size-count-9), because flat
+  timing counts a sample from a register nearest the mean over all eight
+  lanes.
 - The register file's second matrix read port (about 1,200 cells) stays:
   sharing the fit's port makes a packet read during a recompute wait or
   stall the fit, which needs its own specified outcome and a bench test.
-- `make abstract-check` now holds outline, pins and M7 obstructions
-  exact and lets an obstruction below M7 shrink (the rebuilt lane's
-  bloated boxes sit 0.12 um further in), checks-abstract-3.
-- CI on main passed 13 steps in 1371 s (ci-24, `642b25c`) and in 2247 s
-  beside a 12-thread route (ci-25, `9dfd586`), and in 1263 s on `e5b5ab5` (ci-26).
+- CI on main passed 13 steps in 1234 s on `9b21d6e` (ci-27), beside the
+  release build's own checks and two sign-off runs.
 
 ## Release 1.0
 
@@ -167,9 +194,9 @@ lanes' trees stay LVT.
 Figures from the release build (make-signoff-2, commit `2cf9314`) unless a
 run says otherwise. The run table is `runs/runs.csv`, the records
 `runs/*.rst` (this pass: `runs/ninth_pass.rst`), and the sign-off record
-`runs/signoff.csv`, written by the release's two runs; its lane rows
-have since been rewritten by the 1.1 trial lane's sign-off (lane-signoff-12),
-and its top rows are still the release's.
+`runs/signoff.csv`, written by the release's two runs; its rows have since
+been rewritten by the 1.1 build's two runs (lane-signoff-13,
+top-signoff-30).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -267,16 +294,19 @@ Open (the sign-off misses stand in `signoff/pending`):
   run on every window.
 - Power by mode: sign-off's power check measures func_a and, with the
   lanes at their own func_b run, func_b; shift has only our own script's
-  figure (power-modes-1, see Toward release 1.1).
+  figure (power-modes-1 for 1.0, power-modes-2 for the 1.1 build, see
+  Toward release 1.1).
 - Area to recover in release 1.0 (specification, Size): the top's 5,856
   hold buffers on scan hops alone (592.0 um2), each lane's 2,116 hold
   buffers, the register file's second matrix read port (about 1,200 cells)
-  and 528 clock-tree dummy loads. Main recovers most of it in trials (see
-  Toward release 1.1); the read port stays until a bench test covers a
-  packet read during a recompute.
+  and 528 clock-tree dummy loads. The 1.1 build recovers most of it (see
+  Toward release 1.1: 48,333 top cells, 1,699 hold buffers a lane, no
+  dummy loads, size-count-11); the read port stays until a bench test
+  covers a packet read during a recompute.
 - In release 1.0 scan_en reaches the scan flops through a chain of some 45
   buffers across the die (2.2 ns at SS against its 2.5 ns budget in shift).
-  Main builds a balanced tree instead (top-final-20), not yet released.
+  Main builds a balanced tree instead, not yet released: in the 1.1 build
+  flat shift setup is +323.7 ps at SS (checks-flat-34).
 - Top mutants: the draw's mutant 7 (the core clock inverted at the clock
   pin of lane bank 5's weight gate) survives the bench. The weights then
   load half a cycle early with the value they would load on the next edge.
