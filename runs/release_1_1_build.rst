@@ -185,3 +185,26 @@ violations above. ``make signoff`` ended as::
 
 ``runs/signoff.csv`` now holds this build's figures, as both runs wrote
 them. The build is not released, because of the routing violations.
+
+Sign-off on the repaired top
+----------------------------
+
+The final stage and the GDS ran by hand with the flow's commands on the
+route-repaired database (top-final-25), and sign-off ran on it with the
+checks that a change of wires can move (top-signoff-31, ``--only
+placement,routing,drc,lvs,parasitics,electrical,slack,corners,clocks``,
+72 min): placement, routing, DRC on the 152 sampled windows, LVS,
+parasitics, electrical, corners and clocks passed, and slack was OPEN on
+the eight ``tool:`` rows alone, with the figures of top-signoff-30. The
+checks of function, logic, power and the project were not run on it; the
+repair changes no cell, and they passed on make-signoff-4's top
+(top-signoff-30).
+
+What the next release build needs
+---------------------------------
+
+A clean ``RECORD=1 make signoff`` of main with the route repair, started
+early in a session: make-signoff-4 took 6 h 33 min, of which the top's
+build took 4 h 10 min and its sign-off 92 min. With the stages as they
+are, its top should equal make-signoff-4's up to the hold-buffer session
+and then take the repair's 35 minutes.

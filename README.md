@@ -127,9 +127,10 @@ What stands open for 1.1:
 - No top of 1.1 is released: make-signoff-4's top carries 20 routing
   violations from the hold-buffer session's route. The route repair that
   clears them is on main and was tried on that database (top-eco-25), but
-  no release build has run with it, and no sign-off has run on a whole
-  repaired top: the partial run on the repaired top (top-signoff-31) is
-  listed in the run record with what it covered.
+  no release build has run with it. Sign-off on the repaired top ran only
+  the checks that a change of wires can move (top-signoff-31): routing,
+  DRC on the sampled windows, LVS, clocks, electrical and the rest of
+  those passed, and slack was open on the eight `tool:` rows alone.
 - The `tool:` rows stand as at 1.0 (see Closed and open); flat timing
   times every one of those ports in every mode and corner (checks-flat-34).
 - The clock-gate split costs about 197 um2 of ICGx8DC; smaller gates for
@@ -142,7 +143,8 @@ What stands open for 1.1:
   sharing the fit's port makes a packet read during a recompute wait or
   stall the fit, which needs its own specified outcome and a bench test.
 - CI on main passed 13 steps in 1234 s on `9b21d6e` (ci-27), beside the
-  release build's own checks and two sign-off runs.
+  release build's own checks and two sign-off runs, and in 906 s on
+  `df596c4` (ci-28).
 
 ## Release 1.0
 
