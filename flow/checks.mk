@@ -127,9 +127,9 @@ layout-check:
 	  openroad -no_init -exit scripts/layout_check.tcl > $(LAYOUT_BUILD)/check.log 2>&1; \
 	  status=$$?; grep -E '^(ok|FAIL|layout check)|rror' $(LAYOUT_BUILD)/check.log; exit $$status
 
-# Router V1 cuts at the clock gates of the routed top (the deck's V1.S.2 corner spacing); the self-test adds
+# Router V1 cuts at the clock gates of the shipped top (the deck's V1.S.2 corner spacing); the self-test adds
 # one cut beside a gate's CLK cut, which must fail
-GATE_V1_ODB ?= $(TOP_BUILD)/5_2_route.odb
+GATE_V1_ODB ?= $(TOP_BUILD)/6_final.odb
 gate-v1-report:
 	test -s $(GATE_V1_ODB)
 	! GATE_V1_ODB=$(GATE_V1_ODB) GATE_V1_SELF_TEST=1 openroad -no_init -exit -python scripts/gate_v1_report.py

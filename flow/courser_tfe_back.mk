@@ -40,8 +40,8 @@ endef
 TOP_BACK_COMMON = $(TOP_SDC) $(TOP_FLOW_LIBS) $(TOP_BACK_SCRIPTS)/top_corners.tcl
 $(eval $(call top_back_stamp,4_cts,$(TOP_PLACED) $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_cts.tcl $(TOP_BACK_SCRIPTS)/top_cts_balance.tcl,threads $(TOP_CTS_THREADS)))
 $(eval $(call top_back_stamp,5_1_grt,$(TOP_BUILD)/4_cts.odb $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_global_route.tcl,))
-$(eval $(call top_back_stamp,5_2_route,$(TOP_BUILD)/5_1_grt.odb $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_detail_route.tcl $(TOP_BACK_SCRIPTS)/top_strap_ends.tcl,threads $(TOP_ROUTE_THREADS)))
-$(eval $(call top_back_stamp,5_3_eco,$(TOP_BUILD)/5_2_route.odb $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_extract.tcl $(TOP_BACK_SCRIPTS)/top_eco.tcl $(TOP_BACK_SCRIPTS)/top_eco_hold.tcl $(TOP_BACK_SCRIPTS)/top_eco_clock.tcl $(TOP_BACK_SCRIPTS)/top_eco_leakage.tcl $(TOP_BACK_SCRIPTS)/top_eco_buffers.tcl $(TOP_BACK_SCRIPTS)/top_eco_reroute.tcl,eco $(TOP_ECO) threads $(TOP_ROUTE_THREADS)))
+$(eval $(call top_back_stamp,5_2_route,$(TOP_BUILD)/5_1_grt.odb $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_detail_route.tcl $(TOP_BACK_SCRIPTS)/top_strap_ends.tcl $(TOP_BACK_SCRIPTS)/route_report.tcl,threads $(TOP_ROUTE_THREADS)))
+$(eval $(call top_back_stamp,5_3_eco,$(TOP_BUILD)/5_2_route.odb $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_extract.tcl $(TOP_BACK_SCRIPTS)/top_eco.tcl $(TOP_BACK_SCRIPTS)/top_eco_hold.tcl $(TOP_BACK_SCRIPTS)/top_eco_clock.tcl $(TOP_BACK_SCRIPTS)/top_eco_leakage.tcl $(TOP_BACK_SCRIPTS)/top_eco_buffers.tcl $(TOP_BACK_SCRIPTS)/top_eco_reroute.tcl $(TOP_BACK_SCRIPTS)/route_report.tcl,eco $(TOP_ECO) threads $(TOP_ROUTE_THREADS)))
 $(eval $(call top_back_stamp,6_final,$(TOP_BUILD)/5_3_eco.odb $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_final.tcl,))
 $(eval $(call top_back_stamp,6_gds,$(TOP_BUILD)/6_final.def $(TOP_LANE_LEF) $(TOP_LANE_GDS),))
 
@@ -116,6 +116,7 @@ ifeq ($(TOP_ECO),1)
 	  $(TOP_BACK_ENV) TOP_THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit \
 	  $(TOP_BACK_SCRIPTS)/top_eco_buffers.tcl > $(TOP_BUILD)/5_3_eco_buffers.log 2>&1 \
 	  || { tail -30 $(TOP_BUILD)/5_3_eco_buffers.log; exit 1; }
+	test -f $(TOP_BUILD)/5_3_eco_buffers_drc.rpt || { echo "no router report of the hold buffers' route"; exit 1; }
 	if [ -s $(TOP_BUILD)/5_3_eco_buffers_drc.rpt ]; then \
 	  TOP_INPUT=$(TOP_BUILD)/5_3_eco_buffers.odb TOP_ECO_DRC=$(TOP_BUILD)/5_3_eco_buffers_drc.rpt TOP_ECO_REROUTE_OUTPUT=$@ \
 	    $(TOP_BACK_ENV) TOP_THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit \

@@ -137,7 +137,7 @@ lane-grt: $(LANE_BUILD)/5_1_grt.odb
 
 # detailed route
 $(LANE_BUILD)/5_2_route.stamp: $(LANE_BUILD)/5_1_grt.odb FORCE
-	@$(call lane_stamp,$< flow/scripts/lane_setup.tcl flow/scripts/lane_detail_route.tcl)
+	@$(call lane_stamp,$< flow/scripts/lane_setup.tcl flow/scripts/lane_detail_route.tcl flow/scripts/route_report.tcl)
 
 $(LANE_BUILD)/5_2_route.odb: $(LANE_BUILD)/5_2_route.stamp
 	LANE_INPUT=$(LANE_BUILD)/5_1_grt.odb $(LANE_OPENROAD_CORNERS) -log $(LANE_BUILD)/5_2_route.log flow/scripts/lane_detail_route.tcl

@@ -1,5 +1,6 @@
 # Top detailed route and antenna check
 source [file dirname [info script]]/top_corners.tcl
+source [file dirname [info script]]/route_report.tcl
 
 # Clock gates reached on their M2 bars
 # Each clock gate of the kit draws V1 cuts in its pins, under M2 bars that join the pin's M1 stubs, off the
@@ -43,4 +44,5 @@ if { [check_antennas -report_file $build/5_2_antennas.rpt] } {
 if { ![design_is_routed] } {
   error "top has unrouted nets"
 }
+require_clean_route $build/5_2_route_drc.rpt "top detailed route" $build/5_2_route_unclean.odb
 write_db $build/5_2_route.odb

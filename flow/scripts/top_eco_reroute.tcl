@@ -6,35 +6,16 @@
 # with 20 violations elsewhere (shorts on M3 around a scan_en tree net and on M6 between two nets near the
 # north edge, run top-eco-24), which the session wrote to its database without a word.
 source [file dirname [info script]]/top_corners.tcl
+source [file dirname [info script]]/route_report.tcl
 
 set report $::env(TOP_ECO_DRC)
 set output $::env(TOP_ECO_REROUTE_OUTPUT)
-
-# Violations of a detailed router's report, as a list of source lists
-proc violations {report} {
-  set file [open $report]
-  set lines [split [read $file] \n]
-  close $file
-  set found {}
-  set count 0
-  foreach line $lines {
-    if { [string match "violation type:*" $line] } {
-      incr count
-    } elseif { [regexp {^\s*srcs:\s*(.*)$} $line -> sources] } {
-      lappend found $sources
-    }
-  }
-  if { $count != [llength $found] } {
-    error "$report: $count violations but [llength $found] source lines"
-  }
-  return $found
-}
 
 foreach {layer adjustment} {M2 0.05 M3 0.10 M4 0.0 M5 0.10 M6 0.0 M7 0.10} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-set found [violations $report]
+set found [route_violations $report]
 puts "violations after the hold buffers' route: [llength $found]"
 for {set round 1} {[llength $found] > 0 && $round <= 3} {incr round} {
   # Each violation's signal nets lose their wires; where a violation has a data net, its clock nets keep
@@ -73,7 +54,7 @@ for {set round 1} {[llength $found] > 0 && $round <= 3} {incr round} {
   puts "round $round: wires taken up: [join [lsort [dict keys $nets]] {, }]"
   set drc $build/5_3_eco_reroute_drc_$round.rpt
   detailed_route -output_drc $drc -verbose 1
-  set found [violations $drc]
+  set found [route_violations $drc]
   puts "round $round: violations after the route: [llength $found]"
 }
 if { [llength $found] > 0 } {
