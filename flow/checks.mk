@@ -15,7 +15,7 @@ SCAN_SHIFT_TOP = python3 scripts/scan_shift.py --odb $(TOP_CHECK_ODB) --top cour
   --macro tfe_lane=$(TOP_CHECK_LANE_ODB) --model tb/models/fakeram_256x64.sv --work $(CHECK_BUILD)/scan_shift_top
 
 .PHONY: xcheck crossing-hold scan-shift scan-shift-top mux-check flat-timing clock-check layout-check gate-v1-report \
-  insertion-self-test insertion-check abstract-check
+  insertion-self-test insertion-check abstract-check route-report-self-test
 
 # Every target first runs its script on a bad input, which must fail.
 xcheck:
@@ -126,6 +126,10 @@ layout-check:
 	LAYOUT_LANE_ODB=$(LAYOUT_LANE_ODB) LAYOUT_TOP_ODB=$(LAYOUT_TOP_ODB) \
 	  openroad -no_init -exit scripts/layout_check.tcl > $(LAYOUT_BUILD)/check.log 2>&1; \
 	  status=$$?; grep -E '^(ok|FAIL|layout check)|rror' $(LAYOUT_BUILD)/check.log; exit $$status
+
+# Reading of the detailed router's report, which stops a route stage on any violation
+route-report-self-test:
+	tclsh scripts/route_report_self_test.tcl
 
 # Router V1 cuts at the clock gates of the shipped top (the deck's V1.S.2 corner spacing); the self-test adds
 # one cut beside a gate's CLK cut, which must fail

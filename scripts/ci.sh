@@ -73,6 +73,7 @@ own_checks() {
   step xcheck make xcheck
   step crossing-hold make crossing-hold
   step insertion-self-test make insertion-self-test
+  step route-report-self-test make route-report-self-test
 }
 
 lane_checks() {
