@@ -246,3 +246,34 @@ power-modes:
 	python3 scripts/power_modes.py --lane-run func_a=$(POWER_BUILD)/lane_func_a --top-run func_a=$(POWER_BUILD)/top_func_a \
 	  --lane-run func_b=$(POWER_BUILD)/lane_func_b --top-run func_b=$(POWER_BUILD)/top_func_b \
 	  --shift $(POWER_BUILD)/shift --ir-work $(POWER_BUILD)/ir --out $(POWER_BUILD)/power_modes.txt
+
+# Failing endpoints under the slack items of the pending list's tool rows, from sign-off's paths of the top. Only
+# the lane ports that the rows name may fail there. The self-test's bad excerpt fails hold at a core register, and
+# copies of the good one lose a paths file and get a cut line.
+TOOL_ROWS_RUN ?= build/signoff/courser_tfe
+TOOL_ROWS_BUILD = $(CHECK_BUILD)/tool_rows
+TOOL_ROWS_CASES = tests/cases
+TOOL_ROWS_TEST = python3 scripts/tool_rows_check.py --pending $(TOOL_ROWS_CASES)/tool_rows_pending --run
+
+.PHONY: tool-rows-self-test tool-rows-check
+tool-rows-self-test:
+	rm -rf $(TOOL_ROWS_BUILD)
+	mkdir -p $(TOOL_ROWS_BUILD)
+	cp -r $(TOOL_ROWS_CASES)/tool_rows_good $(TOOL_ROWS_BUILD)/missing
+	rm $(TOOL_ROWS_BUILD)/missing/timing/func_a/SS/sta.tsv
+	cp -r $(TOOL_ROWS_CASES)/tool_rows_good $(TOOL_ROWS_BUILD)/unparsed
+	sed -i 's/\tu_lane5\/scan_in\[3\]\tscan_in\[23\]$$//' $(TOOL_ROWS_BUILD)/unparsed/timing/func_a/FF/sta.tsv
+	$(TOOL_ROWS_TEST) $(TOOL_ROWS_CASES)/tool_rows_bad > $(TOOL_ROWS_BUILD)/bad.out; test $$? -eq 1
+	$(TOOL_ROWS_TEST) $(TOOL_ROWS_BUILD)/missing > $(TOOL_ROWS_BUILD)/missing.out; test $$? -eq 2
+	$(TOOL_ROWS_TEST) $(TOOL_ROWS_BUILD)/unparsed > $(TOOL_ROWS_BUILD)/unparsed.out; test $$? -eq 2
+	$(TOOL_ROWS_TEST) $(TOOL_ROWS_CASES)/tool_rows_good > $(TOOL_ROWS_BUILD)/good.out
+	grep -qF 'FAIL hold func_a FF: u_estimator.u_fit.rows[5][36]$$_DFF_P_/SI at -0.004100 ns' $(TOOL_ROWS_BUILD)/bad.out
+	test $$(grep -c '^FAIL' $(TOOL_ROWS_BUILD)/bad.out) -eq 1
+	grep -q '^ERROR .*missing/timing/func_a/SS/sta.tsv is missing' $(TOOL_ROWS_BUILD)/missing.out
+	grep -q '^ERROR .*unparsed/timing/func_a/FF/sta.tsv:[0-9]*: unparsed line: slack' $(TOOL_ROWS_BUILD)/unparsed.out
+	grep -q '^TOOL ROWS CHECK PASS courser_tfe, .*: hold/func_a/FF 3, output_setup/func_a/SS 2$$' $(TOOL_ROWS_BUILD)/good.out
+	@echo "self-test: a core register in hold under a tool row, a missing paths file and a cut line fail; the good excerpt passes"
+	@grep -h '^FAIL\|^ERROR' $(TOOL_ROWS_BUILD)/bad.out $(TOOL_ROWS_BUILD)/missing.out $(TOOL_ROWS_BUILD)/unparsed.out
+
+tool-rows-check: tool-rows-self-test
+	python3 scripts/tool_rows_check.py --run $(TOOL_ROWS_RUN) --pending signoff/pending

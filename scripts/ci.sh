@@ -74,6 +74,7 @@ own_checks() {
   step crossing-hold make crossing-hold
   step insertion-self-test make insertion-self-test
   step route-report-self-test make route-report-self-test
+  step tool-rows-self-test make tool-rows-self-test
 }
 
 lane_checks() {

@@ -82,6 +82,9 @@ else
   failed=1
 fi
 
+# The tool rows leave the top OPEN, so this reads the top's paths whatever the verdict.
+step tool-rows-check make tool-rows-check
+
 printf '%s\n' "${results[@]}"
 if [ "$failed" -eq 0 ]; then
   echo "MAKE SIGNOFF PASS"
