@@ -82,11 +82,11 @@
       "+test=workload_b",
       "+test=mixed_clocks",
       "+test=reset_core",
-      "+test=reset_lane",
+      "+test=reset_lane,clear_storm,clear_latency",
       "+test=reset_min +seed=7",
       "+test=packets",
-      "+test=window",
-      "+test=commit",
+      "+test=window,window_exact",
+      "+test=commit,commit_burst",
       "+test=fullscale",
       "+test=wrap",
       "+test=history"

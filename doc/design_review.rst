@@ -3,9 +3,12 @@ Design review
 
 Each row is a fault shown by working a concrete case through the plan, with
 the fix that the specification now carries and the run that covers it. R1 to
-R9 come from the first review, S1 to S5 from the second, and P1 to P5
-from the review of the area and power recovery after release 1.0. Bench runs are
-named by their ``+test`` name. Every bench run passes in CI (run ci-17) and in
+R9 come from the first review, S1 to S5 from the second, P1 to P5
+from the review of the area and power recovery after release 1.0, and F1 to
+F4 from simulation of the 1.1 RTL at ``TIMING_BITS`` 6 and 7 and from a
+reading of the flow's checks against the README. Bench runs are
+named by their ``+test`` name, and a run may chain several, as in
+``commit,commit_burst``. Every bench run passes in CI (run ci-17) and in
 the top's sign-off on the RTL and on the final netlist (run top-signoff-17).
 The reference model's self-checks are the tests of ``model/test_model.py``,
 run by ``make model-test`` and in CI (run ci-17). Other checks are named by
@@ -221,6 +224,59 @@ their make target and the last run that passed them.
        registers; on the 1.1 build 303.3 to 335.5 ps at SS
        (checks-clock-24), SLVT 5.6% at the top and 9.8% in the lane
        (checks-layout-22)
+
+   * - F1
+     - ``evt_ready`` was low while a recompute was pending or running, a
+       request during a recompute set it pending again, and each recompute
+       first waited for the 38-cycle pipeline to drain. Three COMMITs 61
+       cycles apart with all eight lanes finishing together held results
+       past the next block, so lanes 5 to 7 overran, lost both results and
+       were cleared, which asked for a fourth recompute. A COMMIT every
+       95 ns, or one lane reset every 91 ns, lost results on every lane.
+     - high
+     - The estimator takes a result in every eighth cycle whatever the fit
+       is doing. A lane clear takes the lane out of theta with one event of
+       the fit's own, and a recompute is eight such events, one per lane,
+       all in window slots that no result uses. A COMMIT with the matrix
+       clean changes nothing.
+     - bench ``commit_burst`` (in the run ``commit,commit_burst``) and
+       ``clear_storm`` (in ``reset_lane,clear_storm,clear_latency``)
+   * - F2
+     - With lane 7 cleared (LANE_ENABLE 0x7F) while lanes 0 to 6 ran on
+       clk_a, the recompute held lane 6's result for the drain and the
+       recompute, and its word reached the pins 164.5 ns after the block's
+       last beat (171.6 ns at worst over 80 placements) against 160 ns. A
+       COMMIT with the matrix clean did the same, up to 186 ns.
+     - high
+     - As F1. No own event takes a slot that a result can use, so the
+       Latency table's 117.6 ns holds in every case.
+     - bench ``clear_latency`` and ``commit_burst`` (latency of every word,
+       against 160 ns)
+   * - F3
+     - At N = 3 a phase common to every lane at 2^20 symbols gave a delay
+       of -1/16 symbol. No integer M makes the delay row's response to a
+       common phase exactly 2^24 unless N is a power of two, and the
+       residue multiplies the absolute phase, which grows without bound.
+     - high
+     - ``WINDOW`` accepts only N = 1, 2, 4, ..., 256. The specification
+       (Fit matrix) bounds the word against the exact fit at every
+       accepted N.
+     - bench ``window_exact`` (in ``window,window_exact``), model
+       ``window_lengths``,
+       ``common_phase_every_window`` and ``word_accuracy``
+   * - F4
+     - The detailed-route stages of both levels never read the router's
+       report, so a route with 15 shorts went on to every later step
+       (make-signoff-4). The gate V1 report read the database before the
+       ECO's routed changes, and the eight ``tool:`` rows waived every
+       endpoint of their items, not only the lane ports that they name.
+     - high
+     - Every detailed-route stage fails on a violation in the router's
+       final report, the gate V1 report reads the shipped database, and
+       ``make tool-rows-check`` fails ``make signoff`` on a failing
+       endpoint under those items that is not a named lane port.
+     - ``make route-report-self-test`` and ``make tool-rows-self-test`` in
+       CI; the route check in the lane build of this repair (0 violations)
 
 Coverage status
 ---------------

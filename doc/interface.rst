@@ -357,7 +357,7 @@ status in bits 27:24. A response with a non-zero status is the header alone.
    * - 2
      - no such address, or a write to a read-only register; nothing changed
    * - 3
-     - value out of range (``WINDOW``); nothing changed
+     - ``WINDOW`` value other than 1, 2, 4, ..., 256; nothing changed
 
 For ``HIST_READ`` the address holds the lane in bits 10:8 and the SRAM row in
 bits 7:0; bits 15:11 must be zero (status 2 otherwise). The entry is returned
@@ -409,14 +409,18 @@ except ``CLK_SEL`` (see Resets).
      - ``WINDOW``
      - RW
      - 256
-     - bits 8:0, window length N, 1 to 256; every accepted write clears all
-       lanes. Only bits 8:0 are checked, so 0x201 gives N = 1 and 0x200
-       answers status 3.
+     - bits 8:0, window length N: 1, 2, 4, 8, 16, 32, 64, 128 or 256, the
+       lengths at which the fit is exact for a phase common to every lane
+       and block (specification, section Fit matrix). Any other value
+       answers status 3 and changes nothing. Every accepted write clears all
+       lanes. Only bits 8:0 are checked, so 0x201 gives N = 1, and 0x200 and
+       0x003 answer status 3.
    * - 0x0004
      - ``COMMIT``
      - WO
      -
-     - any write starts a full recompute of theta and ends the matrix update; reads 0
+     - any write ends the matrix update and, with the matrix dirty, starts a
+       recompute of theta; reads 0
    * - 0x0005
      - ``STATUS``
      - RO
@@ -530,16 +534,21 @@ windows must be full.
 Results are applied one at a time, in the order in which the arbiter grants
 them (round robin from the lane after the last granted one), at most one
 every eight core cycles, because the estimator takes a result only in every
-eighth core cycle. A word therefore reflects every result granted before
-it.
+eighth core cycle. It does so whatever the state of a lane clear or a
+recompute, so no result waits for either. A word therefore reflects every
+result granted before it.
 
 Lane clear
 ----------
 
 A lane clear of lane k drops lane k's results in flight and its pending
-result, clears its fill count and window sums, marks it not started (its next
-phase is placed by the start rule), and starts a full recompute of theta.
-The arbiter grants no result of a lane under clear. The lane's phase
+result, takes lane k's sums out of theta, clears its fill count and window
+sums, and marks it not started (its next phase is placed by the start rule).
+The fill count and sums are cleared within 70 core cycles of the clear's
+start, and ``STATUS`` shows the lane's window not full from the start. The
+clear does not touch the other lanes' results or words. The arbiter grants
+no result of a lane under clear, nor of a lane whose sums have not yet left
+theta. The lane's phase
 (``PHASE<k>``) and its next history row (``HIST<k>`` bits 7:0) are kept.
 Only a core reset sets them to zero.
 
@@ -577,14 +586,19 @@ Concurrent requests
        is always delivered
    * - a ``CLK_SEL`` write within 16 cycles of the last applied change
      - the latest request is applied when the 16 cycles end
-   * - a ``COMMIT``, or the start of a lane clear, while a recompute is
-       pending or running
-     - a pending recompute serves both; a running one is followed by one
-       more. Results wait and no word is sent until the last has finished
+   * - a ``COMMIT`` with the matrix clean
+     - nothing changes, and words go on
+   * - a ``COMMIT`` while a recompute is pending or running
+     - a pending one serves it; a running one serves it too, unless ``M`` or
+       ``WEIGHT`` was written after the running one started, and then one
+       more follows. Results are applied meanwhile, and no word is sent until
+       the last recompute has finished
+   * - the start of a lane clear while a recompute is pending or running
+     - the clear takes the lane out of theta and the recompute goes on; theta
+       after it equals a recompute from the sums
    * - a ``WINDOW`` write or ``COMMIT`` with results in flight
-     - the results in flight are applied or dropped as for a clear; the
-       recompute starts when they have left the pipeline, and theta after it
-       equals a recompute from the sums
+     - the results in flight are applied, or dropped as for a clear; theta
+       after the recompute equals a recompute from the sums
    * - a write to ``M``, ``WEIGHT`` or ``OFFSET`` with results in flight
      - ``M`` and ``WEIGHT`` take effect at once, with words stopped until
        ``COMMIT``; ``OFFSET`` is read only when a lane starts

@@ -154,8 +154,9 @@ Fit
   theta = (delay, drift, skew) = sum over lanes k with a full window of
   M(:, k) S0_k + M(:, 8 + k) S1_k. M has 24 fraction bits and S 16, so theta
   has 40 fraction bits; it is kept modulo 2^44, with 4 integer bits. It is
-  updated by each event from the changed lane's two columns, and recomputed
-  in full after a clear or a commit. Both give the same value because the
+  updated by each event from the changed lane's two columns. A lane clear
+  subtracts the lane's two columns once, and a commit of a new matrix
+  rebuilds theta lane by lane. All give the same value because the
   arithmetic is exact modulo 2^44. Every lane with a full window is
   included, whether it is enabled or not.
 
@@ -165,9 +166,175 @@ Fit matrix
   so the delay refers to the newest block. The model's script
   ``model/fit_matrix.py`` does this as software would. It rounds M so that a
   phase common to every lane and block gives exactly delay = phase,
-  drift = 0 and skew = 0. That is exact for N = 1 and for N a power of two.
-  At other N the delay row can be off by a few tens of units of 2^-24 (34 at
-  N = 100).
+  drift = 0 and skew = 0, however large the phase is. Row r answers a common
+  phase with R_r = N (sum_k M(r, k)) + N (N - 1) / 2 (sum_k M(r, 8 + k)),
+  which must be 2^24 for the delay row and 0 for the other two. The delay
+  row can meet this in integers only when N and N (N - 1) / 2 have no odd
+  factor in common, which is the case for N = 1, 2, 4, ..., 256. ``WINDOW``
+  accepts only these lengths, and the script refuses any other. At any other
+  N the delay would be off in proportion to the absolute phase, which grows
+  without bound with the frequency offset.
+
+  The word is compared with the exact least-squares fit of the same unwrapped
+  phases with the same weights, whose matrix M* is rational. Let
+  dM = M - 2^24 M*, a few units at most in each entry, and for the word of
+  lane l let D(j) = dM(0, j) + w_l dM(2, j). The phase p(k, i) of block i of
+  lane k, in symbols, then moves the delay field by g(k, i) p(k, i) more than
+  the exact fit does, with g(k, i) = (D(k) + i D(8 + k)) / 16 in LSB
+  (2^-20 symbol) per symbol. For the rate field (LSB 2^-12 symbol per block)
+  the weight is h(k, i) = (dM(1, k) + i dM(1, 8 + k)) / 4096, the same for
+  every lane.
+
+  We split the windows' phases as p(k, i) = c + d (i - t_k) + w_k s + e(k, i),
+  with a common phase c, a drift d in symbols per block, a skew s in symbols
+  per unit of weight and a residual e, with E = max abs(e). t_k is the time
+  in blocks by which the newest block of lane k ended before the newest block
+  of any lane, and T is the largest t_k. Each field is then within
+  1/2 + (abs(beta_N) + lambda_N T) abs(d) + q_N abs(s) + r_N E LSB of the
+  exact fit, modulo the field's range. The 1/2 is the rounding of the word.
+  With g for the delay and h for the rate, and sums over every k and i, the
+  coefficients are:
+
+  - beta_N = sum g(k, i) i, the drift bias when the windows end together
+  - lambda_N = 1/2 sum_k abs(sum_i g(k, i)), for windows that end at
+    different times
+  - q_N = abs(sum g(k, i) w_k)
+  - r_N = sum abs(g(k, i))
+
+  Each is taken at the lane l where it is largest. The common phase adds
+  c sum g(k, i) = c ((R_0 - 2^24) + w_l R_2) / 16 to the delay field and
+  c R_1 / 4096 to the rate field. Both are exactly 0, because M meets the
+  conditions above and M* meets them too. So the word does not depend on the
+  absolute phase, and the phase wrap drops only whole symbols (see Exactness
+  across the phase wrap).
+
+  When the windows end together, a drift d moves the delay field by exactly
+  beta_N d. With B = sum_k M(0, 8 + k), beta_N = N (N^2 - 1) / 192 x
+  (B - 6 x 2^24 / (N (N + 1))) LSB per symbol per block, whatever the weights
+  and the lanes in the fit. For N of 2 or more, R_0 = 2^24 needs B even. The
+  script takes the even B nearest the exact value at every N except 4, where
+  it is one step off (0.375 against 0.25 LSB), so no M with 24 fraction bits
+  has a smaller bias. At N = 256 the bias is -2,040 LSB, so the delay reads
+  0.0019 symbol low per symbol per block of drift. The largest bias is at
+  N = 128, -4,064 LSB (0.0039 symbol).
+
+  The table gives the coefficients for eight lanes and the weights -2.625 to
+  2.625 in steps of 0.75 (``WEIGHT`` -42 to 42). beta_N does not depend on
+  the weights. The others do, and the formulas above give them for any M.
+  beta_N and lambda_N are in LSB per symbol per block, q_N and r_N in LSB
+  per symbol.
+
+  .. list-table:: Coefficients of the word's error bound
+     :header-rows: 1
+
+     * - N
+       - delay beta_N
+       - delay lambda_N
+       - delay q_N
+       - delay r_N
+       - rate beta_N
+       - rate lambda_N
+       - rate q_N
+       - rate r_N
+     * - 1
+       - 0
+       - 0.04
+       - 0.16
+       - 0.08
+       - 0
+       - 0
+       - 0
+       - 0
+     * - 2
+       - 0
+       - 0.65
+       - 0.33
+       - 1.29
+       - 0
+       - 0
+       - 0
+       - 0
+     * - 4
+       - 0.375
+       - 1.54
+       - 0.42
+       - 3.26
+       - 0.001
+       - 0.004
+       - 0.0004
+       - 0.009
+     * - 8
+       - 1.75
+       - 3.75
+       - 1.50
+       - 7.86
+       - 0.005
+       - 0.010
+       - 0.004
+       - 0.021
+     * - 16
+       - 7.5
+       - 15.3
+       - 1.41
+       - 31.4
+       - 0.10
+       - 0.04
+       - 0.10
+       - 0.09
+     * - 32
+       - 155
+       - 78.1
+       - 66.6
+       - 158
+       - -0.004
+       - 0.18
+       - 0.09
+       - 0.36
+     * - 64
+       - 126
+       - 196
+       - 85.5
+       - 393
+       - -1.0
+       - 0.03
+       - 0.08
+       - 0.09
+     * - 128
+       - -4,064
+       - 41.3
+       - 21.0
+       - 113
+       - -0.25
+       - 0
+       - 0
+       - 0.006
+     * - 256
+       - -2,040
+       - 3,109
+       - 1,653
+       - 6,219
+       - -0.0625
+       - 16.0
+       - 11.9
+       - 32.0
+
+  At N = 1 the drift is not fitted, so the rate field is 0.
+
+  A sampling-frequency offset of 200 ppm moves the phase by 0.2048 symbol per
+  block (1,024 symbols per block), or 52.4 symbols over 256 blocks. For lanes
+  on one clock a result reaches the window sums less than half a block after
+  its block ends (see Latency), so T is below 1.5. With abs(d) up to 0.2048
+  and these weights, at every accepted N, the delay field is then within
+  1,374 + 1,653 abs(s) + 6,219 E LSB of the exact fit and the rate field
+  within 5.5 + 11.9 abs(s) + 32.0 E LSB. When the windows end together
+  (T = 0) the first terms fall to 833 LSB (at N = 128) and 0.71 LSB.
+
+  E depends on the signal. For a noiseless tone of magnitude 2^15 or more the
+  angles are within 2 LSB of atan2 (see Angle), so E is at most 2^-15 symbol
+  and the E terms add less than 0.2 LSB. At E = 0.01 symbol they add 62.2 LSB
+  and 0.32 LSB. The model's self-check (``model/test_model.py``) compares the
+  words of random windows with the exact fit at every accepted N and holds
+  them to this bound.
 
 Word
   For lane k with weight w (4 fraction bits):
@@ -260,7 +427,7 @@ every stage holds about one 44-bit addition, to meet 1.0 GHz at SS.
    * - fit
      - ``tfe_fit``
      - eight products on one pipelined multiplier, the six column products
-       added into theta modulo 2^44
+       added into theta modulo 2^44; clear and rebuild events
      - 23 to 33 (multiplier slots), theta final in 37
    * - word builder
      - ``tfe_word``
@@ -353,25 +520,45 @@ Each lane retires a block every 256 lane cycles, 227.6 ns on clk_a, so eight
 lanes bring one result per 28.4 ns on average. The pipeline is busy 28% of
 the time on clk_a and 19% on clk_b. The worst burst is all eight lanes
 finishing together. The first of them waits up to 7 cycles for the slot
-counter, and the last is granted 7 x 8 = 56 cycles after that. A full
-recompute (48 products, about 54 cycles) can come first. It starts only when
-no event is in flight, up to 38 cycles after the last accepted event, and
-``evt_ready`` is low from the request until it has finished. Even then the
-pending result leaves its receiver within about 156 ns, long before the
-lane's next result, so an overrun only happens after a fault.
+counter, and the last is granted 7 x 8 = 56 cycles after that. The
+estimator takes a result in every eighth cycle whatever else it is doing,
+so a pending result leaves its receiver within about 70 cycles, long before the
+lane's next result, and an overrun only happens after a fault.
 
-A recompute is requested by a ``COMMIT`` and by the start of any lane clear.
-It clears theta and adds the 48 column products of every lane with a full
-window. At its end it clears the matrix-dirty flag by the rule on the
-interface page (Registers), for which the fit engine records whether a
-``COMMIT`` came with no matrix write after it, and whether the recompute
-started in that state.
+The fit engine also makes events of its own, which go through the window
+sums and the fit exactly like results but make no word. They enter the
+window in the slots that no result takes: a result accepted with the slot
+counter at zero reaches the window with the counter at seven, and an own
+event takes such a cycle only when the unwrap has no result for it.
+Results therefore never wait for an own event, and the latency below holds
+in every case.
+
+A lane clear asks for one clear event for its lane. The event takes the
+lane's two columns out of theta, with X0 = -S0 and Q = -S1, and zeroes the
+lane's fill count and sums. The arbiter grants no result of the lane until
+its clear event has entered the window, so the event always comes before
+the lane's next result. Clear events of several lanes go one per free slot,
+lowest lane first.
+
+A ``COMMIT`` with the matrix dirty starts a recompute, which is eight
+rebuild events, lanes 0 to 7, with X0 = S0 and Q = S1. The first one's
+first product in each row of theta replaces the row, and a lane's results
+update theta only from its own rebuild event on, so theta at the end
+equals a recompute from the sums, whatever results came in between.
+Words stop from the ``COMMIT`` until the last rebuild event's products are
+in theta. A ``COMMIT`` with the matrix clean changes nothing, because theta
+already holds the fit of the committed matrix. A ``COMMIT`` while a
+recompute runs is served by the running one unless ``M`` or ``WEIGHT`` was
+written after that recompute started. At its end the recompute clears the
+matrix-dirty flag by the rule on the interface page (Registers), for which
+the fit engine records whether a ``COMMIT`` came with no matrix write after
+it, and whether the recompute started in that state.
 
 A lane clear is checked twice in the pipeline. At the unwrap it stops the
 phase update and the history write, and at the window sums it stops the
-sums, the theta update and the word. While a clear is held, the lane's fill
-count and sums are forced to zero in every cycle and its started flag is
-cleared. The lane's phase and history row pointer are left alone, so an
+sums, the theta update and the word. The lane's started flag is cleared
+while the clear is held, and its fill count and sums are zeroed by its
+clear event. The lane's phase and history row pointer are left alone, so an
 event that passes the unwrap just before a clear starts keeps its phase and
 history write and loses only its sums (interface page, Lane clear).
 
@@ -996,7 +1183,9 @@ all seven others and is granted last.
      -
      - 117.6
 
-That leaves 42 ns against the limit. A lane that is granted at once takes
+That leaves 42 ns against the limit. The fit's own events for a lane clear
+or a recompute take only slots that no result uses, so they add nothing to
+it. A lane that is granted at once takes
 about 55 ns. On clk_b the two lane steps take 8 ns each and the worst case
 comes to about 123 ns, which is not a requirement. The testbench's
 ``workload_a`` run measures 114.7 ns on clk_a, on the RTL and on the final

@@ -8,6 +8,7 @@ from math import gcd
 LANES = 8
 FRACTION_BITS = 24
 ONE = 1 << FRACTION_BITS
+WINDOWS = tuple(1 << e for e in range(9))
 
 
 def quantize_weight(weight):
@@ -77,9 +78,14 @@ def fit_matrix(length, weights, lanes=range(LANES)):
     """Return (M, weights) as integers: M with 24 fraction bits, weights with 4.
 
     The rows are rounded so that a phase common to every lane and block gives
-    exactly delay = phase, drift = 0 and skew = 0 wherever the integers allow
-    it. Phases grow without bound, so any error there would grow with them.
+    exactly delay = phase, drift = 0 and skew = 0. Phases grow without bound,
+    so any error there would grow with them. Integers can meet this only at N
+    a power of two, where N and N (N - 1) / 2 share no odd factor, so other
+    lengths are refused.
     """
+    if length not in WINDOWS:
+        raise ValueError("window length %d is not one of %s"
+                         % (length, ", ".join(str(n) for n in WINDOWS)))
     lanes = list(lanes)
     quantized = [quantize_weight(w) for w in weights]
     exact = exact_fit(length, quantized, lanes)
@@ -121,6 +127,9 @@ def main(arguments):
         sys.stderr.write("usage: fit_matrix.py N W0 .. W7   (weights in units of skew)\n")
         return 2
     length = int(arguments[0])
+    if length not in WINDOWS:
+        sys.stderr.write("fit_matrix.py: N must be one of %s\n" % ", ".join(str(n) for n in WINDOWS))
+        return 2
     matrix, weights = fit_matrix(length, [float(a) for a in arguments[1:]])
     print("WINDOW     0x0003 0x%08x" % length)
     for row in range(3):

@@ -1,23 +1,28 @@
 #!/usr/bin/env python3
 """Self-checks of the reference model and its golden vectors."""
 
+import copy
 import filecmp
 import math
 import os
 import random
+import subprocess
 import sys
 import tempfile
 from fractions import Fraction
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from fit_matrix import ONE, constant_response, exact_fit, fit_matrix  # noqa: E402
+from fit_matrix import ONE, constant_response, exact_fit, fit_matrix, solve  # noqa: E402
+from fit_matrix import WINDOWS as MATRIX_WINDOWS  # noqa: E402
 from tfe_model import (  # noqa: E402
-    LANES, PHASE_MASK, Core, Lane, build_word, cordic_angle, history_entry,
-    pack_beat, result_bits, round_sample, signed, unpack_entry, write_vectors)
+    LANES, PHASE_MASK, STATUS_DONE, STATUS_RANGE, WINDOWS, Core, Lane, build_word,
+    cordic_angle, history_entry, pack_beat, result_bits, round_sample, signed,
+    unpack_entry, write_vectors)
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CENTRED = [-3.5, -2.5, -1.5, -0.5, 0.5, 1.5, 2.5, 3.5]
+SPREAD = [-2.625, -1.875, -1.125, -0.375, 0.375, 1.125, 1.875, 2.625]
 SYMBOL = 1 << 16
 DRIFT_200PPM = 0.2048
 
@@ -222,7 +227,9 @@ def test_word_fields():
 
 
 def test_fit_matrix():
-    for length in (1, 2, 4, 16, 64, 256):
+    expect(WINDOWS == MATRIX_WINDOWS == (1, 2, 4, 8, 16, 32, 64, 128, 256),
+           "window lengths %s in the model, %s in fit_matrix.py" % (WINDOWS, MATRIX_WINDOWS))
+    for length in WINDOWS:
         matrix, weights = fit_matrix(length, CENTRED)
         for row in range(3):
             response = constant_response(matrix, length, row)
@@ -246,11 +253,172 @@ def test_fit_matrix():
     exact = exact_fit(4, [16] * LANES, range(LANES))
     expect(all(value == 0 for value in exact[2]), "skew fitted with equal weights")
 
+    # other lengths are refused, by the function and by the script
+    script = os.path.join(REPOSITORY, "model", "fit_matrix.py")
+    for length in (0, 3, 6, 100, 255, 257):
+        try:
+            fit_matrix(length, CENTRED)
+        except ValueError:
+            pass
+        else:
+            raise CheckError("N %d: fit_matrix gave a matrix" % length)
+        run = subprocess.run([sys.executable, script, str(length)] + [str(w) for w in SPREAD],
+                             capture_output=True, text=True)
+        expect(run.returncode != 0 and not run.stdout and "1, 2, 4, 8, 16, 32, 64, 128, 256" in run.stderr,
+               "N %d: fit_matrix.py returned %d, %r" % (length, run.returncode, run.stderr))
+    run = subprocess.run([sys.executable, script, "8"] + [str(w) for w in SPREAD],
+                         capture_output=True, text=True)
+    expect(run.returncode == 0 and run.stdout.startswith("WINDOW     0x0003 0x00000008"),
+           "N 8: fit_matrix.py returned %d, %r" % (run.returncode, run.stdout[:40]))
+
+
+def test_window_lengths():
+    def filled():
+        core = Core()
+        program(core, 4)
+        run_blocks(core, 0, 6, lambda block, lane: 0.3 + 0.01 * block + 0.02 * CENTRED[lane])
+        return core
+
+    def state(core):
+        return copy.deepcopy((core.window, core.fill, core.s0, core.s1, core.started,
+                              core.theta, core.phase, core.next_row, core.history))
+
+    core = filled()
+    before = state(core)
+    accepted = 0
+    for value in range(1024):
+        status = core.write_window(value)
+        if value & 0x1ff in WINDOWS:
+            expect(status == STATUS_DONE, "WINDOW 0x%03x gave status %s" % (value, status))
+            expect(core.window == value & 0x1ff and not any(core.fill) and not any(core.started),
+                   "WINDOW 0x%03x accepted without clearing the lanes" % value)
+            accepted += 1
+            core = filled()
+        else:
+            expect(status == STATUS_RANGE, "WINDOW 0x%03x gave status %s" % (value, status))
+            expect(state(core) == before, "WINDOW 0x%03x refused but changed the core" % value)
+    expect(accepted == 18, "%d WINDOW values accepted" % accepted)
+
+
+def test_common_phase_every_window():
+    # START = 2^36 and angle 0 put every lane and block at 2^20 symbols, which must give word 0
+    generator = random.Random(27)
+    for length in WINDOWS:
+        for start in (1 << 36, generator.getrandbits(44), generator.getrandbits(44)):
+            core = Core()
+            program(core, length, SPREAD)
+            core.write_start(start)
+            words = [core.apply_angle(lane, start & 0xffff)
+                     for _ in range(length + 2) for lane in range(LANES)]
+            sent = [word for word in words if word is not None]
+            expected = (start & 0xffff) << 16
+            expect(len(sent) == 2 * LANES + 1, "N %d: %d words" % (length, len(sent)))
+            expect(all(word == expected for word in sent),
+                   "N %d start %011x: words %s, expected %08x"
+                   % (length, start, sorted({"%08x" % word for word in sent}), expected))
+
+
+def error_weights(length, weights):
+    """Rounded M's error per block against the exact fit, in LSB of each word field per symbol."""
+    matrix, quantized = fit_matrix(length, weights)
+    exact = exact_fit(length, quantized, range(LANES))
+    error = [[matrix[r][j] - exact[r][j] * ONE for j in range(16)] for r in range(3)]
+
+    def per_block(columns, scale):
+        return [[(columns[k] + i * columns[8 + k]) / scale for i in range(length)] for k in range(LANES)]
+
+    delay = [per_block([error[0][j] + Fraction(quantized[lane], 16) * error[2][j] for j in range(16)], 16)
+             for lane in range(LANES)]
+    return quantized, delay, per_block(error[1], 4096)
+
+
+def bound_coefficients(weights, quantized):
+    """Return (common, bias, lag, q, r) of |error| <= 1/2 + (bias + lag spread) |d| + q |s| + r E."""
+    common = sum(map(sum, weights))
+    bias = sum(i * value for row in weights for i, value in enumerate(row))
+    lag = sum(abs(sum(row)) for row in weights) / 2
+    skew = sum(Fraction(w, 16) * sum(row) for w, row in zip(quantized, weights))
+    residual = sum(abs(value) for row in weights for value in row)
+    return common, float(abs(bias)), float(lag), float(abs(skew)), float(residual)
+
+
+def least_squares(length, quantized, windows):
+    """Exact fit of the windows' phases (integers): delay, drift and skew per unit of WEIGHT."""
+    columns = [0, 1, 2] if length > 1 else [0, 2]
+    normal = [[0] * len(columns) for _ in columns]
+    vector = [0] * len(columns)
+    for k in range(LANES):
+        for i, phase in enumerate(windows[k]):
+            x = [(1, i - length + 1, quantized[k])[c] for c in columns]
+            for a in range(len(columns)):
+                vector[a] += x[a] * phase
+                for b in range(len(columns)):
+                    normal[a][b] += x[a] * x[b]
+    normal = [[Fraction(value) for value in row] for row in normal]
+    theta = dict(zip(columns, solve(normal, [Fraction(value) for value in vector])))
+    return theta[0], theta.get(1, Fraction(0)), theta[2]
+
+
+def test_word_accuracy():
+    generator = random.Random(29)
+    for length in WINDOWS:
+        quantized, delay_weights, rate_weights = error_weights(length, SPREAD)
+        delay_bound = [bound_coefficients(weights, quantized) for weights in delay_weights]
+        rate_bound = bound_coefficients(rate_weights, quantized)
+        expect(rate_bound[0] == 0 and all(bound[0] == 0 for bound in delay_bound),
+               "N %d: a common phase moves the word" % length)
+
+        # bound at 200 ppm, with the lanes' blocks up to 1.5 blocks apart
+        expect(all(0.5 + DRIFT_200PPM * (bias + 1.5 * lag) <= 1374 and q <= 1653 and r <= 6219
+                   for _, bias, lag, q, r in delay_bound)
+               and 0.5 + DRIFT_200PPM * (rate_bound[1] + 1.5 * rate_bound[2]) <= 5.5
+               and rate_bound[3] <= 11.91 and rate_bound[4] <= 32.01,
+               "N %d: delay coefficients %s, rate %s" % (length, delay_bound, rate_bound[1:]))
+
+        # random windows, each result applied up to 0.45 block after its block's end
+        for _ in range(2):
+            core = Core()
+            program(core, length, SPREAD)
+            start = generator.getrandbits(44)
+            core.write_start(start)
+            drift = generator.uniform(-DRIFT_200PPM, DRIFT_200PPM)
+            skew = generator.uniform(-0.3, 0.3)
+            noise = generator.choice([0, 0.01])
+            timing = [generator.random() for _ in range(LANES)]
+            for lane in range(LANES):
+                core.write_offset(lane, round(quantized[lane] / 16 * skew * SYMBOL) & 0xffffffff)
+            events = sorted((block + timing[lane] + generator.uniform(0, 0.45), lane, block)
+                            for block in range(length + 2) for lane in range(LANES))
+            windows = [[] for _ in range(LANES)]
+            residuals = [[] for _ in range(LANES)]
+            ends = [0.0] * LANES
+            for _, lane, block in events:
+                ends[lane] = block + timing[lane]
+                line = drift * ends[lane] + quantized[lane] / 16 * skew
+                phase = round((line + generator.uniform(-noise, noise)) * SYMBOL)
+                windows[lane] = (windows[lane] + [phase])[-length:]
+                residuals[lane] = (residuals[lane] + [abs(phase / SYMBOL - line)])[-length:]
+                word = core.apply_angle(lane, (start + phase) & 0xffff)
+                if word is None:
+                    continue
+
+                delay, rate, lane_skew = least_squares(length, quantized, windows)
+                exact = (start * 16 + (delay + quantized[lane] * lane_skew) * 16) % (1 << 20)
+                error = (circular((word >> 12) - float(exact), 1 << 20),
+                         circular(signed(word, 12) - float(rate * 4096 / SYMBOL), 4096))
+                spread = max(ends) - min(ends)
+                residual = max(map(max, residuals))
+                for value, (_, bias, lag, q, r), field in zip(error, (delay_bound[lane], rate_bound),
+                                                              ("delay", "rate")):
+                    bound = 0.5 + (bias + lag * spread) * abs(drift) + q * abs(skew) + r * residual
+                    expect(abs(value) <= bound + 1e-6, "N %d lane %d: %s field off by %.3f LSB, bound %.3f"
+                           % (length, lane, field, value, bound))
+
 
 def test_theta_incremental():
     generator = random.Random(3)
     core = Core()
-    program(core, 3)
+    program(core, 8)
     phase = [generator.random() for _ in range(LANES)]
     checks = 0
     for step in range(6000):
@@ -262,7 +430,7 @@ def test_theta_incremental():
         elif choice < 0.92:
             core.clear_lane(generator.randrange(LANES))
         elif choice < 0.93:
-            core.write_window(generator.choice([1, 2, 3, 5, 8, 13, 40, 256, generator.randint(1, 256)]))
+            core.write_window(generator.choice(WINDOWS + (3, 40, generator.randrange(1024))))
         elif choice < 0.95:
             core.write_matrix(generator.randrange(3), generator.randrange(16), generator.getrandbits(32))
         elif choice < 0.96:

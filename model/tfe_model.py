@@ -17,6 +17,9 @@ PHASE_MASK = (1 << PHASE_BITS) - 1
 ENTRY_PHASE_BITS = 24
 COEF_BITS = 32
 WEIGHT_BITS = 8
+WINDOWS = tuple(1 << e for e in range(9))
+STATUS_DONE = 0
+STATUS_RANGE = 3
 
 CORDIC_TABLE = (131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652,
                 326, 163, 81, 41, 20, 10, 5, 3, 1)
@@ -208,13 +211,14 @@ class Core:
 
     # register writes
 
-    def write_window(self, length):
-        if not 1 <= length <= HISTORY_ROWS:
-            return False
+    def write_window(self, value):
+        length = value & 0x1ff
+        if length not in WINDOWS:
+            return STATUS_RANGE
         self.window = length
         for lane in range(LANES):
             self.clear_lane(lane)
-        return True
+        return STATUS_DONE
 
     def write_matrix(self, row, column, value):
         self.matrix[row][column] = signed(value, COEF_BITS)

@@ -275,6 +275,8 @@ module courser_tfe
 
   // result receivers and update mailboxes
   logic [LANES-1:0]                  lane_clear;
+  logic [LANES-1:0]                  lane_hold;
+  logic [LANES-1:0]                  lane_blocked;
   logic [LANES-1:0]                  select_change;
   logic [LANES-1:0]                  grant;
   logic [LANES-1:0]                  pending;
@@ -350,21 +352,23 @@ module courser_tfe
   logic [RESULT_BITS-1:0] evt_tone_im;
   logic [RESULT_BITS-1:0] evt_power;
 
+  assign lane_blocked = lane_clear | lane_hold;
+
   tfe_arbiter u_arbiter (
-    .clk         (core_clk),
-    .rst         (core_rst),
-    .pending     (pending),
-    .lane_clear  (lane_clear),
-    .tone_re     (captured_tone_re),
-    .tone_im     (captured_tone_im),
-    .power       (captured_power),
-    .evt_ready   (evt_ready),
-    .grant       (grant),
-    .evt_valid   (evt_valid),
-    .evt_lane    (evt_lane),
-    .evt_tone_re (evt_tone_re),
-    .evt_tone_im (evt_tone_im),
-    .evt_power   (evt_power)
+    .clk          (core_clk),
+    .rst          (core_rst),
+    .pending      (pending),
+    .lane_blocked (lane_blocked),
+    .tone_re      (captured_tone_re),
+    .tone_im      (captured_tone_im),
+    .power        (captured_power),
+    .evt_ready    (evt_ready),
+    .grant        (grant),
+    .evt_valid    (evt_valid),
+    .evt_lane     (evt_lane),
+    .evt_tone_re  (evt_tone_re),
+    .evt_tone_im  (evt_tone_im),
+    .evt_power    (evt_power)
   );
 
   // registers and packets
@@ -490,6 +494,7 @@ module courser_tfe
     .started        (started),
     .matrix_dirty   (matrix_dirty),
     .recompute_busy (recompute_busy),
+    .lane_hold      (lane_hold),
     .words_enabled  (words_enabled),
     .hist_rows      (hist_rows),
     .fill_counts    (fill_counts),

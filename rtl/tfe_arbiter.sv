@@ -3,14 +3,15 @@
 // The next lane to grant is chosen one cycle ahead into a register, so the
 // event mux runs from a flop. A result can be granted from the second cycle
 // after its capture. Priority starts at the lane after the last granted one,
-// and a lane under clear is never granted, even when it was chosen.
+// and a blocked lane (under clear, or with its clear event still waiting in
+// the fit) is never granted, even when it was chosen.
 module tfe_arbiter
   import tfe_pkg::*;
 (
   input  logic                              clk,
   input  logic                              rst,
   input  logic [LANES-1:0]                  pending,
-  input  logic [LANES-1:0]                  lane_clear,
+  input  logic [LANES-1:0]                  lane_blocked,
   input  logic [LANES-1:0][RESULT_BITS-1:0] tone_re,
   input  logic [LANES-1:0][RESULT_BITS-1:0] tone_im,
   input  logic [LANES-1:0][RESULT_BITS-1:0] power,
@@ -31,7 +32,7 @@ module tfe_arbiter
   logic [LANES-1:0] choice;
   logic [LANES-1:0] winner;
 
-  assign request = pending & ~lane_clear;
+  assign request = pending & ~lane_blocked;
   assign masked = request & after_last;
   assign candidates = (masked != '0) ? masked : request;
 

@@ -2,8 +2,8 @@
 //
 // Events enter only in every eighth cycle and pass a fixed pipeline of 38
 // cycles to the word, so each unit can own its registers for the length of
-// an event and the fit can share one multiplier. A recompute of theta waits
-// until no event is in flight and holds new events off while it runs.
+// an event and the fit can share one multiplier. The fit's own events for a
+// lane clear or a recompute take the window slots that no result uses.
 module tfe_estimator
   import tfe_pkg::*;
 (
@@ -39,20 +39,22 @@ module tfe_estimator
   output logic [7:0]             started,
   output logic                   matrix_dirty,
   output logic                   recompute_busy,
+  output logic [7:0]             lane_hold,
   output logic                   words_enabled,
   output logic [63:0]            hist_rows,
   output logic [71:0]            fill_counts,
   output logic [255:0]           phases_low
 );
 
-  localparam int PIPELINE_DEPTH = 38;
+  // A result accepted with the slot counter at zero reaches the window with
+  // the counter at WINDOW_SLOT.
+  localparam logic [2:0] WINDOW_SLOT = 3'd7;
 
   // Event acceptance
   // The fit's slot table repeats every eight cycles, so events are taken
   // only when the free-running slot counter is zero.
   logic accept;
   logic [2:0] slot;
-  logic [5:0] in_flight;
   logic event_valid;
   logic event_clk;
   logic [2:0] event_lane;
@@ -60,21 +62,16 @@ module tfe_estimator
   logic [RESULT_BITS-1:0] event_tone_im;
   logic [RESULT_BITS-1:0] event_power;
 
-  assign evt_ready = ~rst & (slot == '0) & ~recompute_busy;
+  assign evt_ready = ~rst & (slot == '0);
   assign accept = evt_valid & evt_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       slot <= '0;
-      in_flight <= '0;
       event_valid <= 1'b0;
     end else begin
       event_valid <= accept;
       slot <= slot + 3'd1;
-      if (accept)
-        in_flight <= 6'(PIPELINE_DEPTH - 1);
-      else if (in_flight != '0)
-        in_flight <= in_flight - 6'd1;
     end
   end
 
@@ -261,11 +258,13 @@ module tfe_estimator
 
   // Window sums
   logic [PHASE_BITS-1:0] product;
-  logic recompute;
-  logic [2:0] recompute_lane;
-  logic recompute_column;
-  logic [PHASE_BITS-1:0] recompute_sum;
+  logic own_valid;
+  logic own_select;
+  logic [2:0] own_lane;
+  logic own_clear;
+  logic own_first;
   logic fit_start;
+  logic [2:0] fit_lane;
   logic [8:0] fit_count;
   logic [PHASE_BITS-1:0] fit_change_s0;
   logic [PHASE_BITS-1:0] fit_change_s1;
@@ -281,12 +280,15 @@ module tfe_estimator
     .leaving_phase      (leaving_phase),
     .window_len         (window_len),
     .lane_clear         (lane_clear),
+    .lane_hold          (lane_hold),
     .product            (product),
-    .recompute          (recompute),
-    .recompute_lane     (recompute_lane),
-    .recompute_column   (recompute_column),
-    .recompute_sum      (recompute_sum),
+    .own_valid          (own_valid),
+    .own_select         (own_select),
+    .own_lane           (own_lane),
+    .own_clear          (own_clear),
+    .own_first          (own_first),
     .fit_start          (fit_start),
+    .fit_lane           (fit_lane),
     .fit_count          (fit_count),
     .fit_change_s0      (fit_change_s0),
     .fit_change_s1      (fit_change_s1),
@@ -311,10 +313,16 @@ module tfe_estimator
     .lane_clear       (lane_clear),
     .matrix_write     (matrix_write),
     .commit           (commit),
-    .idle             (in_flight == '0),
-    .window_full      (window_full),
+    .slot_next        (slot == WINDOW_SLOT - 3'd1),
+    .result_next      (commit_valid & commit_keep),
+    .own_valid        (own_valid),
+    .own_select       (own_select),
+    .own_lane         (own_lane),
+    .own_clear        (own_clear),
+    .own_first        (own_first),
+    .lane_hold        (lane_hold),
     .start            (fit_start),
-    .lane             (phase_lane),
+    .lane             (fit_lane),
     .phase            (phase),
     .count            (fit_count),
     .change_s0        (fit_change_s0),
@@ -322,10 +330,6 @@ module tfe_estimator
     .fit_enable       (fit_enable),
     .windows_ready    (windows_ready),
     .weights          (weights),
-    .recompute        (recompute),
-    .recompute_lane   (recompute_lane),
-    .recompute_column (recompute_column),
-    .recompute_sum    (recompute_sum),
     .coef_row         (coef_row),
     .coef_col         (coef_col),
     .coef_value       (coef_value),

@@ -6,8 +6,10 @@
 // word. The multiplier has four register stages, so an event's slots spread
 // over eleven cycles. Events enter only in every eighth cycle and no two slot
 // offsets are equal modulo eight, so overlapping events never want the
-// multiplier together. A full recompute runs the 48 column products with no
-// event in flight.
+// multiplier together. A lane clear and a recompute use the same slots: we
+// put our own events into the window's free event slots, one that takes a
+// cleared lane's sums out of theta, and eight that rebuild theta lane by lane
+// after a commit, so results never wait for either.
 module tfe_fit
   import tfe_pkg::*;
 (
@@ -17,8 +19,16 @@ module tfe_fit
   input  logic [LANES-1:0]      lane_clear,
   input  logic                  matrix_write,
   input  logic                  commit,
-  input  logic                  idle,
-  input  logic [LANES-1:0]      window_full,
+  // window event slots: one next cycle, and a result in it
+  input  logic                  slot_next,
+  input  logic                  result_next,
+  // own events, to the window unit
+  output logic                  own_valid,
+  output logic                  own_select,
+  output logic [2:0]            own_lane,
+  output logic                  own_clear,
+  output logic                  own_first,
+  output logic [LANES-1:0]      lane_hold,
   // event, from the window unit
   input  logic                  start,
   input  logic [2:0]            lane,
@@ -29,11 +39,6 @@ module tfe_fit
   input  logic                  fit_enable,
   input  logic                  windows_ready,
   input  logic [63:0]           weights,
-  // recompute
-  output logic                  recompute,
-  output logic [2:0]            recompute_lane,
-  output logic                  recompute_column,
-  input  logic [PHASE_BITS-1:0] recompute_sum,
   // coefficient read port, data one cycle after the address
   output logic [1:0]            coef_row,
   output logic [3:0]            coef_col,
@@ -58,7 +63,7 @@ module tfe_fit
     logic       accumulate;
     logic       enable;
     logic [1:0] row;
-    logic       recompute;
+    logic       replace;
     logic       word;
     logic       word_allowed;
     logic [2:0] lane;
@@ -69,21 +74,14 @@ module tfe_fit
   localparam logic [2:0] FROM_CHANGE_S0 = 3'd1;
   localparam logic [2:0] FROM_CHANGE_S1 = 3'd2;
   localparam logic [2:0] FROM_SKEW = 3'd3;
-  localparam logic [2:0] FROM_SUM = 3'd4;
 
   logic [THETA_BITS-1:0] theta [3];
-  logic addressing;
-  logic issuing;
-  logic running;
-  logic pending;
   logic issue;
   logic [2:0] a_source;
   logic b_count;
   logic b_weight;
   logic [1:0] next_row;
   logic [3:0] next_col;
-  logic [1:0] issue_row;
-  logic [3:0] issue_col;
   tag_t next_tag;
   tag_t tag0;
   tag_t tag1;
@@ -92,15 +90,28 @@ module tfe_fit
   logic [7:0] weight;
 
   // Event steps
-  // step[s] marks the cycle s after the event's start, with the event's lane.
+  // step[s] marks the cycle s after the event's start, with the event's lane,
+  // whether it is a result (which makes a word), whether it is the first
+  // rebuild event (which replaces theta), and whether it is the last.
   logic [LAST_STEP:1] step;
+  logic [LAST_STEP:1] step_result;
+  logic [LAST_STEP:1] step_first;
+  logic [LAST_STEP:1] step_last;
   logic [2:0] step_lane [1:LAST_STEP];
+  logic last_rebuild;
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       step <= '0;
-    else
+      step_result <= '0;
+      step_first <= '0;
+      step_last <= '0;
+    end else begin
       step <= {step[LAST_STEP-1:1], start};
+      step_result <= {step_result[LAST_STEP-1:1], start & ~own_valid};
+      step_first <= {step_first[LAST_STEP-1:1], own_valid & own_first};
+      step_last <= {step_last[LAST_STEP-1:1], own_valid & last_rebuild};
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -125,14 +136,7 @@ module tfe_fit
     next_row = coef_row;
     next_col = coef_col;
 
-    if (addressing) begin
-      if (coef_row != 2'd2) begin
-        next_row = coef_row + 2'd1;
-      end else begin
-        next_row = 2'd0;
-        next_col = {~coef_col[3], coef_col[2:0] + 3'(coef_col[3])};
-      end
-    end else if (step[1]) begin
+    if (step[1]) begin
       next_row = 2'd2;
       next_col = {1'b0, step_lane[1]};
     end else if (step[2]) begin
@@ -162,76 +166,126 @@ module tfe_fit
       a_source = FROM_CHANGE_S0;
       next_tag.accumulate = 1'b1;
       next_tag.row = step[3] ? 2'd2 : (step[4] ? 2'd0 : 2'd1);
+      next_tag.replace = (step[3] & step_first[3]) | (step[4] & step_first[4]);
     end else if (step[5] | step[6] | step[7]) begin
       issue = 1'b1;
       a_source = FROM_CHANGE_S1;
       next_tag.accumulate = 1'b1;
       next_tag.row = step[5] ? 2'd2 : (step[6] ? 2'd0 : 2'd1);
-    end else if (step[LAST_STEP]) begin
+      next_tag.replace = step[7] & step_first[7];
+    end else if (step[LAST_STEP] & step_result[LAST_STEP]) begin
       issue = 1'b1;
       a_source = FROM_SKEW;
       b_weight = 1'b1;
       next_tag.word = 1'b1;
       next_tag.word_allowed = fit_enable & windows_ready;
       next_tag.lane = step_lane[LAST_STEP];
-    end else if (issuing) begin
-      issue = 1'b1;
-      a_source = FROM_SUM;
-      next_tag.accumulate = window_full[issue_col[2:0]];
-      next_tag.row = issue_row;
-      next_tag.recompute = 1'b1;
     end
   end
 
-  assign recompute = issuing;
-  assign recompute_lane = issue_col[2:0];
-  assign recompute_column = issue_col[3];
-
-  // Sequencers
-  logic last_address;
-  logic start_recompute;
-  logic run_end;
-  logic [LANES-1:0] clear_seen;
-
-  assign last_address = addressing && coef_row == 2'd2 && coef_col == 4'b1111;
-  assign start_recompute = pending & ~running & idle;
-  assign run_end = running && !addressing && !issuing && !tag0.recompute && !tag1.recompute && !tag2.recompute && !tag3.recompute;
-
+  // coefficient address
   always_ff @(posedge clk) begin
     if (rst) begin
-      addressing <= 1'b0;
-      issuing <= 1'b0;
-      running <= 1'b0;
-      pending <= 1'b0;
-      clear_seen <= '0;
       coef_row <= '0;
       coef_col <= '0;
     end else begin
+      coef_row <= next_row;
+      coef_col <= next_col;
+    end
+  end
+
+  // Own events
+  // A lane clear asks for one clear event, which takes the lane's sums out of
+  // theta and zeroes them. A recompute runs eight rebuild events, lanes 0 to 7,
+  // of which the first replaces theta. An own event goes into a window slot
+  // that no result takes, and the arbiter grants no result of a lane whose
+  // clear event is still waiting, so that event comes before the lane's next
+  // result. Clear events go first.
+  logic [LANES-1:0] clear_seen;
+  logic [LANES-1:0] clear_wanted;
+  logic [LANES-1:0] clear_choice;
+  logic [2:0] clear_lane;
+  logic pending;
+  logic running;
+  logic rebuilding;
+  logic [2:0] rebuild_lane;
+  logic inject;
+  logic inject_clear;
+  logic start_run;
+  logic run_end;
+  logic commit_clean;
+  logic run_clean;
+
+  assign clear_choice = clear_wanted & (~clear_wanted + 1'b1);
+
+  always_comb begin
+    clear_lane = '0;
+    for (int k = 0; k < LANES; k++) begin
+      if (clear_choice[k])
+        clear_lane = clear_lane | 3'(k);
+    end
+  end
+
+  assign inject_clear = clear_wanted != '0;
+  assign inject = slot_next & ~result_next & (inject_clear | rebuilding);
+  assign last_rebuild = ~own_clear & (own_lane == 3'(LANES - 1));
+  assign lane_hold = clear_wanted;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clear_seen <= '0;
+      clear_wanted <= '0;
+      own_valid <= 1'b0;
+      own_select <= 1'b0;
+      own_lane <= '0;
+      own_clear <= 1'b0;
+      own_first <= 1'b0;
+    end else begin
       clear_seen <= lane_clear;
-      issuing <= addressing;
-      if ((|(lane_clear & ~clear_seen)) || commit)
-        pending <= 1'b1;
-      else if (start_recompute)
-        pending <= 1'b0;
-      if (start_recompute) begin
-        running <= 1'b1;
-        addressing <= 1'b1;
-        coef_row <= '0;
-        coef_col <= '0;
-      end else begin
-        if (last_address)
-          addressing <= 1'b0;
-        if (run_end)
-          running <= 1'b0;
-        coef_row <= next_row;
-        coef_col <= next_col;
+      clear_wanted <= (clear_wanted & ~((inject & inject_clear) ? clear_choice : '0)) | (lane_clear & ~clear_seen);
+      own_valid <= inject;
+      if (inject) begin
+        own_select <= 1'b1;
+        own_lane <= inject_clear ? clear_lane : rebuild_lane;
+        own_clear <= inject_clear;
+        own_first <= ~inject_clear & (rebuild_lane == '0);
+      end else if (result_next) begin
+        own_select <= 1'b0;
       end
     end
   end
 
+  // Recompute
+  // A commit asks for one only with the matrix dirty, and not when the running
+  // one already reads the committed matrix.
+  assign start_run = pending & ~running;
+  assign run_end = step[LAST_STEP] & step_last[LAST_STEP];
+
   always_ff @(posedge clk) begin
-    issue_row <= coef_row;
-    issue_col <= coef_col;
+    if (rst) begin
+      pending <= 1'b0;
+      running <= 1'b0;
+      rebuilding <= 1'b0;
+      rebuild_lane <= '0;
+    end else begin
+      if (commit && matrix_dirty && !(running && run_clean))
+        pending <= 1'b1;
+      else if (start_run)
+        pending <= 1'b0;
+      if (start_run) begin
+        running <= 1'b1;
+        rebuilding <= 1'b1;
+        rebuild_lane <= '0;
+      end else begin
+        if (inject && !inject_clear) begin
+          rebuild_lane <= rebuild_lane + 3'd1;
+          if (rebuild_lane == 3'(LANES - 1))
+            rebuilding <= 1'b0;
+        end
+        if (run_end)
+          running <= 1'b0;
+      end
+    end
   end
 
   assign recompute_busy = pending | running;
@@ -239,9 +293,6 @@ module tfe_fit
   // Matrix state
   // A recompute clears the dirty flag only when a commit came before it and
   // no matrix write came after that commit.
-  logic commit_clean;
-  logic run_clean;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       commit_clean <= 1'b0;
@@ -254,7 +305,7 @@ module tfe_fit
     end else begin
       if (commit)
         commit_clean <= 1'b1;
-      if (start_recompute)
+      if (start_run)
         run_clean <= commit_clean;
       if (run_end && run_clean)
         matrix_dirty <= 1'b0;
@@ -305,8 +356,7 @@ module tfe_fit
       FROM_PHASE: next_a = phase;
       FROM_CHANGE_S0: next_a = change_s0;
       FROM_CHANGE_S1: next_a = change_s1;
-      FROM_SKEW: next_a = theta[2];
-      default: next_a = recompute_sum;
+      default: next_a = theta[2];
     endcase
     if (b_count)
       next_b = COEF_BITS'(count);
@@ -487,7 +537,8 @@ module tfe_fit
 
   // Theta accumulation
   // An event's column products count only when its lane is full after it
-  // and was not dropped, which the tag carries from the issue cycle.
+  // and was not dropped, which the tag carries from the issue cycle. The
+  // first rebuild event's first product in each row replaces the row.
   logic [THETA_BITS-1:0] theta_old;
   logic [THETA_BITS-1:0] theta_sum;
 
@@ -505,9 +556,11 @@ module tfe_fit
     logic [THETA_BITS-1:0] theta_row;
 
     always_ff @(posedge clk) begin
-      if (rst || start_recompute)
+      if (rst)
         theta_row <= '0;
-      else if (tag3.accumulate && tag3.row == 2'(r) && (tag3.recompute || tag3.enable))
+      else if (tag3.accumulate && tag3.row == 2'(r) && tag3.replace)
+        theta_row <= tag3.enable ? product : '0;
+      else if (tag3.accumulate && tag3.row == 2'(r) && tag3.enable)
         theta_row <= theta_sum;
     end
 

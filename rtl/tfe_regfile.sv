@@ -103,7 +103,9 @@ module tfe_regfile
                   | is_weight
                   | is_offset
                   | (is_control & (member != 3'd0) & (member != 3'd5));
-  assign window_valid = (write_data[8:0] != '0) & (write_data[8:0] <= 9'd256);
+  // The fit is exact for a phase common to every lane only at a power-of-two
+  // window length, so no other length is accepted.
+  assign window_valid = (write_data[8:0] != '0) & ((write_data[8:0] & (write_data[8:0] - 9'd1)) == '0);
 
   always_comb begin
     if (!writable) begin

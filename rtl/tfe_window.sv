@@ -5,7 +5,9 @@
 // The product m P (m = f, or N when full) is made by the fit multiplier. The
 // unit also hands the fit the column changes X0 and Q, which are the new sums
 // themselves on the event that fills the window. Every step is registered:
-// D, then S0 and X0, then the other term of Q, then Q, then S1.
+// D, then S0 and X0, then the other term of Q, then Q, then S1. The fit's own
+// events pass the same steps with X0 and Q set to the lane's sums, negated
+// for a clear event, which then zeroes the lane.
 module tfe_window
   import tfe_pkg::*;
 (
@@ -18,14 +20,17 @@ module tfe_window
   input  logic [23:0]           leaving_phase,
   input  logic [8:0]            window_len,
   input  logic [LANES-1:0]      lane_clear,
+  input  logic [LANES-1:0]      lane_hold,
   input  logic [PHASE_BITS-1:0] product,
-  // lane choice of the recompute
-  input  logic                  recompute,
-  input  logic [2:0]            recompute_lane,
-  input  logic                  recompute_column,
-  output logic [PHASE_BITS-1:0] recompute_sum,
+  // own events of the fit
+  input  logic                  own_valid,
+  input  logic                  own_select,
+  input  logic [2:0]            own_lane,
+  input  logic                  own_clear,
+  input  logic                  own_first,
   // to the fit
   output logic                  fit_start,
+  output logic [2:0]            fit_lane,
   output logic [8:0]            fit_count,
   output logic [PHASE_BITS-1:0] fit_change_s0,
   output logic [PHASE_BITS-1:0] fit_change_s1,
@@ -53,7 +58,7 @@ module tfe_window
       valid_change1 <= 1'b0;
       valid_sum1 <= 1'b0;
     end else begin
-      valid_change <= in_valid;
+      valid_change <= event_valid;
       valid_sum0 <= valid_change;
       valid_other <= valid_sum0;
       valid_change1 <= valid_other;
@@ -62,37 +67,46 @@ module tfe_window
   end
 
   // Lane selection
-  // The lane and phase from the unwrap hold for at least eight cycles after
-  // they arrive, so every stage below reads them directly.
+  // The lane and phase from the unwrap, and the fit's own lane, hold for at
+  // least eight cycles after they arrive, so every stage below reads them
+  // directly.
+  logic event_valid;
   logic [2:0] select;
   logic [PHASE_BITS-1:0] lane_sum0;
   logic [PHASE_BITS-1:0] lane_sum1;
   logic [8:0] lane_fill;
 
-  assign select = recompute ? recompute_lane : in_lane;
+  assign event_valid = in_valid | own_valid;
+  assign select = own_select ? own_lane : in_lane;
   assign lane_sum0 = sum0[select];
   assign lane_sum1 = sum1[select];
-  assign lane_fill = fill[in_lane];
-  assign recompute_sum = recompute_column ? lane_sum1 : lane_sum0;
+  assign lane_fill = fill[select];
+  assign fit_lane = select;
 
   // Full test and copies of the lane's sums
   logic entry_clk;
   logic full;
+  logic own;
+  logic own_negate;
+  logic own_restart;
   logic [PHASE_BITS-1:0] old_sum0;
   logic [PHASE_BITS-1:0] old_sum1;
 
-  assign fit_start = in_valid;
+  assign fit_start = event_valid;
   assign fit_count = (lane_fill == window_len) ? window_len : lane_fill;
 
   tfe_clock_gate u_entry_gate (
     .clk         (clk),
-    .enable      (in_valid),
+    .enable      (event_valid),
     .test_enable (scan_en),
     .gclk        (entry_clk)
   );
 
   always_ff @(posedge entry_clk) begin
     full <= lane_fill == window_len;
+    own <= own_valid;
+    own_negate <= own_clear;
+    own_restart <= own_first;
     old_sum0 <= lane_sum0;
     old_sum1 <= lane_sum1;
   end
@@ -132,17 +146,44 @@ module tfe_window
 
   always_ff @(posedge sum0_clk) begin
     held_sum0 <= new_sum0;
-    fit_change_s0 <= full ? change_extended : new_sum0;
+    if (own)
+      fit_change_s0 <= own_negate ? -old_sum0 : old_sum0;
+    else
+      fit_change_s0 <= full ? change_extended : new_sum0;
   end
+
+  // Lanes in theta
+  // counted marks the lanes whose events update theta; during a recompute a
+  // lane joins with its rebuild event. included marks the lanes whose sums
+  // are in theta, which a clear event takes out again.
+  logic [LANES-1:0] counted;
+  logic [LANES-1:0] included;
+  logic [LANES-1:0] lane_bit;
+  logic result_enable;
+  logic own_enable;
+
+  assign lane_bit = LANES'(1) << select;
+  assign result_enable = ~lane_clear[select] & counted[select] & (full | (lane_fill == window_len - 9'd1));
+  assign own_enable = own_negate ? included[select] : full;
 
   // An event of a lane being cleared is dropped here
   always_ff @(posedge clk) begin
     if (rst) begin
       keep <= 1'b0;
       fit_enable <= 1'b0;
+      counted <= '1;
+      included <= '0;
     end else if (valid_sum0) begin
-      keep <= ~lane_clear[in_lane];
-      fit_enable <= ~lane_clear[in_lane] & (full | (lane_fill == window_len - 9'd1));
+      keep <= own ? own_negate : ~lane_clear[select];
+      fit_enable <= own ? own_enable : result_enable;
+      if (own && !own_negate) begin
+        counted <= (own_restart ? '0 : counted) | lane_bit;
+        included <= ((own_restart ? '0 : included) & ~lane_bit) | (full ? lane_bit : '0);
+      end else if (own) begin
+        included <= included & ~lane_bit;
+      end else if (result_enable) begin
+        included <= included | lane_bit;
+      end
     end
   end
 
@@ -173,7 +214,10 @@ module tfe_window
   );
 
   always_ff @(posedge change1_clk) begin
-    fit_change_s1 <= product + other_term + PHASE_BITS'(full);
+    if (own)
+      fit_change_s1 <= own_negate ? -old_sum1 : old_sum1;
+    else
+      fit_change_s1 <= product + other_term + PHASE_BITS'(full);
   end
 
   assign new_sum1 = base_sum1 + fit_change_s1;
@@ -186,17 +230,17 @@ module tfe_window
     logic [PHASE_BITS-1:0] lane_s1;
     logic [8:0] lane_count;
 
-    assign load = valid_sum1 & keep & (in_lane == 3'(k));
+    assign load = valid_sum1 & keep & (select == 3'(k));
 
     tfe_clock_gate u_state_gate (
       .clk         (clk),
-      .enable      (load | lane_clear[k] | rst),
+      .enable      (load | rst),
       .test_enable (scan_en),
       .gclk        (state_clk)
     );
 
     always_ff @(posedge state_clk) begin
-      if (rst || lane_clear[k]) begin
+      if (rst || own) begin
         lane_s0 <= '0;
         lane_s1 <= '0;
         lane_count <= '0;
@@ -212,7 +256,7 @@ module tfe_window
     assign sum1[k] = lane_s1;
     assign fill[k] = lane_count;
     assign fill_counts[9*k +: 9] = lane_count;
-    assign window_full[k] = lane_count == window_len;
+    assign window_full[k] = (lane_count == window_len) & ~lane_clear[k] & ~lane_hold[k];
   end
 
 endmodule

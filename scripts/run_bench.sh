@@ -9,8 +9,9 @@ work=build/bench
 mkdir -p "$work"
 jobs=${BENCH_JOBS:-4}
 
-tests=(workload_a workload_b mixed_clocks reset_core reset_lane "reset_min +seed=7"
-       packets window commit fullscale wrap history)
+# A run may chain plans with commas. Sign-off allows twelve runs.
+tests=(workload_a workload_b mixed_clocks reset_core reset_lane,clear_storm,clear_latency "reset_min +seed=7"
+       packets window,window_exact commit,commit_burst fullscale wrap history)
 if [ $# -gt 0 ]; then
   tests=("$@")
 fi

@@ -17,6 +17,13 @@
 //   S4 lane clear             reset_lane, mixed_clocks: restart after a reset or a switch;
 //                             workload_b: a result inside a switch's clear leaves the next one dropped
 //   S5 modulo rule            wrap: N = 1, weights -3.5 to 3.5, one lane wraps first
+//   F1 result intake          commit_burst: COMMITs 61 ns apart against eight results together, and
+//                             every 95 ns, clean and dirty; clear_storm: lane 7 reset every 91 ns and
+//                             switched every 105 ns. RESULTS and HIST rows move together on the others
+//   F2 word latency           clear_latency: every word of lanes 0 to 6 within 160 ns over lane 7
+//                             resets and clean COMMITs placed against lane 0's results
+//   F3 window lengths         window_exact: status 3 off the powers of two, and a word of zero at
+//                             N = 4, 256 and 1 for a phase of 2^20 symbols on every lane and block
 
 module courser_tfe_tb;
 
@@ -30,6 +37,8 @@ module courser_tfe_tb;
   localparam int PENDING = 24;
   localparam real NEVER = 1.0e12;
   localparam real LATENCY_MIN = 12.0;
+  localparam real LATENCY_LIMIT = 160.0;
+  localparam real APPLIED_AGE = 150.0;
 
   localparam int NORMAL = 0;
   localparam int DROPPED = 1;
@@ -61,8 +70,10 @@ module courser_tfe_tb;
   localparam logic [15:0] OFFSET = 16'h0058;
   localparam logic [15:0] PHASE = 16'h0060;
 
-  // Run settings
+  // Run settings: +test names one plan, or several joined by commas
   string test_name;
+  string plan_name;
+  string plan_queue [$];
   int seed;
   bit verbose;
   real period_a;
@@ -322,6 +333,24 @@ module courser_tfe_tb;
   real strobe_rise [8];
   real word_change [8];
 
+  // Latency, intake and zero-word checks
+  logic [7:0] latency_lanes;
+  real latency_from;
+  real latency_to;
+  real worst_checked;
+  int intake_results [8];
+  int intake_rows [8];
+  int intake_blocks [8];
+  bit zero_words;
+
+  // Under strict timing a word belongs to a block at most 200 ns old, and the other lanes' steps
+  // older than APPLIED_AGE are taken as applied. This keeps the grant orders to try few when
+  // words have stopped for a while, or are equal from block to block.
+  bit strict_timing;
+  bit relaxed_search;
+  real write_lead;
+  real stagger_offset [8];
+
   // Step bookkeeping
   function automatic int classify(int lane, real done);
     real end_low;
@@ -414,6 +443,18 @@ module courser_tfe_tb;
     for (int j = 0; j < step_count[lane] - commit_count[lane]; j++) begin
       s = commit_count[lane] + j;
       if (step_clear[lane][s] ? step_time[lane][s] >= limit : step_time[lane][s] >= limit - 150.0)
+        break;
+      n = j + 1;
+    end
+    return n;
+  endfunction
+
+  // With results never held off, every step that came this long before a strobe is in theta
+  function automatic int applied_floor(int lane, real strobe_time);
+    int n;
+    n = 0;
+    for (int j = 0; j < step_count[lane] - commit_count[lane]; j++) begin
+      if (step_time[lane][commit_count[lane] + j] >= strobe_time - APPLIED_AGE)
         break;
       n = j + 1;
     end
@@ -622,6 +663,7 @@ module courser_tfe_tb;
     int index [8];
     int lowest [8];
     int limit;
+    int floor;
     int s;
     int total;
     bit found;
@@ -643,6 +685,8 @@ module courser_tfe_tb;
       s = commit_count[lane] + i;
       if (step_clear[lane][s] || step_status[lane][s] == DROPPED || step_status[lane][s] == AMBIGUOUS)
         continue;
+      if (strict_timing && !relaxed_search && step_time[lane][s] < strobe_time - LATENCY_LIMIT - 40.0)
+        continue;
 
       // grant orders that the timing allows
       total = 1;
@@ -652,8 +696,9 @@ module courser_tfe_tb;
           options[l][0] = i + 1;
           option_count[l] = 1;
         end else begin
-          for (int n = 0; n <= reachable(l, strobe_time - LATENCY_MIN, 1'b1); n++) begin
-            if (n > 0 && !step_clear[l][commit_count[l] + n - 1]
+          floor = (strict_timing && !relaxed_search) ? applied_floor(l, strobe_time) : 0;
+          for (int n = floor; n <= reachable(l, strobe_time - LATENCY_MIN, 1'b1); n++) begin
+            if (n > floor && !step_clear[l][commit_count[l] + n - 1]
                 && step_status[l][commit_count[l] + n - 1] == DROPPED)
               continue;
             options[l][option_count[l]] = n;
@@ -703,6 +748,18 @@ module courser_tfe_tb;
 
       if (found) begin
         step_word[lane][s] = 1'b1;
+        if (latency_checked(lane, s)) begin
+          if (strobe_time - step_time[lane][s] > LATENCY_LIMIT)
+            fail($sformatf("lane %0d: word %0.3f ns after the block completed at %0.3f ns, limit %0.0f ns", lane,
+                           strobe_time - step_time[lane][s], step_time[lane][s], LATENCY_LIMIT));
+          if (strobe_time - step_time[lane][s] > worst_checked)
+            worst_checked = strobe_time - step_time[lane][s];
+        end
+        if (relaxed_search) begin
+          fail($sformatf("lane %0d: frw_word %08h fits its block at %0.3f ns, %0.3f ns before, only with results over %0.0f ns old held off",
+                         lane, word, step_time[lane][s], strobe_time - step_time[lane][s], APPLIED_AGE));
+          return;
+        end
         if (strobe_time - step_time[lane][s] > worst_latency && strobe_time > figure_from
             && strobe_time < figure_to)
           worst_latency = strobe_time - step_time[lane][s];
@@ -716,6 +773,9 @@ module courser_tfe_tb;
           figure_words[lane]++;
         end
         for (int j = 0; j < i; j++) begin
+          if (latency_checked(lane, commit_count[lane] + j))
+            fail($sformatf("lane %0d: the block completed at %0.3f ns got no word", lane,
+                           step_time[lane][commit_count[lane] + j]));
           if (!step_clear[lane][commit_count[lane] + j] && step_status[lane][commit_count[lane] + j] == NORMAL
               && word_required(lane, commit_count[lane] + j))
             fail($sformatf("lane %0d: word of the block completed at %0.3f ns was skipped", lane,
@@ -734,6 +794,13 @@ module courser_tfe_tb;
       end
     end
 
+    // a word that fits only a late result or an old block is reported as such
+    if (!found && strict_timing && !relaxed_search) begin
+      relaxed_search = 1'b1;
+      match_word(lane, word, strobe_time);
+      relaxed_search = 1'b0;
+      return;
+    end
     if (!found) begin
       seen = "";
       for (int l = 0; l < 8; l++)
@@ -742,6 +809,31 @@ module courser_tfe_tb;
                      lane, word, likely, seen, config_now.enable, config_now.dirty));
     end
   endfunction
+
+  // Blocks whose word must arrive within the limit
+  function automatic bit latency_checked(int lane, int s);
+    return latency_lanes[lane] && !step_clear[lane][s] && step_status[lane][s] == NORMAL
+           && step_time[lane][s] >= latency_from && step_time[lane][s] < latency_to;
+  endfunction
+
+  // A late word is reported with its latency when it comes, a missing one 60 ns after the limit,
+  // long before the lane's next block
+  task automatic watch_latency();
+    forever begin
+      #1.0;
+      for (int lane = 0; lane < 8; lane++) begin
+        if (!latency_lanes[lane])
+          continue;
+        for (int s = commit_count[lane]; s < step_count[lane]; s++) begin
+          if (step_time[lane][s] > $realtime - LATENCY_LIMIT - 60.0)
+            break;
+          if (latency_checked(lane, s) && !step_word[lane][s])
+            fail($sformatf("lane %0d: no word %0.0f ns after the block completed at %0.3f ns", lane,
+                           $realtime - step_time[lane][s], step_time[lane][s]));
+        end
+      end
+    end
+  endtask
 
   // Steps whose word can no longer come are applied here
   task automatic retire_old_steps();
@@ -993,6 +1085,9 @@ module courser_tfe_tb;
     word = frw_word[lane];
     if ($isunknown(word))
       fail($sformatf("lane %0d: frw_word unknown at the strobe", lane));
+    if (zero_words && word != 32'd0)
+      fail($sformatf("lane %0d: frw_word %08h for a phase common to every lane and block, expected 00000000",
+                     lane, word));
     words_seen[lane]++;
     match_word(lane, word, now);
   endtask
@@ -1263,10 +1358,15 @@ module courser_tfe_tb;
     end
   endfunction
 
+  // A write takes effect at the end of the cycle before its response header, about a cycle
+  // before response_time
   task automatic write_register(logic [15:0] address, logic [31:0] value);
+    real called;
+    called = $realtime;
     packet(OP_WRITE, address, value);
     if (response_status != 4'd0)
       fail($sformatf("write of %08h to %04h answered status %0d", value, address, response_status));
+    write_lead = response_time - period_core - called;
     mirror_write(address, value, effect_low, response_time);
   endtask
 
@@ -1289,6 +1389,77 @@ module courser_tfe_tb;
 
   // Least-squares fit of delay, drift per block and skew times weight over N blocks
   function automatic void least_squares(int length, logic [7:0] weights [8], output logic [31:0] matrix [48]);
+    real exact [48];
+    exact_columns(length, weights, exact);
+    for (int e = 0; e < 48; e++)
+      matrix[e] = fixed24(exact[e]);
+  endfunction
+
+  // The fit as software programs it, with the delay at the newest block. Each column group keeps
+  // its running sum within half an LSB, then the rows are trimmed so that a phase common to every
+  // lane and block gives delay = phase and drift = skew = 0 wherever the integers allow it.
+  function automatic void software_matrix(int length, logic [7:0] weights [8], output logic [31:0] matrix [48]);
+    real exact [48];
+    real total;
+    longint column [16];
+    longint placed;
+    longint pair_sum;
+    longint response;
+    longint target;
+    longint error;
+    longint share;
+    longint rest;
+    longint step;
+    exact_columns(length, weights, exact);
+    for (int c = 0; c < 16; c++)
+      exact[c] += real'(length - 1) * exact[16 + c];
+    pair_sum = longint'(length) * longint'(length - 1) / 2;
+    for (int r = 0; r < 3; r++) begin
+      for (int half = 0; half < 2; half++) begin
+        total = 0.0;
+        placed = 0;
+        for (int k = 0; k < 8; k++) begin
+          total += exact[16*r + 8*half + k] * 16777216.0;
+          column[8*half + k] = longint'($floor(total + 0.5)) - placed;
+          placed += column[8*half + k];
+        end
+      end
+
+      target = (r == 0) ? 64'sd16777216 : 64'sd0;
+      response = 0;
+      for (int k = 0; k < 8; k++)
+        response += longint'(length) * column[k] + pair_sum * column[8 + k];
+      error = target - response;
+      if (error % length != 0 && pair_sum % length != 0) begin
+        for (int i = 0; i < 2; i++) begin
+          step = (i == 0) ? 1 : -1;
+          if ((error - step * pair_sum) % length == 0) begin
+            column[15] += step;
+            error -= step * pair_sum;
+            break;
+          end
+        end
+      end
+      share = longint'($floor(real'(error) / real'(length) + 0.5));
+      rest = share - 8 * longint'($floor(real'(share) / 8.0));
+      share = longint'($floor(real'(share) / 8.0));
+      for (int k = 0; k < 8; k++)
+        column[k] += share + ((k < rest) ? 1 : 0);
+      for (int c = 0; c < 16; c++)
+        matrix[16*r + c] = 32'(column[c]);
+    end
+  endfunction
+
+  function automatic longint constant_response(logic [31:0] matrix [48], int length, int row);
+    longint response;
+    response = 0;
+    for (int k = 0; k < 8; k++)
+      response += longint'(length) * longint'($signed(matrix[16*row + k]))
+                  + longint'(length) * longint'(length - 1) / 2 * longint'($signed(matrix[16*row + 8 + k]));
+    return response;
+  endfunction
+
+  function automatic void exact_columns(int length, logic [7:0] weights [8], output real exact [48]);
     real a [3][3];
     real g [3][3];
     real w [8];
@@ -1331,8 +1502,8 @@ module courser_tfe_tb;
     g[2][2] = (a[0][0] * a[1][1] - a[0][1] * a[1][0]) / det;
     for (int r = 0; r < 3; r++) begin
       for (int k = 0; k < 8; k++) begin
-        matrix[16*r + k] = fixed24(g[r][0] + g[r][2] * w[k]);
-        matrix[16*r + 8 + k] = (length == 1) ? 32'd0 : fixed24(g[r][1]);
+        exact[16*r + k] = g[r][0] + g[r][2] * w[k];
+        exact[16*r + 8 + k] = (length == 1) ? 0.0 : g[r][1];
       end
     end
   endfunction
@@ -1426,6 +1597,9 @@ module courser_tfe_tb;
       results_low[lane] = 0;
       results_high[lane] = 0;
       words_seen[lane] = 0;
+      intake_results[lane] = 0;
+      intake_rows[lane] = 0;
+      intake_blocks[lane] = lane_blocks[lane];
     end
   endtask
 
@@ -1510,6 +1684,31 @@ module courser_tfe_tb;
     return 1'b1;
   endfunction
 
+  // The model writes round.hex, cordic.hex and lane_block.hex for one TIMING_BITS, named on a
+  // header line. At another TIMING_BITS they are read but not compared.
+  function automatic bit vectors_for_build(string name);
+    int handle;
+    int status;
+    int bits;
+    string line;
+    handle = open_vectors(name);
+    bits = -1;
+    for (int i = 0; i < 4 && bits < 0; i++) begin
+      line = "";
+      status = $fgets(line, handle);
+      if (status != 0 && line.len() > 16 && line.substr(0, 14) == "// TIMING_BITS ")
+        void'($sscanf(line.substr(15, line.len() - 1), "%d", bits));
+    end
+    $fclose(handle);
+    if (bits < 0) begin
+      fail($sformatf("%s: no TIMING_BITS line in its header", name));
+      return 1'b0;
+    end
+    if (bits != TIMING_BITS)
+      $display("golden vectors: %s is for TIMING_BITS %0d, not compared at %0d", name, bits, TIMING_BITS);
+    return bits == TIMING_BITS;
+  endfunction
+
   function automatic void check_vectors();
     int handle;
     int cases;
@@ -1534,37 +1733,43 @@ module courser_tfe_tb;
     int beats;
     int blocks;
 
+    blocks = 0;
+
     // rounding
-    handle = open_vectors("round.hex");
-    cases = 0;
-    while (next_line(handle, line)) begin
-      fields = $sscanf(line, "%h %h", a, b);
-      if (fields != 2)
-        fail($sformatf("round.hex: unreadable line '%s'", line));
-      if (round_sample(int'($signed(a[7:0]))) != int'($signed(b[TIMING_BITS-1:0])))
-        fail($sformatf("round.hex: %02h rounds to %0d, vector %02h", a[7:0], round_sample(int'($signed(a[7:0]))),
-                       b[7:0]));
-      cases++;
+    if (vectors_for_build("round.hex")) begin
+      handle = open_vectors("round.hex");
+      cases = 0;
+      while (next_line(handle, line)) begin
+        fields = $sscanf(line, "%h %h", a, b);
+        if (fields != 2)
+          fail($sformatf("round.hex: unreadable line '%s'", line));
+        if (round_sample(int'($signed(a[7:0]))) != int'($signed(b[TIMING_BITS-1:0])))
+          fail($sformatf("round.hex: %02h rounds to %0d, vector %02h", a[7:0], round_sample(int'($signed(a[7:0]))),
+                         b[7:0]));
+        cases++;
+      end
+      $fclose(handle);
+      if (cases != 256)
+        fail($sformatf("round.hex: %0d cases, expected 256", cases));
     end
-    $fclose(handle);
-    if (cases != 256)
-      fail($sformatf("round.hex: %0d cases, expected 256", cases));
 
     // CORDIC
-    handle = open_vectors("cordic.hex");
-    cases = 0;
-    while (next_line(handle, line)) begin
-      fields = $sscanf(line, "%h %h %h", a, b, c);
-      if (fields != 3)
-        fail($sformatf("cordic.hex: unreadable line '%s'", line));
-      if (cordic_angle(a[RESULT_BITS-1:0], b[RESULT_BITS-1:0]) != c[15:0])
-        fail($sformatf("cordic.hex: angle of (%06h, %06h) is %04h, vector %04h", a[23:0], b[23:0],
-                       cordic_angle(a[RESULT_BITS-1:0], b[RESULT_BITS-1:0]), c[15:0]));
-      cases++;
+    if (vectors_for_build("cordic.hex")) begin
+      handle = open_vectors("cordic.hex");
+      cases = 0;
+      while (next_line(handle, line)) begin
+        fields = $sscanf(line, "%h %h %h", a, b, c);
+        if (fields != 3)
+          fail($sformatf("cordic.hex: unreadable line '%s'", line));
+        if (cordic_angle(a[RESULT_BITS-1:0], b[RESULT_BITS-1:0]) != c[15:0])
+          fail($sformatf("cordic.hex: angle of (%06h, %06h) is %04h, vector %04h", a[23:0], b[23:0],
+                         cordic_angle(a[RESULT_BITS-1:0], b[RESULT_BITS-1:0]), c[15:0]));
+        cases++;
+      end
+      $fclose(handle);
+      if (cases < 100)
+        fail($sformatf("cordic.hex: only %0d cases", cases));
     end
-    $fclose(handle);
-    if (cases < 100)
-      fail($sformatf("cordic.hex: only %0d cases", cases));
 
     // words
     handle = open_vectors("word.hex");
@@ -1583,60 +1788,69 @@ module courser_tfe_tb;
       fail($sformatf("word.hex: only %0d cases", cases));
 
     // lane blocks
-    handle = open_vectors("lane_block.hex");
-    cases = 0;
-    blocks = 0;
-    beats = 0;
-    sum_pw = 0;
-    sum_re = 0;
-    sum_im = 0;
-    previous_i_lane = '{0, 0};
-    previous_q_lane = '{0, 0};
-    while (next_line(handle, line)) begin
-      fields = $sscanf(line, "%h %h %h %h %h %h %h", a, b, data, c, d, e, f);
-      if (fields != 7)
-        fail($sformatf("lane_block.hex: unreadable line '%s'", line));
-      if (a[0]) begin
-        previous_i_lane = '{0, 0};
-        previous_q_lane = '{0, 0};
-        beats = 0;
-        sum_pw = 0;
-        sum_re = 0;
-        sum_im = 0;
+    if (vectors_for_build("lane_block.hex")) begin
+      handle = open_vectors("lane_block.hex");
+      cases = 0;
+      blocks = 0;
+      beats = 0;
+      sum_pw = 0;
+      sum_re = 0;
+      sum_im = 0;
+      previous_i_lane = '{0, 0};
+      previous_q_lane = '{0, 0};
+      while (next_line(handle, line)) begin
+        fields = $sscanf(line, "%h %h %h %h %h %h %h", a, b, data, c, d, e, f);
+        if (fields != 7)
+          fail($sformatf("lane_block.hex: unreadable line '%s'", line));
+        if (a[0]) begin
+          previous_i_lane = '{0, 0};
+          previous_q_lane = '{0, 0};
+          beats = 0;
+          sum_pw = 0;
+          sum_re = 0;
+          sum_im = 0;
+        end
+        if (b[0]) begin
+          beat_sums(data, previous_i_lane, previous_q_lane, power, tone_re, tone_im);
+          sum_pw += power;
+          sum_re += tone_re;
+          sum_im += tone_im;
+          beats++;
+        end
+        g = {63'd0, beats == BLOCK_BEATS};
+        if (g[0] != c[0])
+          fail($sformatf("lane_block.hex: line %0d, block end %0d, vector %0d", cases + 1, g[0], c[0]));
+        if (beats == BLOCK_BEATS) begin
+          if (total_bits(sum_re) != d[RESULT_BITS-1:0] || total_bits(sum_im) != e[RESULT_BITS-1:0]
+              || total_bits(sum_pw) != f[RESULT_BITS-1:0])
+            fail($sformatf("lane_block.hex: block %0d totals %06h %06h %06h, vector %06h %06h %06h", blocks,
+                           total_bits(sum_re), total_bits(sum_im), total_bits(sum_pw), d[23:0], e[23:0], f[23:0]));
+          blocks++;
+          beats = 0;
+          sum_pw = 0;
+          sum_re = 0;
+          sum_im = 0;
+        end
+        cases++;
       end
-      if (b[0]) begin
-        beat_sums(data, previous_i_lane, previous_q_lane, power, tone_re, tone_im);
-        sum_pw += power;
-        sum_re += tone_re;
-        sum_im += tone_im;
-        beats++;
-      end
-      g = {63'd0, beats == BLOCK_BEATS};
-      if (g[0] != c[0])
-        fail($sformatf("lane_block.hex: line %0d, block end %0d, vector %0d", cases + 1, g[0], c[0]));
-      if (beats == BLOCK_BEATS) begin
-        if (total_bits(sum_re) != d[RESULT_BITS-1:0] || total_bits(sum_im) != e[RESULT_BITS-1:0]
-            || total_bits(sum_pw) != f[RESULT_BITS-1:0])
-          fail($sformatf("lane_block.hex: block %0d totals %06h %06h %06h, vector %06h %06h %06h", blocks,
-                         total_bits(sum_re), total_bits(sum_im), total_bits(sum_pw), d[23:0], e[23:0], f[23:0]));
-        blocks++;
-        beats = 0;
-        sum_pw = 0;
-        sum_re = 0;
-        sum_im = 0;
-      end
-      cases++;
+      $fclose(handle);
+      if (blocks < 2)
+        fail($sformatf("lane_block.hex: only %0d blocks", blocks));
     end
-    $fclose(handle);
-    if (blocks < 2)
-      fail($sformatf("lane_block.hex: only %0d blocks", blocks));
-    $display("golden vectors: rounding, CORDIC, words and %0d lane blocks agree", blocks);
+    if (blocks > 0)
+      $display("golden vectors: rounding, CORDIC, words and %0d lane blocks agree", blocks);
+    else
+      $display("golden vectors: words agree");
   endfunction
 
   // Bench start
-  task automatic initialise();
+  function automatic void seed_random();
     random_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) << 17) ^ 64'(seed);
     void'(random_word());
+  endfunction
+
+  task automatic initialise();
+    seed_random();
     clk_a = 1'b0;
     clk_b = 1'b0;
     clk_core = 1'b0;
@@ -1677,6 +1891,14 @@ module courser_tfe_tb;
     words_matched = 0;
     history_reads = 0;
     finished = 1'b0;
+    latency_lanes = '0;
+    latency_from = NEVER;
+    latency_to = NEVER;
+    worst_checked = 0.0;
+    zero_words = 1'b0;
+    strict_timing = 1'b0;
+    relaxed_search = 1'b0;
+    write_lead = 6.0;
     stimulus_base = 0.0;
     stimulus_rate = 0.0;
     stimulus_time0 = 0.0;
@@ -1733,6 +1955,10 @@ module courser_tfe_tb;
       figure_last[lane] = 0.0;
       strobe_rise[lane] = -1.0;
       word_change[lane] = -1.0;
+      intake_results[lane] = 0;
+      intake_rows[lane] = 0;
+      intake_blocks[lane] = 0;
+      stagger_offset[lane] = 0.0;
       for (int row = 0; row < 256; row++) begin
         history[lane][row] = '0;
         history_known[lane][row] = 1'b0;
@@ -1751,6 +1977,51 @@ module courser_tfe_tb;
     end
     release_core_reset(1'b0);
     #20.0;
+  endtask
+
+  // Every reset asserted and the bench's settings back to their start, for the next plan of a
+  // run. Both resets together return every lane to clk_a. The SRAMs keep their rows, and so does
+  // the bench's copy of them.
+  task automatic restart();
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_traffic[lane] = 1'b0;
+      lane_stopping[lane] = 1'b0;
+      lane_switching[lane] = 1'b0;
+    end
+    @(negedge clk_core);
+    #0.1;
+    rst_core_n = 1'b0;
+    core_reset_time = $realtime;
+    core_edges = 0;
+    reset_mirror();
+    for (int lane = 0; lane < 8; lane++) begin
+      assert_lane_reset(lane);
+      lane_on_b[lane] = 1'b0;
+      lane_drop_next[lane] = 1'b0;
+      lane_mode[lane] = ALIGNED;
+      lane_valid_percent[lane] = 100;
+      stimulus_offset[lane] = 0.0;
+      stagger_offset[lane] = 0.0;
+    end
+    clksel_request = '0;
+    clksel_applied = '0;
+    hold_clk_b = 1'b0;
+    hold_scan_clk = 1'b0;
+    out_ready_percent = 100;
+    gap_percent = 0;
+    stimulus_base = 0.0;
+    stimulus_rate = 0.0;
+    figure_from = NEVER;
+    figure_to = NEVER;
+    latency_lanes = '0;
+    latency_from = NEVER;
+    latency_to = NEVER;
+    worst_checked = 0.0;
+    zero_words = 1'b0;
+    strict_timing = 1'b0;
+    words_matched = 0;
+    history_reads = 0;
+    seed_random();
   endtask
 
   function automatic void start_traffic(logic [7:0] lanes, int mode);
@@ -2002,6 +2273,164 @@ module courser_tfe_tb;
 
   int history_reads;
 
+  // Results taken against history rows written, since the last check or core reset. Run it with
+  // no step pending, so that every result seen has been applied or dropped.
+  task automatic check_intake(logic [7:0] lanes);
+    int results;
+    int rows;
+    int blocks;
+    logic [31:0] count;
+    string line;
+    line = "";
+    for (int lane = 0; lane < 8; lane++) begin
+      read_register(RESULTS + 16'(lane));
+      count = response_first;
+      read_register(HIST + 16'(lane));
+      results = int'(count) - intake_results[lane];
+      rows = (int'(response_first[7:0]) - intake_rows[lane] + 256) % 256;
+      blocks = lane_blocks[lane] - intake_blocks[lane];
+      intake_results[lane] = int'(count);
+      intake_rows[lane] = int'(response_first[7:0]);
+      intake_blocks[lane] = lane_blocks[lane];
+      if (!lanes[lane])
+        continue;
+      if (results != blocks)
+        fail($sformatf("lane %0d: RESULTS%0d rose by %0d over %0d blocks", lane, lane, results, blocks));
+      if (rows != results % 256)
+        fail($sformatf("lane %0d: RESULTS%0d rose by %0d while HIST%0d bits 7:0 moved by %0d", lane, lane, results,
+                       lane, rows));
+      line = {line, $sformatf(" %0d", results)};
+    end
+    $display("%0.3f ns: results applied on lanes %02h:%s", $realtime, lanes, line);
+  endtask
+
+  // COMMITs at a fixed spacing, the first placed against a block end of lane 0. A dirty train
+  // writes WEIGHT7 again before each COMMIT, so that every COMMIT follows a matrix write.
+  task automatic commit_train(int count, real spacing, bit dirty, real offset);
+    int target;
+    real done;
+    real first;
+    real call;
+    real effect [$];
+    string line;
+    target = step_count[0];
+    while (step_count[0] == target)
+      #0.2;
+    done = step_time[0][step_count[0] - 1];
+    first = done + offset - write_lead;
+    while (first < $realtime + (dirty ? 2.0 * write_lead + 2.0 : 0.5))
+      first += BLOCK_BEATS * period_a;
+    for (int i = 0; i < count; i++) begin
+      call = first + spacing * i;
+      if (dirty) begin
+        if (call - write_lead - 2.0 > $realtime)
+          #(call - write_lead - 2.0 - $realtime);
+        write_register(WEIGHT + 7, {24'd0, config_now.weight[7]});
+      end
+      if (call < $realtime)
+        fail("bench: COMMIT train spacing too short for its writes");
+      #(call - $realtime);
+      write_register(COMMIT, 1);
+      effect.push_back(response_time - period_core);
+    end
+    line = "";
+    foreach (effect[i])
+      line = {line, $sformatf(" %0.1f", effect[i] - (first + write_lead - offset))};
+    $display("%0.3f ns: %0s COMMITs at%s ns from a block end of every lane", $realtime, dirty ? "dirty" : "clean",
+             line);
+  endtask
+
+  // Lane resets of the minimum length, or select changes, at a fixed period
+  task automatic clear_storm(int lane, int count, bit select, real period);
+    real start;
+    logic [7:0] request;
+    start = $realtime;
+    request = clksel_applied;
+    for (int i = 0; i < count; i++) begin
+      if (start + period * i > $realtime)
+        #(start + period * i - $realtime);
+      if (!select) begin
+        assert_lane_reset(lane);
+        #(16.0 * period_b + 0.1);
+        release_lane_reset(lane);
+      end else begin
+        request[lane] = !request[lane];
+        write_register(CLK_SEL, {24'd0, request});
+        add_clear(lane, effect_low, response_time + 2.0 * period_core);
+        lane_drop_next[lane] = 1'b1;
+      end
+    end
+    if (select) begin
+      wait_applied(request);
+      lane_on_b[lane] = request[lane];
+    end
+  endtask
+
+  // Lanes stop at their block ends and restart at their offsets from the next block end of lane 0
+  task automatic stagger(logic [7:0] lanes);
+    int target;
+    bit waiting;
+    real done;
+    real next;
+    logic [7:0] started;
+    string line;
+    for (int lane = 1; lane < 8; lane++)
+      lane_stopping[lane] = lanes[lane] && lane_traffic[lane];
+    do begin
+      #1.0;
+      waiting = 1'b0;
+      for (int lane = 1; lane < 8; lane++)
+        waiting |= lanes[lane] && lane_traffic[lane];
+    end while (waiting);
+    target = step_count[0];
+    while (step_count[0] == target)
+      #0.2;
+    done = step_time[0][step_count[0] - 1];
+    line = "";
+    for (int lane = 1; lane < 8; lane++) begin
+      if (lanes[lane])
+        line = {line, $sformatf(" %0d:%0.1f", lane, stagger_offset[lane])};
+    end
+    $display("%0.3f ns: blocks end after lane 0's by (lane:ns)%s", $realtime, line);
+    started = ~lanes | 8'h01;
+    while (started != 8'hff) begin
+      next = NEVER;
+      for (int lane = 1; lane < 8; lane++) begin
+        if (!started[lane] && done + stagger_offset[lane] < next)
+          next = done + stagger_offset[lane];
+      end
+      if (next > $realtime)
+        #(next - $realtime);
+      for (int lane = 1; lane < 8; lane++) begin
+        if (!started[lane] && done + stagger_offset[lane] <= $realtime + 0.01) begin
+          lane_traffic[lane] = 1'b1;
+          started[lane] = 1'b1;
+        end
+      end
+    end
+  endtask
+
+  task automatic wait_words(logic [7:0] lanes, int count, real limit);
+    int target [8];
+    bit waiting;
+    real start;
+    start = $realtime;
+    for (int lane = 0; lane < 8; lane++)
+      target[lane] = words_seen[lane] + count;
+    do begin
+      #10.0;
+      waiting = 1'b0;
+      for (int lane = 0; lane < 8; lane++) begin
+        if (lanes[lane] && words_seen[lane] < target[lane]) begin
+          waiting = 1'b1;
+          if ($realtime - start > limit)
+            fail($sformatf("lane %0d: %0d of %0d words in %0.0f ns", lane, count - target[lane] + words_seen[lane],
+                           count, limit));
+        end
+      end
+    end while (waiting);
+  endtask
+
   // Commands of a run, executed in order by one process
   localparam int POWER_UP = 0;
   localparam int WRITE = 1;
@@ -2043,6 +2472,14 @@ module courser_tfe_tb;
   localparam int ONE_COUNT = 37;
   localparam int HISTORY_PAIR = 38;
   localparam int FIRST_HISTORY = 39;
+  localparam int CHECK_INTAKE = 40;
+  localparam int COMMIT_TRAIN = 41;
+  localparam int CLEAR_STORM = 42;
+  localparam int STAGGER_OFFSET = 43;
+  localparam int STAGGER = 44;
+  localparam int WAIT_WORDS = 45;
+  localparam int LATENCY_CHECK = 46;
+  localparam int ZERO_WORDS = 47;
 
   int command_kind [$];
   longint command_a [$];
@@ -2182,7 +2619,7 @@ module courser_tfe_tb;
         HISTORY_COUNT: begin
           if (history_reads < a)
             fail($sformatf("only %0d history rows compared", history_reads));
-          $display("%s: %0d history rows compared", test_name, history_reads);
+          $display("%s: %0d history rows compared", plan_name, history_reads);
         end
         REPHASE: begin
           lane_traffic[a] = 1'b0;
@@ -2256,14 +2693,37 @@ module courser_tfe_tb;
         ONE_COUNT: check_one_count();
         HISTORY_PAIR: history_pair(int'(a), int'(b));
         FIRST_HISTORY: first_history(int'(a), int'(b));
+        CHECK_INTAKE: check_intake(8'(a));
+        COMMIT_TRAIN: commit_train(int'(a), real'(b) / 1000.0, c[0], value);
+        CLEAR_STORM: clear_storm(int'(a), int'(b), c[0], value);
+        STAGGER_OFFSET: stagger_offset[a] = value;
+        STAGGER: stagger(8'(a));
+        WAIT_WORDS: wait_words(8'(a), int'(b), value);
+        LATENCY_CHECK: begin
+          if (a != 0) begin
+            latency_lanes = 8'(a);
+            latency_from = $realtime;
+            latency_to = NEVER;
+          end else begin
+            latency_to = $realtime;
+            $display("%s: worst word latency %0.3f ns on the lanes checked", plan_name, worst_checked);
+          end
+        end
+        ZERO_WORDS: zero_words = a[0];
         FINISH: begin
           settle(2000.0);
-          $display("%s: %0d words checked", test_name, words_matched);
+          $display("%s: %0d words checked", plan_name, words_matched);
           if (words_matched == 0)
             fail("no word was checked");
-          $display("BENCH PASS");
-          finished = 1'b1;
-          $finish;
+          if (plan_queue.size() > 0) begin
+            restart();
+            plan_name = plan_queue.pop_front();
+            build_plan(plan_name);
+          end else begin
+            $display("BENCH PASS");
+            finished = 1'b1;
+            $finish;
+          end
         end
         default: fail($sformatf("bench: command %0d", kind));
       endcase
@@ -2293,7 +2753,7 @@ module courser_tfe_tb;
     end
     if (block_cycles > 256.5)
       fail($sformatf("%0.1f lane cycles per block with every lane valid every cycle", block_cycles));
-    $display("%s: %0d blocks per lane in the sustained window", test_name, figure_words[0]);
+    $display("%s: %0d blocks per lane in the sustained window", plan_name, figure_words[0]);
   endfunction
 
   // Plans of the runs
@@ -2581,7 +3041,7 @@ module courser_tfe_tb;
     push(WAIT_APPLIED, 0);
 
     // Each lane's reset ends one core cycle after the core's, so it ends after the core reset
-    // and must clear the lane. The clear asks for a recompute, the only trace that it leaves.
+    // and clears the lane. A clear asks for no recompute.
     for (int k = 0; k < 8; k++) begin
       push(CORE_RESET);
       push(LANE_RESET, k, 1);
@@ -2589,7 +3049,7 @@ module courser_tfe_tb;
       push(CORE_RELEASE);
       push(LANE_RELEASE, k, 2);
       push(DELAY, 0, 0, 0, 10.0);
-      push(EXPECT, STATUS, 32'h0200_0000, 32'h0200_0000);
+      push(EXPECT, STATUS, 32'h0000_0000, 32'h0200_0000);
       push(FRW_ZERO, k);
     end
     push(TRAFFIC, 8'h4f, ALIGNED);
@@ -2726,8 +3186,10 @@ module courser_tfe_tb;
     push(WRITE, COMMIT, 1);
     push(WAIT_BLOCKS, 0, 4);
 
-    // recompute alone, and an offset change in traffic
+    // recompute alone, and an offset change in traffic. A COMMIT with the matrix clean does
+    // nothing, so WEIGHT6 is written again first.
     push(AFTER_BLOCK, 5, 0, 0, 35.0);
+    push(WRITE, WEIGHT + 6, 32'h0000_00b3);
     push(WRITE, COMMIT, 1);
     push(WRITE, OFFSET + 3, 32'h0000_1234);
     push(WAIT_BLOCKS, 0, 4);
@@ -2790,6 +3252,212 @@ module courser_tfe_tb;
     final_checks(8'h01, 8'h00);
   endfunction
 
+  // Weights -2.625 to 2.625 in steps of 0.75, with M rounded as software rounds it
+  function automatic void software_fit(int length);
+    for (int k = 0; k < 8; k++)
+      test_weights[k] = 8'(12 * k - 42);
+    software_matrix(length, test_weights, test_matrix);
+    for (int r = 0; r < 3; r++) begin
+      if (constant_response(test_matrix, length, r) != ((r == 0) ? 64'sd16777216 : 64'sd0))
+        fail($sformatf("bench: row %0d of M at N = %0d answers %0d to a constant phase", r, length,
+                       constant_response(test_matrix, length, r)));
+    end
+    if (verbose) begin
+      for (int e = 0; e < 48; e++)
+        $display("N = %0d M%0d_%0d %08h", length, e / 16, e % 16, test_matrix[e]);
+    end
+  endfunction
+
+  // All eight lanes finish their blocks together. Three clean COMMITs 61 cycles apart are placed
+  // around that block end, then COMMITs every 95 ns, and both again with a matrix write before
+  // every COMMIT. Every result must reach the history.
+  function automatic void plan_commit_burst();
+    strict_timing = 1'b1;
+    push(POWER_UP);
+    default_offsets();
+    software_fit(2);
+    program_core(2, 8'hff, 8'hff);
+    push(TRAFFIC, 8'hff, ALIGNED);
+    push(WAIT_WORDS, 8'hff, 2, 0, 3000.0);
+    for (int i = 0; i < 4; i++) begin
+      push(COMMIT_TRAIN, 3, 61000, 0, -10.0 + 4.0 * i);
+      push(QUIET, 8'hff);
+      push(SETTLE);
+      push(CHECK_INTAKE, 8'hff);
+      push(TRAFFIC, 8'hff, ALIGNED);
+      push(WAIT_WORDS, 8'hff, 2, 0, 3000.0);
+    end
+
+    // clean COMMITs every 95 ns leave every word within the limit
+    push(LATENCY_CHECK, 8'hff);
+    push(COMMIT_TRAIN, 13, 95000, 0, 3.0);
+    push(WAIT_WORDS, 8'hff, 2, 0, 3000.0);
+    push(LATENCY_CHECK, 0);
+    push(QUIET, 8'hff);
+    push(SETTLE);
+    push(CHECK_INTAKE, 8'hff);
+
+    // every COMMIT after a matrix write
+    push(TRAFFIC, 8'hff, ALIGNED);
+    push(WAIT_WORDS, 8'hff, 2, 0, 3000.0);
+    for (int i = 0; i < 3; i++) begin
+      push(COMMIT_TRAIN, 3, 61000, 1, -8.0 + 4.0 * i);
+      push(WAIT_WORDS, 8'hff, 2, 0, 3000.0);
+    end
+    push(COMMIT_TRAIN, 13, 95000, 1, 3.0);
+    push(WAIT_WORDS, 8'hff, 2, 0, 3000.0);
+    push(QUIET, 8'hff);
+    push(SETTLE);
+    push(CHECK_INTAKE, 8'hff);
+
+    // a clean COMMIT asks for no recompute
+    push(WRITE, COMMIT, 1);
+    push(EXPECT, STATUS, 0, 32'h0200_0000);
+    final_checks(8'hff, 8'h00);
+  endfunction
+
+  // Lanes 0 to 6 run while lane 7 is reset for the minimum length every 91 ns, then switched
+  // between the clocks every 105 ns. Lane 7 receives no words.
+  function automatic void plan_clear_storm();
+    strict_timing = 1'b1;
+    push(POWER_UP);
+    default_offsets();
+    software_fit(2);
+    program_core(2, 8'h7f, 8'hff);
+    push(TRAFFIC, 8'hff, ALIGNED);
+    push(WAIT_WORDS, 8'h7f, 2, 0, 3000.0);
+    push(CLEAR_STORM, 7, 14, 0, 91.0);
+    push(QUIET, 8'hff);
+    push(SETTLE);
+    push(CHECK_INTAKE, 8'h7f);
+    push(TRAFFIC, 8'h7f, ALIGNED);
+    push(WAIT_WORDS, 8'h7f, 2, 0, 3000.0);
+    push(CLEAR_STORM, 7, 12, 1, 105.0);
+    push(WAIT_WORDS, 8'h7f, 2, 0, 3000.0);
+    push(QUIET, 8'hff);
+    push(SETTLE);
+    push(CHECK_INTAKE, 8'h7f);
+
+    // lane 7 back in the fit
+    push(TRAFFIC, 8'hff, ALIGNED);
+    push(WAIT_BLOCKS, 7, 4);
+    final_checks(8'hff, 8'h00);
+  endfunction
+
+  // Lanes 1 to 6 end their blocks at seeded offsets from lane 0, and lane 7, not enabled, is
+  // reset at twenty placements against each pattern. Then clean COMMITs at the same placements.
+  // Words flow throughout, so the bench's usual matching serves and a word that comes late is
+  // reported with its latency.
+  function automatic void plan_clear_latency();
+    push(POWER_UP);
+    default_offsets();
+    software_fit(2);
+    program_core(2, 8'h7f, 8'hff);
+    push(TRAFFIC, 8'hff, ALIGNED);
+    push(WAIT_WORDS, 8'h7f, 2, 0, 3000.0);
+    push(LATENCY_CHECK, 8'h7f);
+    for (int pattern = 0; pattern < 4; pattern++) begin
+      for (int k = 1; k < 7; k++)
+        push(STAGGER_OFFSET, k, 0, 0, real'(random_below(1000)) / 10.0);
+      push(STAGGER, 8'h7e);
+      push(WAIT_BLOCKS, 0, 1);
+      for (int i = 0; i < 20; i++) begin
+        push(AFTER_BLOCK, 0, 0, 0, 0.5 + 4.0 * i + real'(pattern));
+        push(LANE_RESET, 7);
+        push(DELAY, 0, 0, 0, 16.0 * period_b + 0.1);
+        push(LANE_RELEASE, 7);
+      end
+    end
+
+    push(WAIT_BLOCKS, 7, 3);
+    for (int i = 0; i < 20; i++) begin
+      push(AFTER_BLOCK, 0, 0, 0, 0.5 + 4.0 * i);
+      push(WRITE, COMMIT, 1);
+    end
+    push(WAIT_BLOCKS, 0, 2);
+    push(LATENCY_CHECK, 0);
+    final_checks(8'hff, 8'h00);
+  endfunction
+
+  // Every lane and block sits at the phase 2^20 symbols: OFFSET 0, START 2^36 and a tone of
+  // angle 0 (I alone, u 0 -u 0). The fit must give delay = phase exactly, a word of zero.
+  function automatic void plan_window_exact();
+    int rejected [6] = '{3, 5, 6, 100, 255, 'h203};
+    int accepted [7] = '{1, 2, 8, 16, 32, 64, 128};
+    int lengths [2] = '{256, 1};
+    strict_timing = 1'b1;
+    push(POWER_UP);
+
+    // no lane selects clk_b here, so it and scan_clk are held to shorten the run
+    push(HOLD_CLOCKS);
+    for (int k = 0; k < 8; k++) begin
+      exact_u[k] = 2 + k % 4;
+      exact_v[k] = 0;
+      for (int m = 1; m <= 3; m++) begin
+        if (exact_angle(exact_u[k] * m, 0) != 16'd0)
+          fail($sformatf("bench: tone of u = %0d has angle %04h", exact_u[k] * m, exact_angle(exact_u[k] * m, 0)));
+      end
+      test_offsets[k] = 32'd0;
+    end
+    test_start = 44'h010_0000_0000;
+    software_fit(4);
+    push(ZERO_WORDS, 1);
+    program_core(4, 8'hff, 8'hff);
+    push(TRAFFIC, 8'hff, EXACT);
+    push(WAIT_WORDS, 8'hff, 3, 0, 3000.0);
+
+    // lengths off the powers of two change nothing
+    push(LATENCY_CHECK, 8'hff);
+    foreach (rejected[i])
+      push(EXPECT_STATUS, OP_WRITE, {32'(rejected[i]), WINDOW}, 3);
+    push(EXPECT, WINDOW, 4, 32'hffff_ffff);
+    push(EXPECT, STATUS, 32'h0000_00ff, 32'h0000_00ff);
+    for (int k = 0; k < 8; k++)
+      push(EXPECT, HIST + k, 32'h0000_0400, 32'h0001_ff00);
+    push(WAIT_WORDS, 8'hff, 2, 0, 3000.0);
+    push(LATENCY_CHECK, 0);
+
+    // the other powers of two are taken, with traffic stopped so that no word uses the wrong M
+    push(QUIET, 8'hff);
+    push(SETTLE);
+    foreach (accepted[i]) begin
+      push(WRITE, WINDOW, accepted[i]);
+      push(EXPECT, WINDOW, accepted[i], 32'hffff_ffff);
+    end
+    foreach (lengths[i]) begin
+      software_fit(lengths[i]);
+      for (int e = 0; e < 48; e++)
+        push(WRITE, MATRIX + e, test_matrix[e]);
+      push(WRITE, WINDOW, lengths[i]);
+      push(WRITE, COMMIT, 1);
+      push(TRAFFIC, 8'hff, EXACT);
+      push(WAIT_WORDS, 8'hff, 3, 0, 240.0 * real'(lengths[i]) + 3000.0);
+    end
+    final_checks(8'hff, 8'h00);
+  endfunction
+
+  function automatic void build_plan(string name);
+    case (name)
+      "workload_a": plan_workload(1'b0);
+      "workload_b": plan_workload(1'b1);
+      "mixed_clocks": plan_mixed_clocks();
+      "reset_core": plan_reset_core();
+      "reset_lane": plan_reset_lane();
+      "reset_min": plan_reset_min();
+      "packets": plan_packets();
+      "window": plan_window();
+      "commit": plan_commit();
+      "fullscale": plan_fullscale();
+      "wrap": plan_wrap();
+      "history": plan_history();
+      "commit_burst": plan_commit_burst();
+      "clear_storm": plan_clear_storm();
+      "clear_latency": plan_clear_latency();
+      "window_exact": plan_window_exact();
+      default: fail($sformatf("unknown test '%s'", name));
+    endcase
+  endfunction
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload_a";
@@ -2804,27 +3472,25 @@ module courser_tfe_tb;
     initialise();
     check_vectors();
     watchdog_ns = 400000.0;
-    case (test_name)
-      "workload_a": plan_workload(1'b0);
-      "workload_b": plan_workload(1'b1);
-      "mixed_clocks": plan_mixed_clocks();
-      "reset_core": plan_reset_core();
-      "reset_lane": plan_reset_lane();
-      "reset_min": plan_reset_min();
-      "packets": plan_packets();
-      "window": plan_window();
-      "commit": plan_commit();
-      "fullscale": plan_fullscale();
-      "wrap": plan_wrap();
-      "history": plan_history();
-      default: fail($sformatf("unknown test '%s'", test_name));
-    endcase
+    plan_name = "";
+    foreach (test_name[i]) begin
+      if (test_name[i] == ",") begin
+        plan_queue.push_back(plan_name);
+        plan_name = "";
+      end else begin
+        plan_name = {plan_name, test_name.substr(i, i)};
+      end
+    end
+    plan_queue.push_back(plan_name);
+    plan_name = plan_queue.pop_front();
+    build_plan(plan_name);
     fork
       run_clock_a();
       run_clock_b();
       run_clock_core();
       run_clock_scan();
       retire_old_steps();
+      watch_latency();
       run_commands();
       begin
         #(watchdog_ns);
