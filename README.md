@@ -19,6 +19,45 @@ Red marks the clk_a and clk_b trunks in the south channel, green the scan_clk
 trunk and its branch, purple the core clock tree above its leaves. Beside it,
 the routed lane (34.236 x 146.340 um).
 
+## Main: result intake, window lengths and route checks
+
+Main (`2615b60`) mends three faults of the 1.1 RTL, which has the same RTL
+as release 1.0, and makes three of the flow's checks as strong as this
+README says. The design review (F1 to F4) gives each failing case.
+
+- No result waits for a recompute or a lane clear any more. The estimator
+  takes a result in every eighth core cycle whatever the fit is doing. A
+  lane clear takes the lane out of theta with one event of the fit's own,
+  and a recompute after a `COMMIT` is eight such events, one per lane, all
+  in window slots that no result uses. A `COMMIT` with the matrix clean
+  changes nothing. Before the mend, `COMMIT`s or one lane's resets close
+  together made receivers overrun and drop results on every lane, and a
+  word could reach the pins 186 ns after its block.
+- `WINDOW` accepts only N = 1, 2, 4, ..., 256, the lengths at which the
+  fit is exact for a phase common to every lane, and answers status 3 to
+  the others. The specification (Fit matrix) bounds the word against the
+  exact least-squares fit at every accepted N.
+- Every detailed-route stage of both levels fails when the router's final
+  report lists a violation, the gate V1 report reads the shipped database
+  (`6_final.odb`), and `make signoff` fails when sign-off reports a failing
+  endpoint under the eight `tool:` rows' items that is not one of the lane
+  ports that the rows name (`make tool-rows-check`).
+
+The bench has four new tests (`commit_burst`, `clear_storm`,
+`clear_latency`, `window_exact`), chained into three of its twelve runs.
+Each fails on the old RTL and passes on main's, at `TIMING_BITS` 6 and 7;
+the worst word latency they see is 114.7 ns against 160 ns. At
+`TIMING_BITS` other than 6 the bench skips its golden-vector comparison
+and says so, since the vectors are written for 6.
+
+Every ECO step of the flow is rule-based and runs in the build, so no
+script or patch of an earlier ECO is tied to the old layout.
+
+Status: the RTL change needs a new layout of the top. The release build
+of `2615b60` (`RECORD=1 make signoff` on a clean clone, make-signoff-5) is
+running; until it ends, the figures below are those of the 1.1 build,
+which has the old RTL, and no top of main is signed off.
+
 ## Toward release 1.1
 
 Release 1.1 is not released. Release 1.0 (`2cf9314`) stays the released
@@ -309,6 +348,15 @@ Open (the sign-off misses stand in `signoff/pending`):
   buffers across the die (2.2 ns at SS against its 2.5 ns budget in shift).
   Main builds a balanced tree instead, not yet released: in the 1.1 build
   flat shift setup is +323.7 ps at SS (checks-flat-34).
+- Bench limits found with the new tests: a lane clear that follows a core
+  reset now leaves no trace at the ports or registers, so `reset_min` no
+  longer sees that it happens; the bench asks for no word within 400 ns of
+  a clear or a configuration write, so that a clear leaves the other lanes'
+  words running is checked only in `clear_latency`, the clean `COMMIT`
+  train of `commit_burst` and `window_exact`'s refused writes; at
+  `TIMING_BITS` 7 the golden vectors are not compared.
+- `make tool-rows-check` reads sign-off's path files in the format of
+  signoff 1.6d as seen on the lane's runs; it has not yet read a top's.
 - Top mutants: the draw's mutant 7 (the core clock inverted at the clock
   pin of lane bank 5's weight gate) survives the bench. The weights then
   load half a cycle early with the value they would load on the next edge.
