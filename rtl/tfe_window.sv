@@ -44,6 +44,7 @@ module tfe_window
   logic [8:0] fill [LANES];
 
   // Stage valids
+  logic event_valid;
   logic valid_change;
   logic valid_sum0;
   logic valid_other;
@@ -70,7 +71,6 @@ module tfe_window
   // The lane and phase from the unwrap, and the fit's own lane, hold for at
   // least eight cycles after they arrive, so every stage below reads them
   // directly.
-  logic event_valid;
   logic [2:0] select;
   logic [PHASE_BITS-1:0] lane_sum0;
   logic [PHASE_BITS-1:0] lane_sum1;
