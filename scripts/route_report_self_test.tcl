@@ -16,7 +16,7 @@ proc expect {name script expected} {
 }
 
 set cases [file dirname [info script]]/../tests/cases
-set empty [file join $::env(TMPDIR) route_report_empty.rpt]
+set empty [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] route_report_empty.rpt]
 close [open $empty w]
 expect shorts {llength [route_violations $cases/route_drc_shorts.rpt]} 2
 expect unparsed {route_violations $cases/route_drc_unparsed.rpt} error

@@ -34,3 +34,51 @@ proc require_clean_route {report stage keep_odb} {
     error "$stage: the router left [llength $found] violations ($report, database $keep_odb)"
   }
 }
+
+# Route repair: the signal nets that the report's violations name lose their wires and are routed again,
+# up to three rounds. Where a violation has a data net, its clock nets keep theirs, so that the clock
+# tree's wiring moves only where a clock net meets nothing but other clock nets or fixed shapes. Returns
+# the last report. The caller sets the global router's layer adjustments, since the incremental route
+# needs them.
+proc repair_route {report stem} {
+  set block [ord::get_db_block]
+  set found [route_violations $report]
+  for {set round 1} {[llength $found] > 0 && $round <= 3} {incr round} {
+    set nets [dict create]
+    foreach sources $found {
+      set data {}
+      set clock {}
+      foreach source $sources {
+        if { ![regexp {^net:(.+)$} $source -> name] } {
+          continue
+        }
+        set net [$block findNet $name]
+        if { $net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL" } {
+          continue
+        }
+        if { [$net getSigType] eq "CLOCK" } {
+          lappend clock $name
+        } else {
+          lappend data $name
+        }
+      }
+      foreach name [expr {[llength $data] ? $data : $clock}] {
+        dict set nets $name 1
+      }
+    }
+    if { [dict size $nets] == 0 } {
+      error "round $round: [llength $found] violations name no signal net with a wire"
+    }
+    global_route -start_incremental
+    foreach name [dict keys $nets] {
+      odb::dbWire_destroy [[$block findNet $name] getWire]
+    }
+    global_route -end_incremental -allow_congestion -congestion_report_file ${stem}_congestion.rpt
+    puts "round $round: wires taken up: [join [lsort [dict keys $nets]] {, }]"
+    set report ${stem}_drc_$round.rpt
+    detailed_route -output_drc $report -verbose 1
+    set found [route_violations $report]
+    puts "round $round: violations after the route: [llength $found]"
+  }
+  return $report
+}
