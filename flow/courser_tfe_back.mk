@@ -40,8 +40,9 @@ endef
 TOP_BACK_COMMON = $(TOP_SDC) $(TOP_FLOW_LIBS) $(TOP_BACK_SCRIPTS)/top_corners.tcl
 $(eval $(call top_back_stamp,4_cts,$(TOP_PLACED) $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_cts.tcl $(TOP_BACK_SCRIPTS)/top_cts_balance.tcl,threads $(TOP_CTS_THREADS)))
 $(eval $(call top_back_stamp,5_1_grt,$(TOP_BUILD)/4_cts.odb $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_global_route.tcl,))
-$(eval $(call top_back_stamp,5_2_route,$(TOP_BUILD)/5_1_grt.odb $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_detail_route.tcl $(TOP_BACK_SCRIPTS)/top_strap_ends.tcl $(TOP_BACK_SCRIPTS)/route_report.tcl,threads $(TOP_ROUTE_THREADS)))
-$(eval $(call top_back_stamp,5_3_eco,$(TOP_BUILD)/5_2_route.odb $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_extract.tcl $(TOP_BACK_SCRIPTS)/top_eco.tcl $(TOP_BACK_SCRIPTS)/top_eco_hold.tcl $(TOP_BACK_SCRIPTS)/top_eco_clock.tcl $(TOP_BACK_SCRIPTS)/top_eco_leakage.tcl $(TOP_BACK_SCRIPTS)/top_eco_buffers.tcl $(TOP_BACK_SCRIPTS)/top_eco_reroute.tcl $(TOP_BACK_SCRIPTS)/route_report.tcl,eco $(TOP_ECO) threads $(TOP_ROUTE_THREADS)))
+$(eval $(call top_back_stamp,5_2_route,$(TOP_BUILD)/5_1_grt.odb $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_detail_route.tcl $(TOP_BACK_SCRIPTS)/top_strap_ends.tcl,threads $(TOP_ROUTE_THREADS)))
+$(eval $(call top_back_stamp,5_2_repair,$(TOP_BUILD)/5_2_route_routed.odb $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_route_repair.tcl $(TOP_BACK_SCRIPTS)/route_report.tcl,threads $(TOP_ROUTE_THREADS)))
+$(eval $(call top_back_stamp,5_3_eco,$(TOP_BUILD)/5_2_route.odb $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_extract.tcl $(TOP_BACK_SCRIPTS)/top_eco.tcl $(TOP_BACK_SCRIPTS)/top_eco_hold.tcl $(TOP_BACK_SCRIPTS)/top_eco_clock.tcl $(TOP_BACK_SCRIPTS)/top_eco_leakage.tcl $(TOP_BACK_SCRIPTS)/top_eco_buffers.tcl $(TOP_BACK_SCRIPTS)/top_route_repair.tcl $(TOP_BACK_SCRIPTS)/route_report.tcl,eco $(TOP_ECO) threads $(TOP_ROUTE_THREADS)))
 $(eval $(call top_back_stamp,6_final,$(TOP_BUILD)/5_3_eco.odb $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_final.tcl,))
 $(eval $(call top_back_stamp,6_gds,$(TOP_BUILD)/6_final.def $(TOP_LANE_LEF) $(TOP_LANE_GDS),))
 
@@ -49,6 +50,7 @@ $(eval $(call top_back_stamp,6_gds,$(TOP_BUILD)/6_final.def $(TOP_LANE_LEF) $(TO
 $(TOP_BUILD)/4_cts.stamp: $(TOP_PLACED)
 $(TOP_BUILD)/5_1_grt.stamp: $(TOP_BUILD)/4_cts.odb
 $(TOP_BUILD)/5_2_route.stamp: $(TOP_BUILD)/5_1_grt.odb
+$(TOP_BUILD)/5_2_repair.stamp: $(TOP_BUILD)/5_2_route_routed.odb
 $(TOP_BUILD)/5_3_eco.stamp: $(TOP_BUILD)/5_2_route.odb
 $(TOP_BUILD)/6_final.stamp: $(TOP_BUILD)/5_3_eco.odb
 $(TOP_BUILD)/6_gds.stamp: $(TOP_BUILD)/6_final.odb
@@ -73,11 +75,19 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/5_1_grt.stamp
 	TOP_INPUT=$(TOP_BUILD)/4_cts.odb $(TOP_BACK_ENV) TOP_THREADS=$(TOP_GRT_THREADS) openroad -no_init -threads $(TOP_GRT_THREADS) -exit $(TOP_BACK_SCRIPTS)/top_global_route.tcl \
 	  > $(TOP_BUILD)/5_1_grt.log 2>&1 || { tail -30 $(TOP_BUILD)/5_1_grt.log; exit 1; }
 
-# detailed route
-$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_2_route.stamp
+# detailed route, then the route repair, which reads the router's report and fails on any violation left
+$(TOP_BUILD)/5_2_route_routed.odb: $(TOP_BUILD)/5_2_route.stamp
+	rm -f $(TOP_BUILD)/5_2_route_drc.rpt
 	TOP_INPUT=$(TOP_BUILD)/5_1_grt.odb $(TOP_BACK_ENV) TOP_THREADS=$(TOP_ROUTE_THREADS) \
 	  openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit $(TOP_BACK_SCRIPTS)/top_detail_route.tcl \
 	  > $(TOP_BUILD)/5_2_route.log 2>&1 || { tail -30 $(TOP_BUILD)/5_2_route.log; exit 1; }
+
+$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_2_repair.stamp
+	rm -f $(TOP_BUILD)/5_2_route_repair_drc_*.rpt
+	TOP_INPUT=$(TOP_BUILD)/5_2_route_routed.odb TOP_REPAIR_DRC=$(TOP_BUILD)/5_2_route_drc.rpt \
+	  TOP_REPAIR_STEM=$(TOP_BUILD)/5_2_route_repair TOP_REPAIR_OUTPUT=$@ $(TOP_BACK_ENV) TOP_THREADS=$(TOP_ROUTE_THREADS) \
+	  openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit $(TOP_BACK_SCRIPTS)/top_route_repair.tcl \
+	  > $(TOP_BUILD)/5_2_repair.log 2>&1 || { tail -30 $(TOP_BUILD)/5_2_repair.log; exit 1; }
 
 # timing ECO on the routed database: threshold-voltage swaps on extracted parasitics, then hold buffers.
 # Its trial (run top-eco-2) took the flow mode's setup misses from 250 endpoints to 3 with 382 swaps; the
@@ -88,7 +98,7 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_2_route.stamp
 # SLVT data cells with setup to spare in LVT (flow/scripts/top_eco_leakage.tcl). The last session puts a
 # delay cell in front of each pin still under its hold target and routes the changed nets again
 # (flow/scripts/top_eco_buffers.tcl). Where that route leaves violations, a sixth session takes up the wires
-# of the nets they name and routes them again, and fails if any is left (flow/scripts/top_eco_reroute.tcl).
+# of the nets they name and routes them again, and fails if any is left (flow/scripts/top_route_repair.tcl).
 # Parasitics are extracted in a session of their own, since extraction
 # rewrites every wire of the database it runs on: an earlier ECO that extracted, buffered and routed in one
 # session had its detailed route take up every net of the top (run top-eco-1).
@@ -118,9 +128,10 @@ ifeq ($(TOP_ECO),1)
 	  || { tail -30 $(TOP_BUILD)/5_3_eco_buffers.log; exit 1; }
 	test -f $(TOP_BUILD)/5_3_eco_buffers_drc.rpt || { echo "no router report of the hold buffers' route"; exit 1; }
 	if [ -s $(TOP_BUILD)/5_3_eco_buffers_drc.rpt ]; then \
-	  TOP_INPUT=$(TOP_BUILD)/5_3_eco_buffers.odb TOP_ECO_DRC=$(TOP_BUILD)/5_3_eco_buffers_drc.rpt TOP_ECO_REROUTE_OUTPUT=$@ \
+	  TOP_INPUT=$(TOP_BUILD)/5_3_eco_buffers.odb TOP_REPAIR_DRC=$(TOP_BUILD)/5_3_eco_buffers_drc.rpt \
+	    TOP_REPAIR_STEM=$(TOP_BUILD)/5_3_eco_reroute TOP_REPAIR_OUTPUT=$@ \
 	    $(TOP_BACK_ENV) TOP_THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit \
-	    $(TOP_BACK_SCRIPTS)/top_eco_reroute.tcl > $(TOP_BUILD)/5_3_eco_reroute.log 2>&1 \
+	    $(TOP_BACK_SCRIPTS)/top_route_repair.tcl > $(TOP_BUILD)/5_3_eco_reroute.log 2>&1 \
 	    || { tail -30 $(TOP_BUILD)/5_3_eco_reroute.log; exit 1; }; \
 	else \
 	  cp $(TOP_BUILD)/5_3_eco_buffers.odb $@; \

@@ -1,6 +1,5 @@
 # Top detailed route and antenna check
 source [file dirname [info script]]/top_corners.tcl
-source [file dirname [info script]]/route_report.tcl
 
 # Clock gates reached on their M2 bars
 # Each clock gate of the kit draws V1 cuts in its pins, under M2 bars that join the pin's M1 stubs, off the
@@ -45,16 +44,4 @@ if { ![design_is_routed] } {
   error "top has unrouted nets"
 }
 
-# Route repair
-# The router can stall on a few spots of pin access. In the trial of 2615b60 it held 26 violations from
-# its 13th pass on, M2 shorts and end-of-line rules at two spots of the north band, so the nets that they
-# name are routed again (repair_route in route_report.tcl) before the final report is judged.
-set report $build/5_2_route_drc.rpt
-if { [llength [route_violations $report]] > 0 } {
-  foreach {layer adjustment} {M2 0.05 M3 0.10 M4 0.0 M5 0.10 M6 0.0 M7 0.10} {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  set report [repair_route $report $build/5_2_route_repair]
-}
-require_clean_route $report "top detailed route" $build/5_2_route_unclean.odb
-write_db $build/5_2_route.odb
+write_db $build/5_2_route_routed.odb
