@@ -27,9 +27,12 @@ foreach master $gate_masters {
 source [file dirname [info script]]/top_strap_ends.tcl
 trim_strap_ends $block
 
+# The router stops after 30 passes, and the route repair takes what is left. In the trial of 2615b60 it
+# came to one violation in 22 passes and then held it for 20 more, the later ones several minutes each.
 detailed_route \
   -output_drc $build/5_2_route_drc.rpt \
   -drc_report_iter_step 5 \
+  -droute_end_iter 30 \
   -verbose 1
 
 # antennas
