@@ -178,10 +178,10 @@ their make target and the last run that passed them.
        route-repair session after it clears (top-eco-25)
    * - P2
      - Sharing the fit's matrix read port with packet reads makes a READ of
-       the matrix, three cycles after its header, meet a recompute that
-       reads all 48 entries. The read must then wait or stall the fit, an
-       outcome that the specification does not give and the locked bench
-       cannot reach.
+       the matrix, three cycles after its header, meet the six coefficient
+       reads of an event, a result's or one of a recompute's. The read must
+       then wait or stall the fit, an outcome that the specification does
+       not give and the bench does not test.
      - high
      - The second read port stays in 1.1. The change is listed as one that
        needs a specified outcome and a bench test.

@@ -179,8 +179,9 @@ What stands open for 1.1:
   timing counts a sample from a register nearest the mean over all eight
   lanes.
 - The register file's second matrix read port (about 1,200 cells) stays:
-  sharing the fit's port makes a packet read during a recompute wait or
-  stall the fit, which needs its own specified outcome and a bench test.
+  sharing the fit's port makes a packet read that meets an event's
+  coefficient reads wait or stall the fit, which needs its own specified
+  outcome and a bench test.
 - CI on main passed 13 steps in 1234 s on `9b21d6e` (ci-27), beside the
   release build's own checks and two sign-off runs, and in 906 s on
   `df596c4` (ci-28).
@@ -343,7 +344,7 @@ Open (the sign-off misses stand in `signoff/pending`):
   and 528 clock-tree dummy loads. The 1.1 build recovers most of it (see
   Toward release 1.1: 48,333 top cells, 1,699 hold buffers a lane, no
   dummy loads, size-count-11); the read port stays until a bench test
-  covers a packet read during a recompute.
+  covers a packet read that meets an event's coefficient reads.
 - In release 1.0 scan_en reaches the scan flops through a chain of some 45
   buffers across the die (2.2 ns at SS against its 2.5 ns budget in shift).
   Main builds a balanced tree instead, not yet released: in the 1.1 build
@@ -357,16 +358,27 @@ Open (the sign-off misses stand in `signoff/pending`):
   `TIMING_BITS` 7 the golden vectors are not compared.
 - `make tool-rows-check` reads sign-off's path files in the format of
   signoff 1.6d as seen on the lane's runs; it has not yet read a top's.
-- Top mutants: the draw's mutant 7 (the core clock inverted at the clock
-  pin of lane bank 5's weight gate) survives the bench. The weights then
-  load half a cycle early with the value they would load on the next edge.
-  Of the two readers that could see it, the fit's weight slot drops the
-  word through the matrix-dirty rule, and a register read comes long after
-  the write, so no output differs in any signed-off mode. A trial on a
-  scratch copy of the RTL with the mutant applied (120 weight writes swept
-  across lane 5's blocks) gave the same port traces as the clean RTL. No
-  bench test that the specification supports catches it; mutants passes
-  with 29 of 30.
+- Mutants: on main's RTL and bench (ci-31) the top's draw leaves 7, 22
+  and 24 alive (27 of 30) and the lane's control draw 96 and 106, and the
+  check passes. Mutant 7 inverts the core clock at the clock pin of lane
+  bank 5's weight gate, so the weights load half a cycle early with the
+  value that they would load on the next edge; the fit's weight slot drops
+  the word through the matrix-dirty rule and a register read comes long
+  after the write, so no output differs in a signed-off mode (a trial with
+  120 weight writes swept across lane 5's blocks gave the same port traces
+  as the clean RTL). Mutant 22 resets the history's read pipeline to 1,
+  which loads the read register once more after a core reset, before
+  either reader loads it for use (runs/top_bench_mutants.rst). Mutant 24
+  takes a stage out of lane 7's reset synchronizer, so the core sees the
+  lane's release one cycle early; with a lane released one core cycle
+  after the core, the core then sees both released together and starts no
+  clear. Before the mend that clear started a recompute, which the bench
+  read in `STATUS`; now it acts on a lane that the core reset has already
+  emptied, and the interface page gives no cycle for the synchronizer, so
+  no test that it supports tells the two apart. No further test was found for
+  these three. The lane's 96 (its reset as the condition of the block
+  flag's reset) and 106 (its synchronizer's output never set) have not been
+  analyzed yet.
 
 ## Using the repository
 
