@@ -376,9 +376,10 @@ Open (the sign-off misses stand in `signoff/pending`):
   read in `STATUS`; now it acts on a lane that the core reset has already
   emptied, and the interface page gives no cycle for the synchronizer, so
   no test that it supports tells the two apart. No further test was found for
-  these three. The lane's 96 (its reset as the condition of the block
-  flag's reset) and 106 (its synchronizer's output never set) have not been
-  analyzed yet.
+  these three. In the lane, 96 leaves the block flag out of the
+  lane's reset, and 106 takes the asynchronous set out of the lane's reset
+  synchronizer, so that the reset takes hold one lane-clock edge later;
+  neither has a bench test yet.
 
 ## Using the repository
 
