@@ -85,7 +85,8 @@ $(TOP_BUILD)/5_2_route_routed.odb: $(TOP_BUILD)/5_2_route.stamp
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_2_repair.stamp
 	rm -f $(TOP_BUILD)/5_2_route_repair_drc_*.rpt
 	TOP_INPUT=$(TOP_BUILD)/5_2_route_routed.odb TOP_REPAIR_DRC=$(TOP_BUILD)/5_2_route_drc.rpt \
-	  TOP_REPAIR_STEM=$(TOP_BUILD)/5_2_route_repair TOP_REPAIR_OUTPUT=$@ $(TOP_BACK_ENV) TOP_THREADS=$(TOP_ROUTE_THREADS) \
+	  TOP_REPAIR_STEM=$(TOP_BUILD)/5_2_route_repair TOP_REPAIR_OUTPUT=$@ TOP_REPAIR_LOG=$(TOP_BUILD)/5_2_repair.log \
+	  $(TOP_BACK_ENV) TOP_THREADS=$(TOP_ROUTE_THREADS) \
 	  openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit $(TOP_BACK_SCRIPTS)/top_route_repair.tcl \
 	  > $(TOP_BUILD)/5_2_repair.log 2>&1 || { tail -30 $(TOP_BUILD)/5_2_repair.log; exit 1; }
 
@@ -129,7 +130,7 @@ ifeq ($(TOP_ECO),1)
 	test -f $(TOP_BUILD)/5_3_eco_buffers_drc.rpt || { echo "no router report of the hold buffers' route"; exit 1; }
 	if [ -s $(TOP_BUILD)/5_3_eco_buffers_drc.rpt ]; then \
 	  TOP_INPUT=$(TOP_BUILD)/5_3_eco_buffers.odb TOP_REPAIR_DRC=$(TOP_BUILD)/5_3_eco_buffers_drc.rpt \
-	    TOP_REPAIR_STEM=$(TOP_BUILD)/5_3_eco_reroute TOP_REPAIR_OUTPUT=$@ \
+	    TOP_REPAIR_STEM=$(TOP_BUILD)/5_3_eco_reroute TOP_REPAIR_OUTPUT=$@ TOP_REPAIR_LOG=$(TOP_BUILD)/5_3_eco_reroute.log \
 	    $(TOP_BACK_ENV) TOP_THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit \
 	    $(TOP_BACK_SCRIPTS)/top_route_repair.tcl > $(TOP_BUILD)/5_3_eco_reroute.log 2>&1 \
 	    || { tail -30 $(TOP_BUILD)/5_3_eco_reroute.log; exit 1; }; \

@@ -35,6 +35,38 @@ proc require_clean_route {report stage keep_odb} {
   }
 }
 
+# Detailed route that takes up the wire on a pin the router finds no access point for (DRT-1231) and runs
+# again, three times at most. The pins are read from the session's log, TOP_REPAIR_LOG. In the first
+# route repair of the top trial of 2615b60 the router stopped on the SE pin of a clock-gate clone of an
+# SRAM's data gate, a net that the repair had not touched.
+proc route_taking_up_pins {report} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    if { ![catch {detailed_route -output_drc $report -verbose 1} message] } {
+      return
+    }
+    set log [open $::env(TOP_REPAIR_LOG)]
+    set text [read $log]
+    close $log
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if { $message ne "DRT-1231" || $attempt >= 3 || [llength $pins] == 0 } {
+      error "detailed route: $message"
+    }
+    foreach {line name} $pins {
+      set slash [string last / $name]
+      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+      if { $inst eq "NULL" } {
+        continue
+      }
+      set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+      if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL" } {
+        puts "DRT-1231 at $name: wire of [[$iterm getNet] getName] taken up"
+        odb::dbWire_destroy [[$iterm getNet] getWire]
+      }
+    }
+  }
+}
+
 # Route repair: the signal nets that the report's violations name lose their wires and are routed again,
 # up to three rounds. Where a violation has a data net, its clock nets keep theirs, so that the clock
 # tree's wiring moves only where a clock net meets nothing but other clock nets or fixed shapes. Returns
@@ -76,7 +108,7 @@ proc repair_route {report stem} {
     global_route -end_incremental -allow_congestion -congestion_report_file ${stem}_congestion.rpt
     puts "round $round: wires taken up: [join [lsort [dict keys $nets]] {, }]"
     set report ${stem}_drc_$round.rpt
-    detailed_route -output_drc $report -verbose 1
+    route_taking_up_pins $report
     set found [route_violations $report]
     puts "round $round: violations after the route: [llength $found]"
   }
