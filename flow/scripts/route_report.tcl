@@ -24,6 +24,18 @@ proc route_violations {report} {
   return $found
 }
 
+# Violation boxes of the report in microns, as lists of x0 y0 x1 y1
+proc violation_boxes {report} {
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set boxes {}
+  foreach {line x0 y0 x1 y1} [regexp -all -inline {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $text] {
+    lappend boxes [list $x0 $y0 $x1 $y1]
+  }
+  return $boxes
+}
+
 # The stage stops when the router's final report lists a violation. The database is kept under another
 # name for the diagnosis.
 proc require_clean_route {report stage keep_odb} {
@@ -42,7 +54,7 @@ proc require_clean_route {report stage keep_odb} {
 proc route_taking_up_pins {report} {
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
-    if { ![catch {detailed_route -output_drc $report -verbose 1} message] } {
+    if { ![catch {detailed_route -output_drc $report -droute_end_iter 10 -verbose 1} message] } {
       return
     }
     set log [open $::env(TOP_REPAIR_LOG)]
@@ -100,6 +112,30 @@ proc repair_route {report stem} {
     }
     if { [dict size $nets] == 0 } {
       error "round $round: [llength $found] violations name no signal net with a wire"
+    }
+    # From the second round on, the signal nets of every cell within 1 um of a violation go too, since the
+    # router came back to the same spot of dense pins after routing the named nets alone.
+    if { $round > 1 } {
+      set dbu [$block getDbUnitsPerMicron]
+      foreach box [violation_boxes $report] {
+        lassign $box x0 y0 x1 y1
+        set left [expr {round(($x0 - 1.0) * $dbu)}]
+        set bottom [expr {round(($y0 - 1.0) * $dbu)}]
+        set right [expr {round(($x1 + 1.0) * $dbu)}]
+        set top [expr {round(($y1 + 1.0) * $dbu)}]
+        foreach inst [$block getInsts] {
+          set bounds [$inst getBBox]
+          if { [$bounds xMax] < $left || [$bounds xMin] > $right || [$bounds yMax] < $bottom || [$bounds yMin] > $top } {
+            continue
+          }
+          foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" && [$net getSigType] ne "CLOCK" } {
+              dict set nets [$net getName] 1
+            }
+          }
+        }
+      }
     }
     global_route -start_incremental
     foreach name [dict keys $nets] {
