@@ -8,10 +8,11 @@ from the review of the area and power recovery after release 1.0, and F1 to
 F4 from simulation of the 1.1 RTL at ``TIMING_BITS`` 6 and 7 and from a
 reading of the flow's checks against the README. Bench runs are
 named by their ``+test`` name, and a run may chain several, as in
-``commit,commit_burst``. Every bench run passes in CI (run ci-17) and in
-the top's sign-off on the RTL and on the final netlist (run top-signoff-17).
+``commit,commit_burst``. Every bench run passes in CI (run ci-32); the top's
+sign-off last ran the bench on the RTL and on the final netlist before the
+F1 to F3 tests were added (run top-signoff-17).
 The reference model's self-checks are the tests of ``model/test_model.py``,
-run by ``make model-test`` and in CI (run ci-17). Other checks are named by
+run by ``make model-test`` and in CI (run ci-32). Other checks are named by
 their make target and the last run that passed them.
 
 .. list-table::
@@ -277,16 +278,20 @@ their make target and the last run that passed them.
        endpoint under those items that is not a named lane port.
      - ``make route-report-self-test`` and ``make tool-rows-self-test`` in
        CI; the route check in the lane build of this repair (0 violations)
+       and in the top trial, which it stopped on one short
+       (top-route-25 to top-route-28)
 
 Coverage status
 ---------------
 
 What has run on the builds that the specification describes:
 
-- The model's self-checks (16) pass (ci-17).
+- The model's self-checks (19) pass (ci-32).
 - The bench passes under the sign-off command at both levels, on the RTL
-  and on the netlists (top-signoff-17, lane-signoff-7). The checks
-  behind R1 to R7 and S1 to S5 are listed by run at the top of
+  and on the netlists (top-signoff-17, lane-signoff-7); with the F1 to F3
+  tests it passes on the RTL in CI (ci-32) and under the lane's sign-off
+  (lane-signoff-14), and has not run on a top netlist of main. The checks
+  behind R1 to R7, S1 to S5 and F1 to F3 are listed by run at the top of
   ``tb/courser_tfe_tb.sv``.
 - The four-state reset check passes on the RTL (make-signoff-1). With the
   routed lane netlist in every lane it passed on an earlier lane

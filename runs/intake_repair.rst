@@ -103,3 +103,37 @@ writes ``5_2_route.odb`` only from a clean report. The router stops after
 on ``2615b60`` and again on ``9eccadd`` was stopped both times, the second
 in the lane's route, so that the trial's route could run on the repaired
 flow at once (make-signoff-5 was not completed).
+
+The trial's top, routed again
+-----------------------------
+
+On main's checkout the synthesis stamp was brought to the RTL of
+``52fa4f9`` without a new synthesis, since the netlist would differ in
+source attributes alone, and ``make top-final`` then ran from the detailed
+route on, with the flow of ``fc4e05b`` and later.
+
+- Detailed route, 30 passes (top-route-25): the same violation counts
+  pass for pass as top-route-24, which shows the route repeats at 12
+  threads, ending with one short on M2 between ``_24056_`` and
+  ``_24057_`` at (195.66, 171.05) um::
+
+      violation type: Short
+          srcs: net:_24056_ net:_24057_
+          bbox = (195.6550, 171.0540) - (195.6920, 171.0720) on Layer M2
+
+  The 4 x 3 um around it hold 60 cells, nearly all NAND2x1, OA211x2,
+  OR3x1, AND3x1 and INVx1 of the history's row pointers
+  (``u_estimator.u_history.g_row[*].lane_row`` and ``lane_leaving``) with
+  five of their scan flops: a spot of high pin density in the north band.
+- Route repair (top-route-26): round 1 took up the wires of the two nets,
+  and the router stopped on the SE pin of
+  ``u_estimator.u_hist2.u_data_gate.u_icg_clone6`` (DRT-1231), a net that
+  the repair had not touched. ``36e7fbc`` takes up such a pin's wire and
+  routes again, as the hold buffers' session does. Run again on the same
+  routed database (top-route-27), the router's passes read 100, 32, 22
+  and then 1 in each of the next five; we stopped it there, since a
+  round of the repair had no pass limit and would have gone on to 64.
+- The repair's rounds now stop after 10 router passes, and from the
+  second round on they also take up the signal nets of every cell within
+  1 um of a violation, since the router came back to the same spot after
+  routing the two named nets alone (top-route-28, below).

@@ -21,7 +21,7 @@ the routed lane (34.236 x 146.340 um).
 
 ## Main: result intake, window lengths and route checks
 
-Main (`2615b60`) mends three faults of the 1.1 RTL, which has the same RTL
+Main (from `2615b60` on) mends three faults of the 1.1 RTL, which has the same RTL
 as release 1.0, and makes three of the flow's checks as strong as this
 README says. The design review (F1 to F4) gives each failing case.
 
@@ -38,10 +38,14 @@ README says. The design review (F1 to F4) gives each failing case.
   the others. The specification (Fit matrix) bounds the word against the
   exact least-squares fit at every accepted N.
 - Every detailed-route stage of both levels fails when the router's final
-  report lists a violation, the gate V1 report reads the shipped database
-  (`6_final.odb`), and `make signoff` fails when sign-off reports a failing
-  endpoint under the eight `tool:` rows' items that is not one of the lane
-  ports that the rows name (`make tool-rows-check`).
+  report lists a violation. At the top the router stops after 30 passes
+  and a route-repair session routes the nets of what is left again
+  (`flow/scripts/top_route_repair.tcl`, also used after the hold buffers),
+  so the stage's report is judged after the repair. The gate V1 report
+  reads the shipped database (`6_final.odb`), and `make signoff` fails
+  when sign-off reports a failing endpoint under the eight `tool:` rows'
+  items that is not one of the lane ports that the rows name (`make
+  tool-rows-check`).
 
 The bench has four new tests (`commit_burst`, `clear_storm`,
 `clear_latency`, `window_exact`), chained into three of its twelve runs.
@@ -53,10 +57,20 @@ and says so, since the vectors are written for 6.
 Every ECO step of the flow is rule-based and runs in the build, so no
 script or patch of an earlier ECO is tied to the old layout.
 
-Status: the RTL change needs a new layout of the top. The release build
-of `2615b60` (`RECORD=1 make signoff` on a clean clone, make-signoff-5) is
-running; until it ends, the figures below are those of the 1.1 build,
-which has the old RTL, and no top of main is signed off.
+Status, on main at the commit of this README: the lane's RTL and layout
+did not change, and the lane signs off with main's bench (**SIGNOFF
+PASS**, lane-signoff-14, figures equal to lane-signoff-13); its scan
+chains and clock mux pass (lane-checks-11). The top has no layout of
+main's RTL yet that is routed clean. A trial on main's checkout placed it,
+built its trees and routed it globally with no overflow (top-place-13,
+top-grt-34); detailed route left one M2 short, in a spot of 60 cells of
+the history's row-pointer logic in 4 x 3 um (top-route-25), and the route
+repair has not cleared it so far (top-route-26 to top-route-28). Nothing
+after the route (ECO, final stage, GDS, sign-off, own checks, power) has
+run on a top of main's RTL, so the top is not signed off, and the tables
+below are those of the 1.1 build, which has the old RTL. The release
+build (`RECORD=1 make signoff` on a clean clone) was started twice and
+stopped (make-signoff-5). Record: `runs/intake_repair.rst`.
 
 ## Toward release 1.1
 
@@ -80,7 +94,7 @@ alone, which was OPEN on the eight `tool:` rows as at 1.0, every other step
 passing.
 
 Main (`9b21d6e`) adds a route-repair session after the hold buffers
-(`flow/scripts/top_eco_reroute.tcl`): it takes up the wires of every net
+(then `flow/scripts/top_eco_reroute.tcl`, now `top_route_repair.tcl`): it takes up the wires of every net
 that the router's remaining violations name, routes them again, and fails
 the stage if any violation is left after three rounds. On make-signoff-4's
 own database it cleared all 20 in one round of three router passes (78, 10,
@@ -322,6 +336,11 @@ Closed at this release:
   as the DSP top would read them.
 
 Open (the sign-off misses stand in `signoff/pending`):
+- The top of main's RTL has no clean route and has not run the ECO, the
+  final stage or sign-off (see Main: result intake, window lengths and
+  route checks). The next step is placement room for the history's
+  row-pointer logic near (196, 171) um, or a repair that clears the spot,
+  and then `RECORD=1 make signoff` on a clean clone of main.
 - The `tool:` rows: the command counts the budgets of the lanes' 2,088
   sample and scan inputs and of their 264 Farrow and 32 scan outputs from
   the ideal edge, because its mean clock arrival leaves out the registers
