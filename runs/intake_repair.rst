@@ -107,6 +107,12 @@ flow at once (make-signoff-5 was not completed).
 The trial's top, routed again
 -----------------------------
 
+.. image:: courser_tfe_intake_trial.png
+
+The trial top after its detailed route (top-route-25), over its cell
+density, drawn by ``make runs/courser_tfe_intake_trial.png`` with
+``PICTURE_ODB`` set to ``build/courser_tfe/5_2_route_routed.odb``.
+
 On main's checkout the synthesis stamp was brought to the RTL of
 ``52fa4f9`` without a new synthesis, since the netlist would differ in
 source attributes alone, and ``make top-final`` then ran from the detailed
