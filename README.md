@@ -55,7 +55,9 @@ the worst word latency they see is 114.7 ns against 160 ns. At
 and says so, since the vectors are written for 6.
 
 Every ECO step of the flow is rule-based and runs in the build, so no
-script or patch of an earlier ECO is tied to the old layout.
+script or patch of an earlier ECO is tied to the old layout. CI passed all
+15 steps on `314204b` (ci-32, 1075 s), among them the bench with the new
+tests, coverage and mutants at both levels, and the two new self-tests.
 
 Status, on main at the commit of this README: the lane's RTL and layout
 did not change, and the lane signs off with main's bench (**SIGNOFF
