@@ -142,4 +142,20 @@ route on, with the flow of ``fc4e05b`` and later.
 - The repair's rounds now stop after 10 router passes, and from the
   second round on they also take up the signal nets of every cell within
   1 um of a violation, since the router came back to the same spot after
-  routing the two named nets alone (top-route-28, below).
+  routing the two named nets alone. On the same routed database
+  (top-route-28) round 1 read 100, 32, 22 and then 1, and ended with the
+  one violation; round 2 took up 67 nets around it and read 618 after its
+  first pass. It was still running when this record was written, so it
+  has no outcome here.
+
+What stands open
+----------------
+
+The top of main's RTL has no clean route, and nothing after the route
+(ECO, final stage, GDS, sign-off, own checks, power) has run on it. If
+the repair's rounds do not clear the spot, it needs room at placement for
+the history's row-pointer logic (cell padding or a lower density there).
+Then ``RECORD=1 make signoff`` on a clean clone of main gives the release
+build: on this machine about 22 min for the lane, some 3 h for the top and
+about an hour for the top's sign-off beside the own checks, judged from
+this pass's stages.
