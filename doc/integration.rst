@@ -711,7 +711,8 @@ The sequence after reset is:
    dirty flag.
 
 Words start when every enabled lane's window is full, N blocks after the
-``WINDOW`` write (58.3 us at N = 256 on ``clk_a``), and ``STATUS`` bit 26
+``WINDOW`` write (58.3 us at N = 256 on ``clk_a``), with ``LANE_ENABLE`` not
+zero, the matrix clean and no recompute pending or running. ``STATUS`` bit 26
 shows it. From then on each enabled lane gets one word per block, counted in
 ``WORDS<k>``.
 

@@ -44,7 +44,7 @@ Top ports
      - 1
      - lane k
      - south, under lane k
-     - high for one lane cycle when ``frw_word`` changes
+     - high for one lane cycle with each new word, equal to the last or not
    * - ``clk_a``
      - in
      - 1
@@ -427,6 +427,8 @@ except ``CLK_SEL`` (see Resets).
      - 0
      - 7:0 window full per lane; 15:8 applied clock select; 23:16 lane started;
        24 matrix dirty; 25 recompute pending or running; 26 words enabled
+       (``LANE_ENABLE`` not zero, every enabled lane's window full, matrix
+       clean, no recompute pending or running)
    * - 0x0006
      - ``START_LO``
      - RW
@@ -453,7 +455,9 @@ except ``CLK_SEL`` (see Resets).
      - ``HIST<k>``
      - RO
      - 0
-     - 7:0 next history row of lane k; 16:8 fill count
+     - 7:0 next history row of lane k, advanced at the history write;
+       16:8 fill count, which follows six core cycles later, when the window
+       sums take the event
    * - 0x0020 + 16r + c
      - ``M<r>_<c>``
      - RW
@@ -496,7 +500,9 @@ A change of the applied select clears lane k (see Lane clear). In addition,
 the first result of lane k that arrives after that clear has ended is
 dropped. Results that arrive during the clear are dropped by the clear and do
 not count as this one, because a block that completes during the switch can
-span both clocks. Resets affect this drop as given under Resets.
+span both clocks. The drop is armed by the change of the applied select, so a
+lane reset at any time between the change and that result cancels it, also
+during the select's own clear. Resets affect this drop as given under Resets.
 
 History entry
 -------------
@@ -642,7 +648,8 @@ every domain that it clears.
    * - both
      - 16 cycles of ``clk_b``
      - all of the above, and bit k of the requested and the applied
-       ``CLK_SEL`` returns to 0 at once, whatever the hold
+       ``CLK_SEL`` returns to 0 at once, whatever the hold. This return arms
+       no drop of the next result, since the lane reset cancels it.
 
 The lane accepts beats from the third rising edge of its lane clock after
 ``rst_n`` rises; a beat at that edge is the first of a block. The core

@@ -124,7 +124,8 @@ Start rule
   A lane that is not started takes the phase congruent to a, modulo one
   symbol, that lies nearest the target T. With R the lowest-numbered started
   lane, T = P_R - OFFSET_R + OFFSET_k; with no lane started,
-  T = START + OFFSET_k. Then P = T + signed16(a - T[15:0]). This keeps every
+  T = START + OFFSET_k. OFFSET_R and OFFSET_k are the registers as they
+  stand when lane k starts. Then P = T + signed16(a - T[15:0]). This keeps every
   lane on the same whole-symbol count as the others, given offsets that are
   right to within half a symbol. The unwrap builds P_R - OFFSET_R (or START)
   over two registers, so the target lags the lane states by two cycles.
@@ -1328,8 +1329,9 @@ sums and theta, where the plan's estimate assumed 40 bits.
 - The CORDIC has 18 register stages, each with 26-bit x and y (the 24-bit
   totals and two guard bits) and a 20-bit z, which gives 1,277 flops and
   about 72 bits of addition per stage.
-- The unwrap keeps a 44-bit phase and a 44-bit offset for every lane (704
-  of its 714 flops) and was not in the estimate.
+- The unwrap keeps a 44-bit phase for every lane (352 of its 714 flops),
+  and the rest are its pipeline registers. It reads each lane's ``OFFSET``
+  from the register file. The unit was not in the estimate.
 - The window sums hold S0 and S1 for eight lanes (704 flops) with their
   adders. The fit engine's single multiplier is a 44 x 32-bit radix-4
   Booth array in four register stages, and theta is three 44-bit

@@ -60,7 +60,7 @@ TOP_SYNTH_HOOK = $(if $(filter 1,$(TOP_KEEP_REGISTERS)),flow/courser_tfe/keep_re
 $(eval $(call top_stamp,synth,$(TOP_RTL) $(TOP_SDC) flow/courser_tfe/config.mk $(TOP_SYNTH_HOOK),$(TOP_DONT_USE)$(if $(TOP_SYNTH_HOOK), keep registers)))
 $(eval $(call top_stamp,views,$(TOP_LANE_ODB) $(TOP_LANE_SPEF) $(TOP_LANE_SDC) $(TOP_LIB_TCL) $(TOP_SCRIPTS)/top_lane_views.tcl,))
 $(eval $(call top_stamp,floorplan,$(TOP_NETLIST) $(TOP_LANE_LEF) $(TOP_LIB_TCL) $(TOP_SCRIPTS)/top_floorplan.tcl,))
-$(eval $(call top_stamp,place,$(TOP_BUILD)/2_floorplan.odb $(TOP_SDC) $(TOP_LANE_LIB) $(TOP_LIB_TCL) $(TOP_SCRIPTS)/top_place.tcl,$(TOP_MODE)))
+$(eval $(call top_stamp,place,$(TOP_BUILD)/2_floorplan.odb $(TOP_SDC) $(TOP_LANE_LIB) $(TOP_LIB_TCL) $(TOP_SCRIPTS)/top_place.tcl $(TOP_SCRIPTS)/top_padding.tcl,$(TOP_MODE)))
 $(eval $(call top_stamp,ir,$(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/sources.txt $(TOP_SCRIPTS)/top_ir.tcl,))
 
 # Each stamp follows the stage before it, so a later target rebuilds the chain up to it. Without this, a new

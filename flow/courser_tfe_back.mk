@@ -37,7 +37,7 @@ $(TOP_BUILD)/$(1).stamp: FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-TOP_BACK_COMMON = $(TOP_SDC) $(TOP_FLOW_LIBS) $(TOP_BACK_SCRIPTS)/top_corners.tcl
+TOP_BACK_COMMON = $(TOP_SDC) $(TOP_FLOW_LIBS) $(TOP_BACK_SCRIPTS)/top_corners.tcl $(TOP_BACK_SCRIPTS)/top_padding.tcl
 $(eval $(call top_back_stamp,4_cts,$(TOP_PLACED) $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_cts.tcl $(TOP_BACK_SCRIPTS)/top_cts_balance.tcl,threads $(TOP_CTS_THREADS)))
 $(eval $(call top_back_stamp,5_1_grt,$(TOP_BUILD)/4_cts.odb $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_global_route.tcl,))
 $(eval $(call top_back_stamp,5_2_route,$(TOP_BUILD)/5_1_grt.odb $(TOP_BACK_COMMON) $(TOP_BACK_SCRIPTS)/top_detail_route.tcl $(TOP_BACK_SCRIPTS)/top_strap_ends.tcl,threads $(TOP_ROUTE_THREADS)))

@@ -3,8 +3,8 @@
 // The next lane to grant is chosen one cycle ahead into a register, so the
 // event mux runs from a flop. A result can be granted from the second cycle
 // after its capture. Priority starts at the lane after the last granted one,
-// and a blocked lane (under clear, or with its clear event still waiting in
-// the fit) is never granted, even when it was chosen.
+// and a blocked lane (from the start of its clear until its clear event has
+// zeroed it in the window) is never granted, even when it was chosen.
 module tfe_arbiter
   import tfe_pkg::*;
 (

@@ -263,6 +263,7 @@ module tfe_estimator
   logic [2:0] own_lane;
   logic own_clear;
   logic own_first;
+  logic [7:0] clear_done;
   logic fit_start;
   logic [2:0] fit_lane;
   logic [8:0] fit_count;
@@ -294,6 +295,7 @@ module tfe_estimator
     .fit_change_s1      (fit_change_s1),
     .fit_enable         (fit_enable),
     .window_full        (window_full),
+    .clear_done         (clear_done),
     .fill_counts        (fill_counts)
   );
 
@@ -321,6 +323,7 @@ module tfe_estimator
     .own_clear        (own_clear),
     .own_first        (own_first),
     .lane_hold        (lane_hold),
+    .clear_done       (clear_done),
     .start            (fit_start),
     .lane             (fit_lane),
     .phase            (phase),

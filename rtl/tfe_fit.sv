@@ -29,6 +29,7 @@ module tfe_fit
   output logic                  own_clear,
   output logic                  own_first,
   output logic [LANES-1:0]      lane_hold,
+  input  logic [LANES-1:0]      clear_done,
   // event, from the window unit
   input  logic                  start,
   input  logic [2:0]            lane,
@@ -198,11 +199,13 @@ module tfe_fit
   // A lane clear asks for one clear event, which takes the lane's sums out of
   // theta and zeroes them. A recompute runs eight rebuild events, lanes 0 to 7,
   // of which the first replaces theta. An own event goes into a window slot
-  // that no result takes, and the arbiter grants no result of a lane whose
-  // clear event is still waiting, so that event comes before the lane's next
-  // result. Clear events go first.
+  // that no result takes. Clear events go first. lane_hold keeps a lane not
+  // full and not granted from the start of its clear until its clear event
+  // has zeroed its fill count and sums, so that event comes before the lane's
+  // next result and no word is built while theta still holds the old sums.
   logic [LANES-1:0] clear_seen;
   logic [LANES-1:0] clear_wanted;
+  logic [LANES-1:0] clear_flight;
   logic [LANES-1:0] clear_choice;
   logic [2:0] clear_lane;
   logic pending;
@@ -229,12 +232,13 @@ module tfe_fit
   assign inject_clear = clear_wanted != '0;
   assign inject = slot_next & ~result_next & (inject_clear | rebuilding);
   assign last_rebuild = ~own_clear & (own_lane == 3'(LANES - 1));
-  assign lane_hold = clear_wanted;
+  assign lane_hold = clear_wanted | clear_flight;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       clear_seen <= '0;
       clear_wanted <= '0;
+      clear_flight <= '0;
       own_valid <= 1'b0;
       own_select <= 1'b0;
       own_lane <= '0;
@@ -243,6 +247,7 @@ module tfe_fit
     end else begin
       clear_seen <= lane_clear;
       clear_wanted <= (clear_wanted & ~((inject & inject_clear) ? clear_choice : '0)) | (lane_clear & ~clear_seen);
+      clear_flight <= (clear_flight | ((inject & inject_clear) ? clear_choice : '0)) & ~clear_done;
       own_valid <= inject;
       if (inject) begin
         own_select <= 1'b1;

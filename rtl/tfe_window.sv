@@ -36,6 +36,7 @@ module tfe_window
   output logic [PHASE_BITS-1:0] fit_change_s1,
   output logic                  fit_enable,
   output logic [LANES-1:0]      window_full,
+  output logic [LANES-1:0]      clear_done,
   output logic [71:0]           fill_counts
 );
 
@@ -257,6 +258,8 @@ module tfe_window
     assign fill[k] = lane_count;
     assign fill_counts[9*k +: 9] = lane_count;
     assign window_full[k] = (lane_count == window_len) & ~lane_clear[k] & ~lane_hold[k];
+    // a clear event zeroes the lane here
+    assign clear_done[k] = load & own;
   end
 
 endmodule

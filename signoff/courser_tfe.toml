@@ -116,7 +116,7 @@ reason = "into the hardened lane, where upd_req meets a two-flop synchronizer on
 scheme = "other"
 from = ["rst_lane_n"]
 to = ["u_lane*.rst_n"]
-reason = "into the hardened lane, whose reset synchronizers on clk_a, clk_b and the lane clock release it; the lane's own crossings check covers them"
+reason = "into the hardened lane, whose one reset synchronizer, on the lane clock, releases it; the clock mux's flops on clk_a and clk_b have no reset; the lane's own crossings check covers the synchronizer"
 
 [[crossing]]
 scheme = "other"

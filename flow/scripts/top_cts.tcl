@@ -1,5 +1,6 @@
 # Top clock trees and the scan enable tree, then setup and hold repair at both corners
 source [file dirname [info script]]/top_corners.tcl
+source [file dirname [info script]]/top_padding.tcl
 
 set row_height 0.27
 set site_width 0.054

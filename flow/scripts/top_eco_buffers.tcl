@@ -1,5 +1,6 @@
 # Top hold buffers on the routed database, with the changed nets routed again
 source [file dirname [info script]]/top_corners.tcl
+source [file dirname [info script]]/top_padding.tcl
 read_flow_constraints
 foreach corner $corners {
   read_spef -corner $corner $build/5_3_eco_input.spef

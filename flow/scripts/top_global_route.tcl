@@ -1,5 +1,6 @@
 # Top global route, with timing repair on the routed estimate
 source [file dirname [info script]]/top_corners.tcl
+source [file dirname [info script]]/top_padding.tcl
 read_flow_constraints
 
 # route

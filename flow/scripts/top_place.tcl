@@ -3,6 +3,7 @@ set top_skip_lef 1
 read_db $::env(TOP_BUILD)/2_floorplan.odb
 source [file dirname [info script]]/top_libraries.tcl
 source $platform/setRC.tcl
+source [file dirname [info script]]/top_padding.tcl
 read_sdc $::env(TOP_SDC)
 # Scan flops may change drive (SDFHx1 to x4) but nothing else becomes one; SDFL and the clock gates stay out.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_*}
