@@ -4,9 +4,10 @@ Design review
 Each row is a fault shown by working a concrete case through the plan, with
 the fix that the specification now carries and the run that covers it. R1 to
 R9 come from the first review, S1 to S5 from the second, P1 to P5
-from the review of the area and power recovery after release 1.0, and F1 to
+from the review of the area and power recovery after release 1.0, F1 to
 F4 from simulation of the 1.1 RTL at ``TIMING_BITS`` 6 and 7 and from a
-reading of the flow's checks against the README. Bench runs are
+reading of the flow's checks against the README, and F5 from simulation of
+the RTL with the F1 to F3 mends. Bench runs are
 named by their ``+test`` name, and a run may chain several, as in
 ``commit,commit_burst``. Every bench run passes in CI (run ci-32); the top's
 sign-off last ran the bench on the RTL and on the final netlist before the
@@ -280,6 +281,18 @@ their make target and the last run that passed them.
        CI; the route check in the lane build of this repair (0 violations)
        and in the top trial, which it stopped on one short
        (top-route-25 to top-route-28)
+   * - F5
+     - A clear event that waited past the 32-cycle clear for a free window
+       slot released the lane in the cycle it was injected, five cycles
+       before it zeroed the fill count. With lane 7's select changed just as
+       lanes 0 to 6's results were taken, ``STATUS`` read 0x047f00ff (lane
+       7 full, words enabled) for those cycles, and a word for lane 6 was
+       built from a theta that still held lane 7's old sums.
+     - high
+     - A lane stays held, not full and not granted, from the start of its
+       clear until its clear event has zeroed its fill count and sums.
+     - bench ``clear_refill`` (in
+       ``reset_lane,clear_storm,clear_latency,clear_refill``)
 
 Coverage status
 ---------------

@@ -10,7 +10,7 @@ mkdir -p "$work"
 jobs=${BENCH_JOBS:-4}
 
 # A run may chain plans with commas. Sign-off allows twelve runs.
-tests=(workload_a workload_b mixed_clocks reset_core reset_lane,clear_storm,clear_latency "reset_min +seed=7"
+tests=(workload_a workload_b mixed_clocks reset_core reset_lane,clear_storm,clear_latency,clear_refill "reset_min +seed=7"
        packets window,window_exact commit,commit_burst fullscale wrap history)
 if [ $# -gt 0 ]; then
   tests=("$@")

@@ -24,6 +24,9 @@
 //                             resets and clean COMMITs placed against lane 0's results
 //   F3 window lengths         window_exact: status 3 off the powers of two, and a word of zero at
 //                             N = 4, 256 and 1 for a phase of 2^20 symbols on every lane and block
+//   F5 lane clear refill      clear_refill: lane 7's select changed, then the lane reset, at placements
+//                             across a burst of results of lanes 0 to 6. STATUS bits 7 and 26 stay low
+//                             and lanes 0 to 6 get no word until lane 7's window can refill
 
 module courser_tfe_tb;
 
@@ -2366,6 +2369,123 @@ module courser_tfe_tb;
     end
   endtask
 
+  // A clear of one lane placed against a block end of lane 0, by a select change or by a lane
+  // reset of the minimum length. STATUS is read with two requests always queued, about every
+  // six core cycles, until the lane's window is full again. Only reads that show the new select
+  // are judged, and a word that the other lanes' results built before the clear reaches the
+  // pins within 20 ns of its start.
+  task automatic clear_refill(int lane, bit reset, real offset);
+    int target;
+    int clear_step;
+    int counted;
+    int sent;
+    int taken;
+    real done;
+    real call;
+    real start;
+    real switched;
+    real sampled;
+    real refill;
+    logic [7:0] request;
+    logic [31:0] status;
+    bit applied;
+    bit refilled;
+
+    target = step_count[0];
+    while (step_count[0] == target)
+      #0.2;
+    done = step_time[0][step_count[0] - 1];
+    call = done + offset - (reset ? 0.0 : write_lead);
+    while (call < $realtime + 0.5)
+      call += BLOCK_BEATS * period_a;
+    request = clksel_applied;
+    if (!reset)
+      lane_switching[lane] = 1'b1;
+    #(call - $realtime);
+
+    if (reset) begin
+      start = $realtime;
+      assert_lane_reset(lane);
+      fork
+        begin
+          #(16.0 * period_b + 0.1);
+          release_lane_reset(lane);
+        end
+      join_none
+    end else begin
+      request[lane] = !request[lane];
+      write_register(CLK_SEL, {24'd0, request});
+      start = response_time;
+      add_clear(lane, effect_low, response_time + 2.0 * period_core);
+      lane_drop_next[lane] = 1'b1;
+    end
+    clear_step = step_count[lane] - 1;
+
+    accept_time.delete();
+    sent = 0;
+    taken = 0;
+    applied = reset;
+    switched = start;
+    refill = NEVER;
+    refilled = 1'b0;
+    while (!refilled) begin
+      while (sent - taken < 2) begin
+        send_request(OP_READ, 8'(sent), STATUS, 32'd0, 1'b0);
+        sent++;
+      end
+      take_response(OP_READ, 8'(taken), STATUS);
+      taken++;
+      if (response_status != 4'd0)
+        fail($sformatf("read of STATUS answered status %0d", response_status));
+      // a READ returns the register as it stood two cycles after its header was taken
+      sampled = accept_time.pop_front() + 2.0 * period_core;
+      status = response_first;
+
+      // the clear has started once the new select shows
+      if (!applied && status[8 + lane] == request[lane]) begin
+        applied = 1'b1;
+        switched = $realtime;
+        clksel_applied = request;
+      end
+      if (!applied && $realtime > start + 200.0)
+        fail($sformatf("applied clock select %02h, expected %02h", status[15:8], request));
+      if (!reset && applied && lane_switching[lane] && $realtime > switched + 30.0) begin
+        lane_on_b[lane] = request[lane];
+        lane_switching[lane] = 1'b0;
+      end
+
+      // the lane is full again at the earliest when its N-th result after the clear has completed
+      if (refill >= NEVER) begin
+        counted = 0;
+        for (int s = clear_step + 1; s < step_count[lane] && refill >= NEVER; s++) begin
+          if (step_status[lane][s] != DROPPED)
+            counted++;
+          if (counted == window_length)
+            refill = step_time[lane][s];
+        end
+      end
+
+      if (applied && sampled > start + 2.0 * period_core && sampled < refill && (status[lane] || status[26]))
+        fail($sformatf("STATUS reads %08h %0.1f ns after lane %0d's clear started, before its window can refill",
+                       status, sampled - start, lane));
+      for (int l = 0; l < 8; l++) begin
+        if (l != lane && config_now.enable[l] && strobe_rise[l] > start + 20.0 && strobe_rise[l] < refill)
+          fail($sformatf("lane %0d: frw_strobe %0.1f ns after lane %0d's clear started, before its window can refill",
+                         l, strobe_rise[l] - start, lane));
+      end
+      if (sampled > refill && status[lane])
+        refilled = 1'b1;
+      if ($realtime > start + 4000.0)
+        fail($sformatf("lane %0d: window not full again %0.0f ns after its clear", lane, $realtime - start));
+    end
+    while (taken < sent) begin
+      take_response(OP_READ, 8'(taken), STATUS);
+      taken++;
+    end
+    $display("%0.3f ns: lane %0d %0s at %0.1f ns from a block end of lane 0, full again after %0.1f ns, %0d reads",
+             $realtime, lane, reset ? "reset" : "select change", start - done, sampled - start, sent);
+  endtask
+
   // Lanes stop at their block ends and restart at their offsets from the next block end of lane 0
   task automatic stagger(logic [7:0] lanes);
     int target;
@@ -2480,6 +2600,7 @@ module courser_tfe_tb;
   localparam int WAIT_WORDS = 45;
   localparam int LATENCY_CHECK = 46;
   localparam int ZERO_WORDS = 47;
+  localparam int CLEAR_REFILL = 48;
 
   int command_kind [$];
   longint command_a [$];
@@ -2710,6 +2831,7 @@ module courser_tfe_tb;
           end
         end
         ZERO_WORDS: zero_words = a[0];
+        CLEAR_REFILL: clear_refill(int'(a), b[0], value);
         FINISH: begin
           settle(2000.0);
           $display("%s: %0d words checked", plan_name, words_matched);
@@ -3436,6 +3558,29 @@ module courser_tfe_tb;
     final_checks(8'hff, 8'h00);
   endfunction
 
+  // Lanes 0 to 6 end their blocks together and lane 7, enabled, about half a block later. Lane
+  // 7's select is changed at placements across the results of lanes 0 to 6, which take every
+  // window slot for 56 cycles, so that its clear event waits for a free slot past the clear.
+  // Then lane 7 is reset at placements that end its clear among the same results.
+  function automatic void plan_clear_refill();
+    strict_timing = 1'b1;
+    push(POWER_UP);
+    default_offsets();
+    software_fit(2);
+    program_core(2, 8'hff, 8'hff);
+    push(TRAFFIC, 8'hff, ALIGNED);
+    push(WAIT_WORDS, 8'hff, 2, 0, 3000.0);
+    push(STAGGER_OFFSET, 7, 0, 0, 110.0);
+    push(STAGGER, 8'h80);
+    push(WAIT_WORDS, 8'hff, 2, 0, 3000.0);
+    for (int i = 0; i < 10; i++)
+      push(CLEAR_REFILL, 7, 0, 0, 16.0 + 4.0 * i);
+    for (int i = 0; i < 8; i++)
+      push(CLEAR_REFILL, 7, 1, 0, 24.0 + 2.0 * i);
+    push(WAIT_WORDS, 8'hff, 2, 0, 3000.0);
+    final_checks(8'hff, 8'h00);
+  endfunction
+
   function automatic void build_plan(string name);
     case (name)
       "workload_a": plan_workload(1'b0);
@@ -3454,6 +3599,7 @@ module courser_tfe_tb;
       "clear_storm": plan_clear_storm();
       "clear_latency": plan_clear_latency();
       "window_exact": plan_window_exact();
+      "clear_refill": plan_clear_refill();
       default: fail($sformatf("unknown test '%s'", name));
     endcase
   endfunction
