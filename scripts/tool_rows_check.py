@@ -15,8 +15,8 @@ ALLOWED = {
     "output_setup": re.compile(rf"lane[0-7]_frw_(word\[{BIT_31}\]|strobe)|scan_out\[{BIT_31}\]"),
 }
 
-# Record kinds of sign-off's sta.tsv, as written by signoff 1.6d
-RECORDS = {"sdc", "call", "cell_arc", "cell", "loaded", "slack", "worst", "clock", "sink", "register", "width",
+# Record kinds of sign-off's sta.tsv, as written by signoff 1.6d for the lane and the top
+RECORDS = {"sdc", "call", "cell_arc", "cell", "macro_pin", "loaded", "slack", "worst", "clock", "sink", "register", "width",
            "nearest", "reference", "port", "end"}
 CHECK_KINDS = {"setup": ("max", "setup"), "output setup": ("max", "setup"), "recovery": ("max", "recovery"),
                "hold": ("min", "hold"), "output hold": ("min", "hold"), "removal": ("min", "removal")}
@@ -31,8 +31,10 @@ class CheckError(Exception):
     pass
 
 
-def close(first, second, count=1):
-    return abs(first - second) <= 1e-4 * abs(second) + 1e-6 * count
+def rounded_to(value, text, count):
+    """value agrees with a figure that report.json gives to the decimals of text"""
+    decimals = len(text.split(".")[1]) if "." in text else 0
+    return abs(value - float(text)) <= 0.5 * 10 ** -decimals + 1e-6 * count
 
 
 def read_pending(path, design):
@@ -120,7 +122,8 @@ def judge(name, item, rows, paths):
     bar = float(match["bar"])
     failing = [row for row in rows if row[0] < bar]
     least = min(rows)
-    if not close(least[0], worst) or not any(close(row[0], worst) and row[2] == match["end"] for row in rows):
+    if not rounded_to(least[0], match["slack"], 1) \
+            or not any(rounded_to(row[0], match["slack"], 1) and row[2] == match["end"] for row in rows):
         raise CheckError(f"{paths}: {name} worst is {least[1]} ns at {least[2]}, report.json gives "
                          f"{match['slack']} ns at {match['end']}")
     if (worst < bar) != (match["missing"] is not None):
@@ -128,7 +131,7 @@ def judge(name, item, rows, paths):
     if match["missing"] is not None:
         tns = sum(bar - row[0] for row in failing)
         if len(failing) != int(match["missing"]) or len(rows) != int(match["total"]) \
-                or not close(tns, float(match["tns"]), len(failing)):
+                or not rounded_to(tns, match["tns"], len(failing)):
             raise CheckError(f"{paths}: {name} has {len(failing)} of {len(rows)} endpoints under {match['bar']} ns, "
                              f"{tns:.6f} ns in all, report.json gives {match['missing']} of {match['total']}, "
                              f"{match['tns']} ns")
