@@ -536,10 +536,11 @@ in every case.
 
 A lane clear asks for one clear event for its lane. The event takes the
 lane's two columns out of theta, with X0 = -S0 and Q = -S1, and zeroes the
-lane's fill count and sums. The arbiter grants no result of the lane until
-its clear event has entered the window, so the event always comes before
-the lane's next result. Clear events of several lanes go one per free slot,
-lowest lane first.
+lane's fill count and sums. From the start of the clear until its clear
+event has zeroed the fill count and sums, the lane reads not full, for
+``STATUS`` and for the words' condition, and the arbiter grants no result of
+it, so the event always comes before the lane's next result. Clear events of
+several lanes go one per free slot, lowest lane first.
 
 A ``COMMIT`` with the matrix dirty starts a recompute, which is eight
 rebuild events, lanes 0 to 7, with X0 = S0 and Q = S1. The first one's
