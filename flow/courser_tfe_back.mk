@@ -98,7 +98,8 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_2_repair.stamp
 # fast corner, the clock gates' swaps for clock-pin slew (flow/scripts/top_eco_clock.tcl), a fourth the
 # SLVT data cells with setup to spare in LVT (flow/scripts/top_eco_leakage.tcl). The last session puts a
 # delay cell in front of each pin still under its hold target and routes the changed nets again
-# (flow/scripts/top_eco_buffers.tcl). Where that route leaves violations, a sixth session takes up the wires
+# (flow/scripts/top_eco_buffers.tcl); with no pin under its target it changes nothing and routes nothing, so
+# it leaves no router report. Where that route leaves violations, a sixth session takes up the wires
 # of the nets they name and routes them again, and fails if any is left (flow/scripts/top_route_repair.tcl).
 # Parasitics are extracted in a session of their own, since extraction
 # rewrites every wire of the database it runs on: an earlier ECO that extracted, buffered and routed in one
@@ -127,7 +128,11 @@ ifeq ($(TOP_ECO),1)
 	  $(TOP_BACK_ENV) TOP_THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit \
 	  $(TOP_BACK_SCRIPTS)/top_eco_buffers.tcl > $(TOP_BUILD)/5_3_eco_buffers.log 2>&1 \
 	  || { tail -30 $(TOP_BUILD)/5_3_eco_buffers.log; exit 1; }
-	test -f $(TOP_BUILD)/5_3_eco_buffers_drc.rpt || { echo "no router report of the hold buffers' route"; exit 1; }
+	if [ ! -f $(TOP_BUILD)/5_3_eco_buffers_drc.rpt ]; then \
+	  grep -qx 'endpoints under their target: 0' $(TOP_BUILD)/5_3_eco_buffers.log \
+	    || { echo "no router report of the hold buffers' route"; exit 1; }; \
+	  echo "hold buffers: no endpoint under its target, so no cell and no route"; \
+	fi
 	if [ -s $(TOP_BUILD)/5_3_eco_buffers_drc.rpt ]; then \
 	  TOP_INPUT=$(TOP_BUILD)/5_3_eco_buffers.odb TOP_REPAIR_DRC=$(TOP_BUILD)/5_3_eco_buffers_drc.rpt \
 	    TOP_REPAIR_STEM=$(TOP_BUILD)/5_3_eco_reroute TOP_REPAIR_OUTPUT=$@ TOP_REPAIR_LOG=$(TOP_BUILD)/5_3_eco_reroute.log \
