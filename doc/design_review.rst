@@ -9,11 +9,11 @@ F4 from simulation of the 1.1 RTL at ``TIMING_BITS`` 6 and 7 and from a
 reading of the flow's checks against the README, and F5 from simulation of
 the RTL with the F1 to F3 mends. Bench runs are
 named by their ``+test`` name, and a run may chain several, as in
-``commit,commit_burst``. Every bench run passes in CI (run ci-32); the top's
-sign-off last ran the bench on the RTL and on the final netlist before the
-F1 to F3 tests were added (run top-signoff-17).
+``commit,commit_burst``. Every bench run passes in CI (run ci-34) and under
+the sign-off command at both levels, on the RTL and on the final netlists
+(runs top-signoff-32 and lane-signoff-16).
 The reference model's self-checks are the tests of ``model/test_model.py``,
-run by ``make model-test`` and in CI (run ci-32). Other checks are named by
+run by ``make model-test`` and in CI (run ci-34). Other checks are named by
 their make target and the last run that passed them.
 
 .. list-table::
@@ -280,7 +280,9 @@ their make target and the last run that passed them.
      - ``make route-report-self-test`` and ``make tool-rows-self-test`` in
        CI; the route check in the lane build of this repair (0 violations)
        and in the top trial, which it stopped on one short
-       (top-route-25 to top-route-28)
+       (top-route-25 to top-route-28), and in the release build of main, where the
+       router reached 0 (top-route-29); the tool rows check on that build's
+       sign-off (make-signoff-6)
    * - F5
      - A clear event that waited past the 32-cycle clear for a free window
        slot released the lane in the cycle it was injected, five cycles
@@ -299,19 +301,17 @@ Coverage status
 
 What has run on the builds that the specification describes:
 
-- The model's self-checks (19) pass (ci-32).
-- The bench passes under the sign-off command at both levels, on the RTL
-  and on the netlists (top-signoff-17, lane-signoff-7); with the F1 to F3
-  tests it passes on the RTL in CI (ci-32) and under the lane's sign-off
-  (lane-signoff-14), and has not run on a top netlist of main. The checks
-  behind R1 to R7, S1 to S5 and F1 to F3 are listed by run at the top of
-  ``tb/courser_tfe_tb.sv``.
+- The model's self-checks (19) pass (ci-34).
+- The bench, with the F1 to F3 and F5 tests, passes under the sign-off
+  command at both levels, on the RTL and on the netlists (top-signoff-32,
+  lane-signoff-16), and in CI (ci-34). The checks behind R1 to R7, S1 to S5,
+  F1 to F3 and F5 are listed by run at the top of ``tb/courser_tfe_tb.sv``.
 - The four-state reset check passes on the RTL (make-signoff-1). With the
   routed lane netlist in every lane it passed on an earlier lane
   (lane-xcheck-3), and has not run on the lane of lane-signoff-7.
-- Sign-off ir on the routed top reads 1.75% VDD and 1.79% VSS against 2.5%
-  (top-signoff-17b), and in the lane 0.37% and 0.36% against 0.5%
-  (lane-signoff-7). The floorplan-stage drop run read 0.77% VDD and 0.84% VSS
+- Sign-off ir on the routed top reads 1.66% VDD and 1.70% VSS against 2.5%
+  (top-signoff-32), and in the lane 0.39% and 0.35% against 0.5%
+  (lane-signoff-16). The floorplan-stage drop run read 0.77% VDD and 0.84% VSS
   with the SRAM sources alone (top-ir-2), an estimate on an earlier
   floorplan, and has not run on the current one.
 - The mux check passes on the routed lane with 200 selects each way: the
